@@ -1,0 +1,205 @@
+Keady-PPHT design review
+========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it and
+worked from the requirements and the plan alone. They took concrete cases through it
+step by step, recomputed its area, pin, timing, latency and IR budgets, and reported
+only faults that they could show with a failing case. Findings R1 to R10 come from that
+review. Findings S1 to S5 come from a second reading of the revised plan, again by
+reading and arithmetic with nothing run. Each fix is written into plan.rst, and a later
+change to the architecture is reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hit leaves a popped edgel marked voted that never launches
+     - serious
+     - Popped and marked edgels still launch with their decisions discarded, and the
+       walk starts after the last of them
+     - r1_next_on_line
+   * - R2
+     - The frame ends while launched votes still wait for their decision
+     - serious
+     - The frame ends only when all decisions are in, the walker is idle and all
+       un-votes have launched
+     - r2_ten_edgels
+   * - R3
+     - Each half of the register port sees only its own reset
+     - serious
+     - The ``reg_clk`` half is held in reset by either reset, and the outcome of a
+       request across each reset is specified
+     - reset runs
+   * - R4
+     - The peak return from ``u_accum3`` pays the clock feedthrough twice
+     - serious
+     - The broadcast is a feedthrough in the clock's direction, and each partition
+       registers the returns from above
+     - flat timing across the levels
+   * - R5
+     - ``s_axis_tready`` completes one beat after reset is asserted
+     - moderate
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are gated by the
+       asynchronously asserted synchronizer output
+     - reset runs
+   * - R6
+     - A register write in mid-frame changes results at a cycle that the model cannot
+       know
+     - moderate
+     - Shadow registers loaded at a frame's first beat
+     - r6_two_frames
+   * - R7
+     - The latency margin at 8 lanes was stated as 8 cycles
+     - moderate
+     - The latency table gives both sizes, each with 4 cycles of margin
+     - workload, on RTL and the final netlist
+   * - R8
+     - The accumulator partitions started at 65 % utilization
+     - moderate
+     - A 296 x 592 um outline with 296 x 102 um accumulator partitions
+     - floorplan report
+   * - R9
+     - The rho bin expression works only with a floor, and with no margin
+     - moderate
+     - The floor expression, identical in the RTL and the model
+     - r9_corners
+   * - R10
+     - Read-modify-writes of one pixel-map word from the dispatcher and the walker can
+       interleave
+     - moderate
+     - One port controller serializes all accesses and forwards a pending write
+     - r10_pop_walk_word
+   * - S1
+     - Two broadcasts 9 cycles apart make a lane read and write its SRAM on one edge
+     - serious
+     - Each broadcast launches on an even edge, at least 8 cycles (16 at 8 lanes)
+       after the one before
+     - workload, saturate
+   * - S2
+     - The upper accumulator partitions are still in reset when the first clear
+       arrives
+     - serious
+     - A reset hold of 8 cycles with ``s_axis_tready`` low and the dispatcher idle
+     - reset runs
+   * - S3
+     - A discarded decision can lose a whole segment
+     - serious
+     - The return step un-votes each discarded edgel that is still voted and returns
+       it to the pool
+     - c3_discarded_hit
+   * - S4
+     - A walk that tests only the nearest pixel loses a line that steps by one pixel
+     - serious
+     - A corridor of the nearest pixel and its two minor-axis neighbours in both passes
+     - c4_corridor
+   * - S5
+     - A reset of the register-port domain alone can corrupt a write in flight
+     - moderate
+     - A captured request completes in the ``clk`` half exactly once, without
+       ``reg_ack``
+     - reset runs
+
+The testbench's reset runs assert each reset alone in mid-traffic, ``rst_n`` at
+several offsets from the clock edge, a reset across a register request in flight, and an
+access in the first cycle after each reset ends. The runs overflow, saturate, malformed
+and small cover the specification's special cases rather than a finding.
+
+Failing cases
+-------------
+
+R1
+   A vote launches at 0 and hits at 21. The edgel for the launch at 24 has already been
+   popped and its pixel marked voted. If launches stopped at the hit, that edgel would
+   not vote, and a walk over it would un-vote bins that it had not added to. Launched
+   after the walk, its vote would follow its own un-vote and leave a cleared pixel
+   voting. The test has a hit whose next popped edgel lies on the walked line.
+
+R2
+   Ten edgels lie on one horizontal run at y = 100, with THRESHOLD 10 and MIN_LENGTH 5.
+   The tenth pop empties the pool 33 cycles before its vote's decision. A frame end that
+   tested only the pool and the walker would send the end-of-frame beat first, and the
+   only segment would be lost or land in the next frame. The test requires the segment
+   before ``m_axis_tlast``.
+
+R3
+   A write is performed in the ``clk`` half at 3.57 ns and ``rst_n`` is asserted at
+   5.0 ns, yet ``reg_ack`` still rises at 8.0 ns from a synchronizer that only
+   ``reg_rst_n`` resets. With ``rst_n`` at 3.7 ns the phase of the clocks decides
+   whether the write survives. With ``reg_rst_n`` alone the ``clk`` half went on
+   performing writes.
+
+R4
+   The clock runs up through each partition with a feedthrough delay F of about 90 to
+   100 ps at SS, while the unregistered return from ``u_accum3`` came down through three
+   partitions. That path paid 3F of skew and three crossings in one cycle, about 848 ps
+   at RVT against 714 ps. The decision stays at 21 cycles (29 at 8 lanes) with the
+   stations. The flat timing with extracted parasitics is reported for each bus in the
+   bus plan.
+
+R5
+   A frame is loading with ``s_axis_tvalid`` and ``s_axis_tready`` high, and ``rst_n``
+   is asserted 0.3 ns after an edge. A synchronously reset ``s_axis_tready`` stays high
+   until the next edge, where the edge detector counts a beat that the cleared loader
+   drops.
+
+R6
+   MAX_GAP is written from 3 to 4 while the walker is on a run of exactly four empty
+   pixels. Whether the write lands in one cycle or the next depends on the
+   synchronizer's phase, and it decides the segment, its clears and un-votes and all
+   later pops. THRESHOLD and SEED behave the same way. In the test the registers are
+   written during the first frame, which must match the model with the old values, and
+   the second frame must match it with the new ones.
+
+R7
+   At 8 lanes the decision falls at 29 against a bound of 33, which is a margin of 4.
+   The testbench reads MAX_LATENCY on the RTL and on the final netlist.
+
+R8
+   62,000 cells at 0.12 um\ :sup:`2` and 16 macros of 702 um\ :sup:`2` in 290 x 99 um
+   give 65 %, while the top region sat at 50 %. The new partitions start at 61.9 % and
+   the walker at 60.8 %, and the floorplan script reports each partition's starting
+   utilization.
+
+R9
+   At pixel (0, 0) angles 51 to 53 give exactly bin 0, and at (0, 383) angles 203 to
+   205 give 255.53 bins above the centre, which round to 512 and wrap to 0. The test
+   votes these corner pixels at those angles.
+
+R10
+   The pixel map has no write mask, so a test-and-set and a walker clear are both
+   read-modify-writes of a 128-bit word. If the dispatcher's write of word w lands
+   between the walker's read and write of w, one update is lost. In the test a pop and
+   a walk touch the same word in adjacent cycles.
+
+S1
+   At 16 lanes a vote launched at 0 reads at 5, 7, 9 and 11 and writes last at 14. A
+   broadcast launched at 9 reads first at 14, on the edge of that write. Every run
+   launches votes back to back, and saturate adds repeated updates of one word.
+
+S2
+   Each partition registers its reset before passing it on, so ``u_accum3`` leaves
+   reset four edges after the top's partition reset register. A beat accepted right
+   after reset launches the clear while ``u_accum2`` and ``u_accum3`` are still in
+   reset. The reset runs offer a first beat in the first cycle after ``rst_n`` ends.
+
+S3
+   With THRESHOLD 40, line B has 40 edgels, of which 39 have voted. B's last
+   edgel launches after a hitting vote of line A, so its decision is discarded. It stays
+   voted and out of the pool, and B is never walked. The model has the same return step.
+
+S4
+   A line lies at y = 100 for x = 10 to 131 and at y = 101 for x = 132 to 254. Walked
+   from (50, 100) at angle 128 with MAX_GAP 4 and MIN_LENGTH 150, the nearest-pixel
+   walk ends at x = 131 and nothing is emitted. The corridor walk emits one segment of
+   length 245.
+
+S5
+   ``reg_rst_n`` falls 1.5 ns into a THRESHOLD write, and the phase of the clocks
+   decides whether the write lands correctly or writes zero. The request, address and
+   data are now held in ``reg_clk`` registers that only the ``clk`` reset resets.

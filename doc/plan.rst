@@ -1,0 +1,1118 @@
+Keady-PPHT specification
+========================
+
+Keady-PPHT finds straight line segments in a 512 x 384 binary edge map with the
+progressive probabilistic Hough transform. The edge detector streams each frame in over
+a 64-bit AXI4-Stream port. The block stores the frame in a pixel map, draws its edge
+pixels (edgels) in random order and votes each one into a histogram of 256 angles by
+512 distance (rho) bins. When a vote lifts a bin to the threshold, the block walks the
+image along that line and clears what it walked. If the segment is long enough, it
+leaves on a second 64-bit AXI4-Stream port and its votes are taken back out of the
+histogram. Each frame ends with an end-of-frame beat.
+
+The block runs at 1.4 GHz (714 ps) in ASAP7. Its ports, beat formats and registers are
+specified in interface.rst, and the findings of the plan review are kept in
+design_review.rst.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (planning)
+     - Macros
+   * - Top
+     - ``keady_ppht``
+     - 1
+     - 22,000
+     - 2 x ``fakeram7_2048x39`` (edgel pool)
+   * - Accumulator partition
+     - ``ppht_accum``
+     - ``u_accum0`` to ``u_accum3``
+     - 62,000 each
+     - 16 x ``fakeram_256x64`` each
+   * - Walker partition
+     - ``ppht_walker``
+     - ``u_walker``
+     - 20,000
+     - 12 x ``fakeram_256x128`` (pixel map)
+
+The design holds about 290,000 cells and 78 macros. The cell counts are planning
+figures and will be refined from the first synthesis.
+
+The top contains the loader, the edgel pool, the dispatcher, the threshold test, the
+registers with their clock-domain crossing, and the output queue. The four accumulator
+partitions hold the histogram and are placed from one master. The walker partition
+holds the pixel map, its port controller and the corridor walker.
+
+The number of lanes in each accumulator partition is the parameter ``LANES`` of
+``ppht_accum``, with its default set in that module because the top instantiates the
+partitions without overrides. It is 16 as planned and may be set to 8 after the first
+synthesis if that comes nearer the cell estimate. Both values must work. Figures below
+are for 16 lanes, with the 8-lane figure in parentheses where it differs.
+
+Frame phases
+------------
+
+A frame passes through four phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Starts at
+     - Ends when
+   * - Load
+     - the accepted first beat (``s_axis_tuser``)
+     - the last pixel-map word is written and the pool is complete
+   * - Vote
+     - edge V, the first launch edge after the load
+     - a hit is decided, or the frame ends
+   * - Walk
+     - a hit
+     - voting resumes at edge R
+   * - Finish
+     - the frame-end condition
+     - the end-of-frame beat has been accepted on ``m_axis``
+
+A phase bit toggles on every ``clk`` edge from the end of reset. The edges at which it
+holds its launch value are called even edges. Broadcasts and pop starts fall only on
+even edges, and V and R are even edges. In the rules below edges are numbered from V,
+so even edges carry even numbers. Results do not depend on where V falls in absolute
+time, which is left to the RTL.
+
+Loading
+~~~~~~~
+
+The loader takes 3,072 beats of 64 pixels, eight beats to a row. It writes each beat as
+one 128-bit pixel-map word, with each edge pixel set to pending and the others set to
+empty. It appends the coordinates of each edgel to the pool in raster order (x
+ascending within a beat, beats in order). ``s_axis_tready`` may drop while the loader
+compacts a beat with many edgels, and the loading rate is not specified.
+
+At the accepted first beat the top copies THRESHOLD, MIN_LENGTH, MAX_GAP and SEED into
+shadow registers, clears the frame counters and loads the LFSR. The running frame uses
+only the shadow copies, so a register write takes effect from the next frame. This
+keeps the results independent of the clock cycle at which a write crosses into the
+``clk`` domain.
+
+The dispatcher broadcasts one clear at the first even edge from the first beat on that
+the launch spacing rule allows. Each lane then writes zero to all its words. The clear
+ends long before V because the load takes at least 3,072 cycles.
+
+Vote phase
+~~~~~~~~~~
+
+The pop pipeline is specified cycle by cycle, so that the reference model
+(``model/ppht_model.py``) gives the same segments and counters as the RTL. The model
+keeps a current and a next value for each register, in the manner of the firmware
+emulators described in section V of "Emulation of a prototype FPGA track finder for the
+CMS Phase-2 upgrade with the CIDAF emulation framework".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - 16 lanes
+     - 8 lanes
+     - Meaning
+   * - SPACING
+     - 8
+     - 16
+     - least distance in cycles between two broadcasts
+   * - T_POP
+     - 12
+     - 12
+     - from a pop's start to the earliest launch of its edgel
+   * - DEC
+     - 21
+     - 29
+     - from a launch to its registered threshold decision
+   * - Pop interval
+     - 4
+     - 4
+     - least distance between two pop starts
+
+The LFSR is a 32-bit Galois register that shifts right, ``lfsr = (lfsr >> 1) ^
+(lfsr[0] ? 32'h80200003 : 0)``. It is loaded from the SEED shadow at the first beat, and
+a seed of 0 loads 1. It steps once for each pop, at the pop's start edge, and the pop
+uses ``r = lfsr[31:16]`` of the new value.
+
+At each even edge t the dispatcher takes these steps in order:
+
+#. Completion. The pop that started at t - T_POP completes. If its pixel was pending,
+   its edgel is a ready vote from t on. Otherwise the pop was a skip.
+#. Launch. If an update is ready and no broadcast launched after t - SPACING, the launch
+   register loads one. Ready votes go first, in the order in which they became ready,
+   then un-votes in queue order. An edgel may launch at the edge at which it becomes
+   ready.
+#. Walk start and resume, as described under Hits.
+#. Pop. A pop starts at t when all of these hold:
+
+   - the pool count N is above zero,
+   - no hit is being handled,
+   - no pop started after t - 4,
+   - fewer than two edgels are in flight, counting the pops in progress (started before
+     t and not complete) and the ready votes that did not launch in step 2.
+
+A pop at t steps the LFSR and computes ``idx = (r * N) >> 16``. It takes the entry at
+idx, moves the entry at N - 1 into slot idx and sets N to N - 1 from t on. It then sends
+a test-and-set of the edgel's pixel to the port controller. A pending pixel becomes
+voted and the edgel becomes ready at t + T_POP. A pixel in any other state makes the
+pop a skip.
+
+For a vote launched at L the top registers the threshold decision at L + DEC, which is
+an odd edge. The vote hits when its largest count is at least THRESHOLD. Decisions
+arrive in launch order.
+
+When all popped pixels are pending, the rules settle into one vote each SPACING
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - 16 lanes
+     - 8 lanes
+   * - 0
+     - pop 1 starts
+     - pop 1 starts
+   * - 4
+     - pop 2 starts
+     - pop 2 starts
+   * - 12
+     - vote 1 launches, pop 3 starts
+     - vote 1 launches, pop 3 starts
+   * - 16
+     - vote 2 ready
+     - vote 2 ready
+   * - 20
+     - vote 2 launches, pop 4 starts
+     -
+   * - 28
+     - vote 3 launches, pop 5 starts
+     - vote 2 launches, pop 4 starts
+
+From then on pop n + 2 starts at the edge at which vote n launches.
+
+With SEED = 1 and N = 100 at the first pop, the first four pops take these entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pop
+     - LFSR
+     - r
+     - N
+     - idx
+   * - 1
+     - 0x80200003
+     - 0x8020
+     - 100
+     - 50
+   * - 2
+     - 0xC0300002
+     - 0xC030
+     - 99
+     - 74
+   * - 3
+     - 0x60180001
+     - 0x6018
+     - 98
+     - 36
+   * - 4
+     - 0xB02C0003
+     - 0xB02C
+     - 97
+     - 66
+
+Hits
+~~~~
+
+Let the hitting vote launch at L\ :sub:`h`, so that its decision is registered at
+D = L\ :sub:`h` + DEC. A hit is taken only while no other hit is being handled.
+
+#. From D on the hit is being handled and no pop starts.
+#. Pops in progress complete. Those that mark their pixel become ready votes and launch
+   by the normal rule, so edgels that were already popped and marked still vote.
+#. Each vote launched after L\ :sub:`h` goes on the discard list in launch order,
+   whether it launched before or after D. Its decision is ignored whenever it arrives,
+   also after R.
+#. The walk starts at W, the first even edge after D at which no pop is in progress and
+   no vote is ready once step 2 of that edge has run. The walker receives the hitting
+   vote's pixel and the peak's angle. Because W follows the last discarded launch, an
+   un-vote always reaches the broadcast after the vote it cancels.
+#. Un-votes from the walk join the un-vote queue and launch by the launch rule. A
+   segment joins the output queue.
+#. The return step runs once the walker is idle (``wk_busy`` low). For each edgel on the
+   discard list, in order, the dispatcher sends a test-and-restore. If the pixel is still
+   voted, it becomes pending, an un-vote for the edgel joins the queue and the edgel is
+   appended to the pool at index N. If the walk cleared the pixel, the edgel is dropped
+   from the list. The return step ends when its last append is done and the un-vote
+   queue is empty.
+#. Voting resumes at R, the first even edge at or after both the end of the return step
+   and the last launch + SPACING. The hit is no longer handled from R on, and the pop
+   rules apply again as from V.
+
+In the steady state at 16 lanes four votes launch after the hitting vote (at
+L\ :sub:`h` + 8, 16, 24 and 32) and the walk starts at L\ :sub:`h` + 32. At 8 lanes
+three launch (at L\ :sub:`h` + 16, 32 and 48) and the walk starts at L\ :sub:`h` + 48.
+
+The return step is needed because a discarded edgel would otherwise stay voted and out
+of the pool. With a threshold of 40, a line with 40 edgels of which 39 have voted would
+lose its last vote to the discard list and never be walked.
+
+Frame end
+~~~~~~~~~
+
+The frame ends at the first edge at which all of these hold:
+
+- the pool is empty (N = 0),
+- no pop is in progress and no update is ready,
+- no launched vote is waiting for its decision, discarded votes included,
+- the walker is idle, the un-vote queue is empty and the return step is done.
+
+The top then queues the end-of-frame beat behind the frame's segments, and the frame
+counters hold their values from that edge. The next frame's first beat is accepted only
+after the end-of-frame beat has left on ``m_axis``. Waiting for all decisions is what
+keeps the last hit of a frame in that frame. A frame of ten edgels on one run would
+otherwise end with the pool empty before the tenth vote's hit arrives, and its only
+segment would be lost.
+
+Pixel map
+---------
+
+Each pixel has a 2-bit state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Written by
+   * - 0
+     - empty
+     - the loader, and the walker's clears
+   * - 1
+     - pending
+     - the loader, and test-and-restore
+   * - 2
+     - voted
+     - test-and-set
+   * - 3
+     - not used
+     - nothing
+
+Code 3 is not written by anything, so it does not occur. Wherever a state is read,
+code 3 is taken as empty.
+
+The map is 12 ``fakeram_256x128`` SRAMs, 3,072 words of 128 bits, which is one word per
+beat. Pixel (x, y) is in word ``w = 8 * y + x[8:6]``, in SRAM ``w[11:8]`` at address
+``w[7:0]``, at bits ``[2i+1:2i]`` with ``i = x[5:0]``.
+
+The SRAMs have no write mask, so each state change is a read-modify-write of a whole
+word. One port controller in ``ppht_walker`` serves the loader's word writes, the
+dispatcher's test-and-set and test-and-restore, and the walker's reads and clears. It
+performs them one at a time in the order it accepts them. A read of a word whose write
+is still pending takes the pending word, so that no update is lost to a stale read.
+When nothing else uses the controller, a test-and-set answers with a fixed latency,
+which T_POP includes. The frame rules keep the sources apart in time (the loader runs
+only in the load phase, the walk starts after the last pop has completed, and the
+return step follows the walk), so the forwarding matters at the hand-over between them.
+
+Edgel pool
+----------
+
+The pool is two ``fakeram7_2048x39`` SRAMs, 4,096 words of two 18-bit entries
+(``{y[8:0], x[8:0]}``), which gives 8,192 entries. Entry e is in word ``e >> 1``, half
+``e[0]``, and the RTL chooses how the words map onto the two banks. 8,192 entries cover
+an edge density of 4.2 % of the 196,608 pixels. Entries are appended by the loader and
+by the return step, and removed by pops. Pops are stopped during a load and from a hit
+until R, so an append and a removal cannot meet.
+
+Accumulator
+-----------
+
+Angles are ``a * pi / 256`` for a = 0 to 255. Partition p (its ``acc_id``) holds angles
+64p to 64p + 63. Lane l holds the 64 / LANES angles from ``64p + (64 / LANES) * l``, and
+j numbers the angles within a lane. The partition index enters as ``acc_id_in`` and
+leaves incremented as ``acc_id_out``, so one master serves all four places and only
+``u_accum0`` has its index tied at the top.
+
+Rho bins
+~~~~~~~~
+
+Rho is taken about the image centre (x - 256, y - 192), so it lies within 320 pixels.
+512 bins of 1.25 pixels cover that range. Each lane uses the constants
+``C = round(0.8 * cos(a) * 4096)`` and ``S = round(0.8 * sin(a) * 4096)`` from
+``ppht_angle_table`` and computes the bin as
+
+``bin = 256 + ((C * (x - 256) + S * (y - 192)) >>> 12)``
+
+with an arithmetic shift, which rounds toward minus infinity. The image corners give
+the extremes of the sum, from -1,048,576 (-2^20) to 1,046,656, so it fits 21 bits
+signed and the bin lies in 0 to 511. The floor is required. Two corners show why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel
+     - Angles
+     - Sum
+     - Sum / 4096
+     - Bin with floor
+     - Bin with rounding
+   * - (0, 0)
+     - 51 to 53
+     - -1,048,576
+     - -256.0
+     - 0
+     - 0
+   * - (0, 383)
+     - 203 to 205
+     - 1,046,592 to 1,046,656
+     - 255.52 to 255.53
+     - 511
+     - 512, which wraps to 0
+
+At (0, 0) the floor lands on bin 0 with no margin, so any change to the constants or
+the expression can push it out of range. The RTL and the model use this expression
+unchanged. Each address is computed ahead of the histogram update, as in the pipelined
+design of section III (Hough transform track finder) of "Emulation of a prototype FPGA
+track finder for the CMS Phase-2 upgrade with the CIDAF emulation framework".
+
+Memory layout
+~~~~~~~~~~~~~
+
+A lane owns one ``fakeram_256x64`` at 16 lanes (two at 8 lanes, angles j = 0 to 3 in
+SRAM 0 and 4 to 7 in SRAM 1). Four angles of 512 bins at 8 bits are 16,384 bits, which
+is one 256 x 64 SRAM. A word holds bins 2w and 2w + 1 for four angles. The word address
+is ``bin[8:1]`` and the byte is ``k = {bin[0], angle[1:0]}`` at bits ``[8k+7:8k]``,
+where ``angle[1:0]`` is j modulo 4.
+
+Counts are 8 bits. A vote writes ``min(count + 1, 255)`` and an un-vote
+``max(count - 1, 0)``. Once a bin has saturated, a later un-vote leaves it below its
+true count, and the model does the same.
+
+Read-modify-write schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane does one read-modify-write every two cycles on its single-port SRAM. For a
+broadcast launched at L, slot j (one per angle, in increasing j) runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - Partition input register
+     - L + 1
+   * - Lane-group input register
+     - L + 2
+   * - Bin address of the first angle
+     - L + 3 to L + 4
+   * - SRAM read of slot j
+     - L + 5 + 2j
+   * - Read data register
+     - L + 6 + 2j
+   * - Write data register (byte select, bypass, saturating add, merge)
+     - L + 7 + 2j
+   * - SRAM write
+     - L + 8 + 2j
+
+The path from the read data register to the write data register gets one cycle. Reads
+fall on odd edges and writes on even edges. The read of slot j + 1 comes one edge before
+the write of slot j, so when both address the same word the modify step takes the word
+from the write data register instead of the read data (the bypass). Adjacent angles
+often share a word, so the bypass acts on most votes. The last slot of a broadcast and
+the first slot of a broadcast launched SPACING later meet in the same way and use the
+same bypass. Older writes have reached the SRAM before the read. At 8 lanes the bypass
+also compares the SRAM, because slots 3 and 4 are in different SRAMs.
+
+The clear (op 2) writes zero to all 256 words of each lane SRAM, one word per cycle,
+starting at L + 7. By then the last write of a broadcast launched SPACING earlier is
+done. The clear returns no peak.
+
+Launch spacing
+~~~~~~~~~~~~~~
+
+Every broadcast (vote, un-vote or clear) launches on an even edge, at least SPACING
+cycles after the one before it. A lane then reads only on odd edges and writes only on
+even edges, relative to V. SPACING is the read slots of one broadcast, two cycles for
+each of the lane's 4 (8) angles. Either half of the rule alone is not enough. A vote
+launched at 0 reads at 5, 7, 9 and 11 and writes last at 14. A launch at 9 would read
+first at 14, on the same edge as that write. A launch at 6 would read at 11, on the
+same edge as a read.
+
+Peak
+~~~~
+
+For each vote the lane keeps the largest new count over its angles and that angle, with
+the lowest angle winning a tie. The partition's peak tree and output register do the
+same over its lanes. The top's peak station takes the largest of the four partition
+peaks, again lowest angle first, which on a tie is the lowest partition. Un-votes and
+clears return no peak (``pk_out_valid`` low).
+
+Walker
+------
+
+The walker starts at the voting pixel along the peak's angle a. With C and S from the
+same table, the line runs in direction (-S, C). The major axis is x if ``abs(S) >=
+abs(C)`` and y otherwise. Let B be the magnitude of the direction's major component and
+A that of its minor component, so B = ``abs(S)`` and A = ``abs(C)`` for major x, and
+the reverse for major y. The minor coordinate moves by ``sgn = -sign(C) * sign(S)`` (0
+when C or S is 0) for each +1 step of the major coordinate.
+
+Step k = 0 is the voting pixel (m0, n0) in major and minor coordinates. Step k lies at
+major coordinate m0 + k, and its nearest minor pixel is
+
+``n_k = n0 + sgn * sign(k) * floor((2 * abs(k) * A + B) / (2 * B))``
+
+which is a Bresenham line rounding half up on ``abs(k)``. The corridor of step k is the
+three pixels n_k - 1, n_k and n_k + 1 at that major coordinate. Corridor pixels outside
+the image count as empty. A step is a hit if any corridor pixel is pending or voted.
+
+First pass
+   For each direction, +1 first and then -1, the walker takes steps k = +-1, +-2 and so
+   on while the nearest pixel (m0 + k, n_k) lies inside the image (x 0 to 511, y 0 to
+   383). It counts consecutive steps that are not hits, and it ends the direction when
+   that count exceeds MAX_GAP or the image ends. The end of each direction is its last
+   hit step, or 0 if there was none. This gives k_lo <= 0 <= k_hi.
+
+Length
+   The length is k_hi - k_lo + 1 pixels along the major axis, and the segment is
+   emitted if the length is at least MIN_LENGTH. Its ends are the line pixels
+   (m0 + k, n_k) at k_lo and at k_hi, written as (x0, y0) and (x1, y1). For a major
+   y line the major coordinate is y.
+
+Second pass
+   For k = k_lo to k_hi, and within each step for the corridor pixels in the order
+   n_k - 1, n_k, n_k + 1, each non-empty pixel is set to empty. If the segment is
+   emitted and the pixel was voted, an un-vote for it is queued. Un-votes leave in this
+   order. Pixels of a segment that is not emitted are cleared, and their votes stay in
+   the histogram.
+
+The walker's reads and writes go through the port controller. Its timing is not cycle
+exact, and only the order of its un-votes is specified. ``wk_busy`` is high from the
+cycle after ``wk_start`` until the walk, its clears, the hand-over of its un-votes and
+the hand-over of its segment are complete. The walker waits while the output queue is
+full.
+
+The corridor keeps lines that step by one pixel. A line at y = 100 for x = 10 to 131
+and y = 101 for x = 132 to 254, walked from (50, 100) at angle 128 with MAX_GAP 4 and
+MIN_LENGTH 150, gives k_lo = -40, k_hi = 204 and a segment of length 245 from (10, 100)
+to (254, 100). Testing only the nearest pixel would end the walk at x = 131 with a
+length of 122, and nothing would be emitted.
+
+Decision latency
+----------------
+
+The bound is 25 cycles from the dispatcher's launch register to the threshold decision
+(33 at 8 lanes), bus stations included. The farthest partition, ``u_accum3``, sets the
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge at 16 lanes
+     - Edge at 8 lanes
+   * - Launch register in the dispatcher
+     - 0
+     - 0
+   * - Partition input register, all four partitions
+     - 1
+     - 1
+   * - Lane-group input register
+     - 2
+     - 2
+   * - Bin address of the first angle
+     - 3 to 4
+     - 3 to 4
+   * - Reads, one every two cycles
+     - 5, 7, 9, 11
+     - 5 to 19
+   * - Read data and new count of the last angle
+     - 12, 13
+     - 20, 21
+   * - Lane peak
+     - 14
+     - 22
+   * - Partition peak tree and output register
+     - 15, 16
+     - 23, 24
+   * - Return stations in ``u_accum2``, ``u_accum1``, ``u_accum0``
+     - 17 to 19
+     - 25 to 27
+   * - Peak station at the top
+     - 20
+     - 28
+   * - Threshold decision
+     - 21
+     - 29
+
+Both sizes leave 4 cycles of margin (25 - 21 and 33 - 29). Any stage added later is
+counted against that margin.
+
+Counters
+--------
+
+The counters are listed in interface.rst. Three of them need a definition.
+
+CYCLES
+   counts from the edge that accepts a frame's first beat to the edge at which the frame
+   ends.
+
+MAX_LATENCY
+   is the largest distance from a vote's launch to its registered decision in the
+   frame, discarded votes included. The dispatcher stores a time stamp with each launch.
+   In a correct design it equals DEC.
+
+UPDATE_CYCLES
+   counts each ``clk`` cycle in which a launch window is open or an update is waiting. A
+   vote or un-vote launched at L opens a window for the SPACING cycles from L. An update
+   is waiting in a cycle if it was ready at an earlier even edge and has not launched.
+   The clear opens no window.
+
+The testbench reports ``update_cycles = UPDATE_CYCLES / (VOTES + UNVOTES)``. It is 8.0
+(16.0 at 8 lanes) when each ready update launches at its first legal edge, and any
+stall raises it. At 1.4 GHz, 8 cycles per update is 175 million updates a second.
+
+Special cases
+-------------
+
+Pool overflow
+~~~~~~~~~~~~~
+
+A frame with more than 8,192 edgels fills the pool with the first 8,192 in raster
+order. Each further edgel is written as pending in the pixel map but is not appended,
+and OVERFLOW counts it. Such an edgel does not vote. A walk treats it like any other
+edge pixel, so it makes a step a hit and is cleared, without an un-vote because it
+never voted. EDGELS counts each edgel of the frame, and the overflow flag is set in
+STATUS and in the end-of-frame beat.
+
+Malformed frames
+~~~~~~~~~~~~~~~~
+
+While no frame is loading and the previous one has ended, a beat without
+``s_axis_tuser`` is accepted and dropped, and a beat with it starts a frame. Within a
+frame ``s_axis_tuser`` is taken as data. If ``s_axis_tlast`` comes early, the frame's
+data ends with that beat and the loader writes the remaining words as empty itself,
+with ``s_axis_tready`` low meanwhile. If beat 3,071 lacks ``s_axis_tlast``, the frame
+still ends there and the following beats are dropped up to and including the next beat
+with ``s_axis_tlast``. The port behaviour and flags of each case are tabled in
+interface.rst.
+
+Reset of the clk domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset
+synchronizer at the top. All flops other than those of the synchronizers take a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. The
+synchronizer output also gates ``s_axis_tready`` and ``m_axis_tvalid``, so these fall
+at once on assertion and no transfer completes while the logic behind it is in reset.
+
+The partitions receive their reset from one top register, ``part_rst_n_q``, which
+drives ``rst_n`` of ``u_accum0`` and ``u_walker``. Each partition registers its
+``rst_n`` once and uses that register as its internal reset, and ``ppht_accum`` passes
+it on as ``rst_n_out`` to the partition above. Let E be the edge at which the top's
+synchronizer output rises, two edges after ``rst_n`` is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Reset register that releases
+     - Logic working from
+   * - E
+     - top synchronizer output
+     - E + 1
+   * - E + 1
+     - ``part_rst_n_q``
+     -
+   * - E + 2
+     - ``u_walker``, ``u_accum0``
+     - E + 3
+   * - E + 3
+     - ``u_accum1``
+     - E + 4
+   * - E + 4
+     - ``u_accum2``
+     - E + 5
+   * - E + 5
+     - ``u_accum3``
+     - E + 6
+
+Without a hold, a beat accepted as soon as the top leaves reset would launch the first
+clear while the accumulator partitions, the upper ones longest, are still in reset, and
+their histograms would keep stale counts. The top therefore
+holds ``s_axis_tready`` low and the dispatcher idle for a reset hold of 8 cycles after
+E. The first clear then reaches the partition input registers at E + 9 or later, three
+cycles after ``u_accum3`` starts working. The chain acts the same way on assertion, so
+a reset reaches ``u_accum3`` five edges after the top. The clock must run during and
+after a reset.
+
+A ``clk`` reset abandons the frame in progress, empties the output queue and returns
+all registers and counters to their reset values, DROPPED and FRAMES included. The
+pixel-map, pool and histogram SRAMs keep stale data, which the next frame's load and
+clear overwrite. ``rst_n`` also holds the ``reg_clk`` half of the register port in
+reset and clears its held request, so a request in flight is dropped and leaves no
+trace once the reset is over.
+
+Reset of the reg_clk domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` resets only the ``reg_clk`` half of the register port, which is held in
+reset while either reset is asserted. The ``clk`` domain, the frame in progress and the
+register values carry on. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is
+asserted. The ``reg_clk`` half captures the write enable, address and data of a request
+into hold registers and raises an internal request level. The hold registers and that
+level are reset only by ``rst_n`` (synchronized into ``reg_clk``), so a request
+captured before ``reg_rst_n`` is performed in the ``clk`` half exactly once, without a
+``reg_ack``. A request that was not yet captured is ignored. Without this a
+``reg_rst_n`` falling 1.5 ns into a THRESHOLD write would let the phase of the two
+clocks decide whether the write lands or writes zero.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 714 ps
+     - 10 ns
+     - everything but the register port
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ``reg_clk`` half of the register port
+
+Uncertainty is 21 ps for setup and 8 ps for hold on both clocks in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5 % on-chip variation. In
+shift mode ``scan_en`` is 1.
+
+Clock feedthrough
+~~~~~~~~~~~~~~~~~
+
+``clk`` enters each accumulator partition on its south edge and leaves on its north
+edge as ``clk_out``, through a buffered feedthrough of delay F (a planning figure of 90
+to 100 ps at SS). The partition at position k is therefore clocked k x F after
+``u_accum0``. The top's tree is balanced to the registers of ``u_accum0``, using that
+partition's insertion delay from its timing model, and to those of ``u_walker`` in the
+same way.
+
+The broadcast runs north, the way the clock does. It passes each partition as a
+buffered feedthrough and is registered in all four partitions at L + 1. It gains the
+skew for setup. For hold, the data feedthroughs must be no faster than the clock
+feedthroughs, which is checked at FF in flat timing across the levels.
+
+The peak returns run south, against the clock, so each return path loses one F for
+setup. Each partition therefore registers the channels from above in a return station
+before passing them on, and each return path crosses one partition boundary in one
+cycle. Without the stations the return from ``u_accum3`` would pay 3F of skew and three
+partition crossings in one cycle (about 848 ps at RVT against 714 ps).
+
+In each partition the SRAM clock pins are sinks of the register tree and are balanced
+with the flops, because the SRAM's read and write paths are one cycle each to and from
+registers.
+
+Clock gates are the ICG cells behind ``ppht_clock_gate``. Their test enable is
+``scan_en``, so gated flops are clocked in shift mode too.
+
+Crossings
+~~~~~~~~~
+
+The register port is the only crossing between ``clk`` and ``reg_clk``. Its request and
+acknowledge levels cross through ``ppht_sync2``. The held write enable, address and
+data, and the read data, cross as qualified data. Each is stable while the level that
+qualifies it passes its two-stage synchronizer, so each is constrained by a
+datapath-only maximum delay of one period of the receiving clock. The asynchronous
+assertion of a reset reaches ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``
+through the synchronizer's clear-to-output arc and one AND gate, and that path has a
+written constraint of its own.
+
+Scan
+----
+
+The design is full scan with 12 chains, one clock domain to a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops of
+     - Passes through
+   * - 0, 1
+     - ``u_accum0``
+     -
+   * - 2, 3
+     - ``u_accum1``
+     - ``u_accum0``
+   * - 4, 5
+     - ``u_accum2``
+     - ``u_accum0``, ``u_accum1``
+   * - 6, 7
+     - ``u_accum3``
+     - ``u_accum0`` to ``u_accum2``
+   * - 8, 9
+     - ``u_walker``
+     -
+   * - 10
+     - top, ``clk`` domain
+     -
+   * - 11
+     - top, ``reg_clk`` domain
+     -
+
+Each accumulator partition stitches its flops between ``scan_in[1:0]`` and
+``scan_out[1:0]``. It passes ``scan_in[7:2]`` north as ``scan_fwd_out[5:0]`` and
+returns ``scan_ret_in[5:0]`` south as ``scan_out[7:2]``, and ``scan_en`` passes north as
+``scan_en_out``. The top ties ``scan_in[7:6]`` of ``u_accum1`` to ``u_accum3`` and
+``scan_ret_in`` of ``u_accum3`` to 0. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement. Until then the RTL ties each
+partition's chain outputs low.
+
+No chain ends on the first stage of a synchronizer, so that no scan output is driven by
+a flop that can go metastable in functional mode. The flops of the reset synchronizers
+are not scanned, because they have an asynchronous reset and ASAP7 has no scan flop with
+one. In shift mode each reset synchronizer's output is held inactive by its
+``test_mode`` input (``scan_en``), so the chains shift freely.
+
+Partitions
+----------
+
+Each partition input enters a register of the partition and each output leaves one.
+The exceptions are the feedthroughs (``bc_*``, ``clk_out``, ``scan_en_out``,
+``scan_fwd_out``, ``scan_ret_in`` to ``scan_out[7:2]``, ``acc_id_out``) and the static
+inputs (``acc_id_in`` and the walker's ``cfg_*``). The budgets below are in ps of the
+714 ps clock, as the share outside the partition before an input pin (input delay) or
+after an output pin (output delay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+   * - ``ppht_accum``
+     - ``bc_in_*``
+     - 450
+     -
+   * - ``ppht_accum``
+     - ``bc_out_*``
+     -
+     - 114
+   * - ``ppht_accum``
+     - ``pk_in_*``
+     - 450
+     -
+   * - ``ppht_accum``
+     - ``pk_out_*``
+     -
+     - 514
+   * - ``ppht_accum``
+     - ``rst_n``, ``rst_n_out``
+     - 400
+     - 400
+   * - ``ppht_accum``
+     - ``acc_id_in``, ``acc_id_out``
+     - 300
+     - 300
+   * - ``ppht_walker``
+     - all functional inputs and outputs
+     - 400
+     - 400
+   * - both
+     - ``scan_*`` in shift mode (10 ns)
+     - 2,000
+     - 2,000
+   * - both
+     - ``scan_*`` in functional mode
+     - 143
+     - 143
+
+The budgets come from the paths around each pin.
+
+- ``bc_in_*`` 450. The launch register sits under ``u_accum0``'s pins, so the outside
+  share there is a clock-to-output and a short route, about 100 ps. At an upper
+  partition the feedthroughs below add about as much delay as the clock feedthrough,
+  so the arrival is similar. The partition keeps 264 ps to its input register.
+- ``bc_out_*`` 114. It leaves the feedthrough 714 - 450 - 114 = 150 ps for 102 um.
+- ``pk_in_*`` 450. The partition above launches F later and reaches its pin within
+  200 ps, so the return arrives at about 100 + 200 + 10 = 310 ps, which leaves 140 ps of
+  margin. The partition keeps 264 ps to its return station.
+- ``pk_out_*`` 514. The partition keeps 200 ps for clock-to-output and about 51 um from
+  the spine to the pin.
+- ``rst_n`` and ``rst_n_out`` 400. Each side keeps 314 ps. Going north the clock
+  feedthrough helps, so ``rst_n_out`` reaches the partition above at about 314 - F.
+- ``acc_id`` 300 each. It is static and tied at the top, and the +1 gets 114 ps.
+- Walker 400. The top's registers for these ports sit by the walker's west edge, about
+  100 ps away including a crossing of the east pool SRAM, and the walker keeps 314 ps.
+- Scan in functional mode 143, which is 20 % of the clock. ``scan_en`` is static there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Edge
+     - Pins
+     - Ports
+   * - ``ppht_accum``
+     - south
+     - 110
+     - ``clk``, ``rst_n``, ``bc_in_*`` (21), ``pk_out_*`` (68), ``acc_id_in`` (2),
+       ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
+   * - ``ppht_accum``
+     - north
+     - 89
+     - ``clk_out``, ``rst_n_out``, ``bc_out_*`` (21), ``pk_in_*`` (51),
+       ``acc_id_out`` (2), ``scan_en_out``, ``scan_fwd_out`` (6), ``scan_ret_in`` (6)
+   * - ``ppht_walker``
+     - west
+     - 293
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` (4), ``cfg_*``
+       (18), ``pm_wr_*`` (142), ``ps_*`` (22), ``wk_*`` (28), ``uv_*`` (20),
+       ``sg_*`` (56)
+
+Floorplan
+---------
+
+The outline is a 1:2 rectangle standing on its south edge, through which all top pins
+leave. The pool and the walker form a bottom band, and the four accumulator
+partitions are stacked above it.
+
+Sizing
+~~~~~~
+
+Each partition is sized for 62 % starting utilization (cells and macros over the core)
+at an assumed 0.12 um\ :sup:`2` a cell. The macros are ``fakeram_256x64`` (16.72 x
+42.0 um), ``fakeram_256x128`` (16.72 x 84.0 um) and ``fakeram7_2048x39`` (20.33 x
+166.6 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Macros
+     - Cells and macros (um\ :sup:`2`)
+     - Outline (um)
+     - Utilization
+   * - ``ppht_accum``
+     - 62,000 x 0.12 = 7,440
+     - 16 x 702.24 = 11,235.8
+     - 18,675.8
+     - 296 x 102 = 30,192
+     - 61.9 %
+   * - ``ppht_walker``
+     - 20,000 x 0.12 = 2,400
+     - 12 x 1,404.48 = 16,853.8
+     - 19,253.8
+     - 184 x 172 = 31,648
+     - 60.8 %
+   * - Top region
+     - 22,000 x 0.12 = 2,640
+     - 2 x 3,386.98 = 6,774.0
+     - 9,414.0
+     - 110 x 172 = 18,920
+     - 49.8 %
+
+The bottom band is 172 um high, set by the 166.6 um pool SRAMs and by the walker's two
+stacked 84 um SRAMs. Above it come a 2 um gap, four partitions of height h with three
+2 um gaps between them, and a 4 um north strip, which is 184 um plus 4h. A 1:2 outline
+of width W needs 184 + 4h = 2W, and 62 % needs h = 18,675.8 / (0.62 W) = 30,122 / W.
+Together these give W = 295.7 um, which is rounded to 296 um, and h = 102 um, for an
+outline of 296 x 592 um. The walker takes the band's width beyond the top region and
+its 2 um gap, 296 - 110 - 2 = 184 um. All figures are before snapping to the placement
+grid, and they will be refined from the first synthesis.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Top region
+     - 0 to 110
+     - 0 to 172
+     - pins, loader, pool SRAMs, dispatcher, threshold, registers, synchronizers,
+       output queue
+   * - ``u_walker``
+     - 112 to 296
+     - 0 to 172
+     - pixel map, port controller, walker
+   * - ``u_accum0``
+     - 0 to 296
+     - 174 to 276
+     - accumulator partition
+   * - ``u_accum1``
+     - 0 to 296
+     - 278 to 380
+     - accumulator partition
+   * - ``u_accum2``
+     - 0 to 296
+     - 382 to 484
+     - accumulator partition
+   * - ``u_accum3``
+     - 0 to 296
+     - 486 to 588
+     - accumulator partition
+   * - North strip
+     - 0 to 296
+     - 588 to 592
+     - tie cells for ``u_accum3``'s unused north inputs
+
+The ties for ``scan_in[7:6]`` of ``u_accum1`` to ``u_accum3`` sit in the 2 um gaps
+below those partitions.
+
+Accumulator partition
+~~~~~~~~~~~~~~~~~~~~~
+
+A horizontal spine at mid-height (y 43 to 59 um in partition coordinates) holds the
+broadcast station, the lane-group input registers, the peak tree and the output
+register. The 16 SRAMs stand in eight columns, one SRAM below the spine (y 1 to 43 um)
+and one above it (y 59 to 101 um). Pairs of columns face each other across four
+lane-group channels of 38.56 um, and each channel serves the four SRAMs around it
+(lanes 4c to 4c + 3 for channel c, from 0). The west column of each pair is mirrored
+(MY) so that the SRAM pins face the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+   * - Column 0 (MY)
+     - 1.00 to 17.72
+   * - Channel 0 (feedthroughs at x = 37)
+     - 17.72 to 56.28
+   * - Column 1
+     - 56.28 to 73.00
+   * - Column 2 (MY)
+     - 75.00 to 91.72
+   * - Channel 1
+     - 91.72 to 130.28
+   * - Column 3
+     - 130.28 to 147.00
+   * - Column 4 (MY)
+     - 149.00 to 165.72
+   * - Channel 2
+     - 165.72 to 204.28
+   * - Column 5
+     - 204.28 to 221.00
+   * - Column 6 (MY)
+     - 223.00 to 239.72
+   * - Channel 3
+     - 239.72 to 278.28
+   * - Column 7
+     - 278.28 to 295.00
+
+Back-to-back columns are 2 um apart, within the 12 um limit for plain channels, and
+these gaps are blocked for placement. The feedthrough pins lie at one x on both edges,
+centred on x = 37 um in channel 0, which is above the top region. Each north pin sits
+at the same x as the south pin of the partition above that it connects to, so the
+connections between stacked partitions are straight 2 um jumps. With 110 pins on the
+south edge at 0.24 um (five M5 tracks), the group spans 26.2 um (x 23.9 to 50.1).
+
+Walker partition
+~~~~~~~~~~~~~~~~
+
+The 12 SRAMs stand in six columns of two (y 1 to 85 um and 87 to 171 um), paired across
+three channels of 25.89 um. Columns 0, 2 and 4 are mirrored (MY). The port controller
+and the walker sit in channel 0, nearest the top region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um, partition coordinates)
+   * - Column 0 (MY)
+     - 1.00 to 17.72
+   * - Channel 0 (walker, port controller)
+     - 17.72 to 43.61
+   * - Column 1
+     - 43.61 to 60.33
+   * - Column 2 (MY)
+     - 62.33 to 79.05
+   * - Channel 1
+     - 79.05 to 104.95
+   * - Column 3
+     - 104.95 to 121.67
+   * - Column 4 (MY)
+     - 123.67 to 140.39
+   * - Channel 2
+     - 140.39 to 166.28
+   * - Column 5
+     - 166.28 to 183.00
+
+The 293 pins are on the west edge, facing the top region. A column of SRAMs blocks M1
+to M4 on both sides of that edge (column 0 inside the walker and the east pool SRAM in
+the top region), so the pins are on M6, between the power straps. At 0.512 um (eight
+M6 tracks) they span 149.5 um.
+
+Top region
+~~~~~~~~~~
+
+The two pool SRAMs face a central channel. The west one (MY) spans x 2.00 to 22.33 um
+and the east one x 87.67 to 108.00 um, both from y 2.7 to 169.3 um. The loader sits by
+the ``s_axis`` pins. The dispatcher and the threshold test sit under the feedthrough
+pins of ``u_accum0``, and the registers that face the walker sit on the east side of
+the central channel. The 243 top pins are on M5 at 0.24 um, in the order given in
+interface.rst, and span 58.1 um (x 26.0 to 84.0) of the central channel.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7. Partition pins are on M5 on
+the accumulator's north and south edges and on M6 on the walker's west edge. The SRAMs
+block M1 to M4.
+
+Each partition has M1 and M2 rails under its rows and M5 and M6 straps, which also
+reach the SRAMs' M4 power pins. Its M6 straps are its power pins. The top has the same
+rails and straps in its own region, the gaps and the north strip, and M7 straps over the
+whole die that drop onto the partitions' M6 straps.
+
+Static IR drop must stay within 3 % on each rail. The drops of the two levels add, so
+the budget is split into 1.5 % inside each partition (from its M6 pins to its cells)
+and 1.5 % in the top (from the supply to the partition pins and to the top's cells).
+The macro powers used are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Macro power
+   * - ``ppht_accum``
+     - 16 x 1.5 mW
+     - 24 mW each, 96 mW for four
+   * - ``ppht_walker``
+     - 12 x 2.5 mW
+     - 30 mW
+   * - Top
+     - 2 x 3 mW
+     - 6 mW
+
+The cells' power comes from the workload's activity in the power check.
+
+Cell library
+------------
+
+Each level may use SLVT cells for at most 35 % of its cells, which keeps the whole
+design within that limit.

@@ -1,0 +1,26 @@
+# Keady-PPHT accumulator partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 124000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 1.5

@@ -1,0 +1,26 @@
+# Keady-PPHT walker partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
