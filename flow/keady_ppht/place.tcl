@@ -1,0 +1,30 @@
+# Top-level placement
+
+source flow/lib/start.tcl
+source flow/keady_ppht/setup.tcl
+foreach part {scan buffers report} { source flow/lib/$part.tcl }
+
+open_design 2_floorplan
+
+# First global placement, only to find where the flops lie. It is not timing driven, because that
+# would buffer scan enable before its own tree is built.
+global_placement -density $place_density
+
+# one chain for each clock, stitched by location, and the scan enable tree
+foreach chain $clock_chains {
+    lassign $chain clock scan_in scan_out
+    stitch_chains [flops_of_clock $clock] [list [list $scan_in $scan_out]] $scan_bands
+}
+build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
+
+# place again with the chains, then repair and legalize
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place

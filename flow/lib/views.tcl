@@ -1,0 +1,21 @@
+# Partition views for the top
+
+source flow/lib/start.tcl
+source flow/$level/setup.tcl
+set corner $::env(CORNER)
+
+# one corner per session, constraints without driving cells
+set sdc $build/views.sdc
+read_views $corner $macros $blocks
+read_db $build/3_place.odb
+read_sdc $sdc
+set_wire_values
+estimate_parasitics -placement
+
+set name [string tolower $corner]
+write_timing_model -library_name ${level}_$name $build/${level}_$name.lib
+puts "views: wrote $build/${level}_$name.lib"
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    puts "views: wrote $build/$level.lef"
+}
