@@ -1,0 +1,39 @@
+# Keady-PPHT build
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all model unit bench mutants early check ci signoff clean
+all: place-all
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# Run the unit testbenches
+unit:
+	@for script in tests/unit/*/run.sh; do echo "unit: $$script"; SIMULATION="$(SIMULATION)" bash $$script || exit 1; done
+
+# Run the testbench, then its mutants, through sign-off's function checks
+bench:
+	signoff run signoff/keady_ppht.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/keady_ppht.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants
+
+# Check each level's constraints and taps before routing
+early: place-all
+	signoff run signoff/ppht_accum.toml --early $(BUILD)/ppht_accum/3_place.def -j 4 --out $(BUILD)/signoff/early_ppht_accum
+	signoff run signoff/ppht_walker.toml --early $(BUILD)/ppht_walker/3_place.def -j 4 --out $(BUILD)/signoff/early_ppht_walker
+	signoff run signoff/keady_ppht.toml --early $(BUILD)/keady_ppht/3_place.def -j 4 --out $(BUILD)/signoff/early_keady_ppht
+
+# Hold the placed design to the floorplan and scan targets
+check: place-all
+	python3 scripts/check_floorplan.py --build $(BUILD)
+
+# Continuous integration
+ci: bench mutants unit place-all early check
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,84 @@
+# Accumulator partition sign-off configuration
+include = "signoff/ppht_accum.limits.toml"
+design = "designs/ppht_accum.json"
+
+[files]
+synth = "build/ppht_accum/1_synth.v"
+def = "build/ppht_accum/6_final.def"
+gds = "build/ppht_accum/6_final.gds"
+
+# Port budgets of the partition, derived in doc/plan.rst
+[[timing.port]]
+name = ["bc_in_*", "pk_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["bc_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.114]
+
+[[timing.port]]
+name = ["pk_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.514]
+
+[[timing.port]]
+name = ["clk_out"]
+modes = ["func"]
+output_ns = [0.0, 0.593]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rst_n_out"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["acc_id_in"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["acc_id_out"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.143]
+output_ns = [0.0, 0.143]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppht_accum.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppht_accum.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_fwd_out*", "scan_ret_in*", "scan_en_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
