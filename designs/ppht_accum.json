@@ -73,7 +73,9 @@
   "spec": "doc/plan.rst",
   "model": "model/ppht_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {

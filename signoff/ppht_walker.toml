@@ -43,6 +43,15 @@ sdc = ["constraints/ppht_walker.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# SRAMs of the rest of the design, which the top's bench instantiates around this partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
