@@ -35,7 +35,7 @@ change to the architecture is reviewed the same way and added here.
      - serious
      - The ``reg_clk`` half is held in reset by either reset, and the outcome of a
        request across each reset is specified
-     - reset runs
+     - resets (seeds 5 and 6), reg_resets (seeds 7 and 8)
    * - R4
      - The peak return from ``u_accum3`` pays the clock feedthrough twice
      - serious
@@ -47,7 +47,7 @@ change to the architecture is reviewed the same way and added here.
      - moderate
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are gated by the
        asynchronously asserted synchronizer output
-     - reset runs
+     - resets (seeds 5 and 6)
    * - R6
      - A register write in mid-frame changes results at a cycle that the model cannot
        know
@@ -80,13 +80,14 @@ change to the architecture is reviewed the same way and added here.
      - serious
      - Each broadcast launches on an even edge, at least 8 cycles (16 at 8 lanes)
        after the one before
-     - workload, saturate
+     - the top's unit bench (an assertion on every broadcast's edge and spacing), the
+       accumulator's unit bench (spacings of 8 to 40 cycles)
    * - S2
      - The upper accumulator partitions are still in reset when the first clear
        arrives
      - serious
      - A reset hold of 8 cycles with ``s_axis_tready`` low and the dispatcher idle
-     - reset runs
+     - resets (seeds 5 and 6)
    * - S3
      - A discarded decision can lose a whole segment
      - serious
@@ -103,7 +104,7 @@ change to the architecture is reviewed the same way and added here.
      - moderate
      - A captured request completes in the ``clk`` half exactly once, without
        ``reg_ack``
-     - reset runs
+     - reg_resets (seeds 7 and 8)
 
 The testbench's reset runs assert each reset alone in mid-traffic, ``rst_n`` at
 several offsets from the clock edge, a reset across a register request in flight, and an
