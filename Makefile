@@ -8,6 +8,7 @@ THREADS ?= 8
 all: place-all
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 include model/model.mk
 
@@ -28,9 +29,10 @@ early: place-all
 	signoff run signoff/ppht_walker.toml --early $(BUILD)/ppht_walker/3_place.def -j 4 --out $(BUILD)/signoff/early_ppht_walker
 	signoff run signoff/keady_ppht.toml --early $(BUILD)/keady_ppht/3_place.def -j 4 --out $(BUILD)/signoff/early_keady_ppht
 
-# Hold the placed design to the floorplan and scan targets
+# Hold the placed design to the floorplan and scan targets, shift every chain, and look for unknowns after reset
 check: place-all
 	python3 scripts/check_floorplan.py --build $(BUILD)
+	$(MAKE) scan-shift four-state
 
 # Continuous integration
 ci: bench mutants unit place-all early check
