@@ -18,7 +18,7 @@ unit:
 
 # Run the testbench, then its mutants, through sign-off's function checks
 bench:
-	signoff run signoff/keady_ppht.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+	signoff run signoff/keady_ppht.toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run signoff/keady_ppht.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants
