@@ -78,7 +78,8 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=reg_resets +seed=7",
-      "+test=reg_resets +seed=8"
+      "+test=reg_resets +seed=8",
+      "+test=sensitive"
     ]
   },
   "spec": "doc/plan.rst",

@@ -453,7 +453,8 @@ the release.
        is undone by the reset. Registers and counters return to their reset values.
    * - ``rst_n`` released
      - ``s_axis_tready`` stays low for 2 edges of synchronizer delay and a reset hold
-       of 8 cycles, then rises with the block idle.
+       of 8 cycles, then rises with the block idle. Counted from the first ``clk`` edge
+       after ``rst_n`` rises as edge 1, the first beat can be accepted at edge 12.
      - The port accepts requests 2 ``reg_clk`` edges after both resets are released.
    * - ``reg_rst_n`` asserted
      - not affected

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 import argparse
+import collections
 import dataclasses
 import os
 import sys
@@ -540,6 +541,231 @@ def check_small(case):
     return frame
 
 
+# sensitive: every lane of every partition decides hits
+
+# Frame k holds one group of six pixels for every angle a with a % 8 == k.
+# The pixels of a group share one bin at their angle and at no lower angle.
+# Three sit within 1/32 of a bin above the bin's lower edge, the first of
+# them as near the image border as the strip allows, and three within 1/32
+# below its upper edge, so that an address error of that size at any angle
+# splits the group and takes its hit away. No group pixel lies on another
+# group's bin, so that the groups of a frame do not take each other's
+# pixels. Seed 1 was found with --search sensitive.
+SENSITIVE_SEED = 0x00000001
+SENSITIVE_FRAMES = 8
+SENSITIVE_GROUP = 6
+SENSITIVE_SPACINGS = (24, 48, 96)
+EDGE_MARGIN = 128
+
+
+def lane_of(angle):
+    return angle // 64, (angle % 64) // 4
+
+
+def scaled_rho(x, y, angle):
+    cos_term, sin_term = model.ANGLE_TABLE[angle]
+    return cos_term * (x - 256) + sin_term * (y - 192)
+
+
+def edge_strip(angle, bin_index, upper):
+    # list the pixels within EDGE_MARGIN of the lower or upper edge of a bin
+    cos_term, sin_term = model.ANGLE_TABLE[angle]
+    base = (bin_index - 256) * 4096
+    low, high = (base + 4096 - EDGE_MARGIN, base + 4096) if upper else (base, base + EDGE_MARGIN)
+    pixels = []
+    if abs(sin_term) >= abs(cos_term):
+        for x in range(model.WIDTH):
+            rest = cos_term * (x - 256)
+            first = -((rest - low) // sin_term) + 192
+            last = -((rest - high) // sin_term) + 191
+            pixels += [(x, y) for y in range(max(first, 0), min(last, model.HEIGHT - 1) + 1)]
+    else:
+        for y in range(model.HEIGHT):
+            rest = sin_term * (y - 192)
+            if cos_term > 0:
+                first = -((rest - low) // cos_term) + 256
+                last = -((rest - high) // cos_term) + 255
+            else:
+                first = (high - rest) // cos_term + 257
+                last = (low - rest) // cos_term + 256
+            pixels += [(x, y) for x in range(max(first, 0), min(last, model.WIDTH - 1) + 1)]
+    return pixels
+
+
+def shared_angles(pixels):
+    return [angle for angle in range(model.ANGLES)
+            if len({model.rho_bin(x, y, angle) for x, y in pixels}) == 1]
+
+
+def border_distance(pixel):
+    x, y = pixel
+    return min(x, model.WIDTH - 1 - x, y, model.HEIGHT - 1 - y)
+
+
+def spread_pick(candidates, random, count, chosen, spacing, border_first=False):
+    def apart(pixel):
+        return all(abs(pixel[0] - other[0]) + abs(pixel[1] - other[1]) >= spacing
+                   for other in chosen)
+
+    picked = 0
+    if border_first and candidates:
+        nearest = min(candidates, key=border_distance)
+        if apart(nearest):
+            chosen.append(nearest)
+            picked += 1
+    for _ in range(4 * len(candidates)):
+        if picked == count:
+            break
+        pixel = candidates[random.below(len(candidates))]
+        if apart(pixel):
+            chosen.append(pixel)
+            picked += 1
+    return picked == count
+
+
+def line_group(angle, random, spacing):
+    # fall back to pixels spread along a line through a random point
+    cos_term, sin_term = model.ANGLE_TABLE[angle]
+    length = (cos_term ** 2 + sin_term ** 2) ** 0.5
+    centre_x = random.below(model.WIDTH)
+    centre_y = random.below(model.HEIGHT)
+    pixels = []
+    for step in range(SENSITIVE_GROUP):
+        offset = (step - (SENSITIVE_GROUP - 1) / 2) * spacing
+        pixels.append((round(centre_x - offset * sin_term / length),
+                       round(centre_y + offset * cos_term / length)))
+    return pixels
+
+
+def group_fits(angle, pixels, lines, taken):
+    if len(set(pixels)) < SENSITIVE_GROUP:
+        return False
+    if any(not (0 <= x < model.WIDTH and 0 <= y < model.HEIGHT) for x, y in pixels):
+        return False
+    shared = shared_angles(pixels)
+    if not shared or shared[0] != angle or len(shared) > 3:
+        return False
+    bin_index = model.rho_bin(*pixels[0], angle)
+    if (angle, bin_index) in lines:
+        return False
+    if any((line_angle, model.rho_bin(x, y, line_angle)) in lines
+           for line_angle, _ in lines for x, y in pixels):
+        return False
+    return all(model.rho_bin(x, y, angle) != bin_index for x, y in taken)
+
+
+def sensitive_group(angle, random, lines, taken):
+    # Near the axes and the diagonals a bin edge strip holds too few pixels,
+    # so those angles take a plain line group.
+    for spacing in SENSITIVE_SPACINGS:
+        for _ in range(100):
+            bin_index = 40 + random.below(432)
+            pixels = []
+            if not spread_pick(edge_strip(angle, bin_index, False), random,
+                               SENSITIVE_GROUP - SENSITIVE_GROUP // 2, pixels, spacing, True):
+                continue
+            if not spread_pick(edge_strip(angle, bin_index, True), random,
+                               SENSITIVE_GROUP // 2, pixels, spacing):
+                continue
+            if group_fits(angle, pixels, lines, taken):
+                return pixels
+    for _ in range(400):
+        pixels = line_group(angle, random, 6 + random.below(60))
+        if group_fits(angle, pixels, lines, taken):
+            return pixels
+    return None
+
+
+def sensitive_case(seed=SENSITIVE_SEED):
+    random = Random(seed)
+    beats = []
+    configs = []
+    for frame in range(SENSITIVE_FRAMES):
+        canvas = Canvas()
+        lines = set()
+        for angle in range(frame, model.ANGLES, SENSITIVE_FRAMES):
+            pixels = sensitive_group(angle, random, lines, canvas.pixels)
+            require(pixels is not None, f"no group for angle {angle}")
+            lines.add((angle, model.rho_bin(*pixels[0], angle)))
+            for pixel in pixels:
+                canvas.point(*pixel)
+        beats += frame_beats(canvas.words())
+        configs.append(model.Config(threshold=SENSITIVE_GROUP, min_length=1, max_gap=0,
+                                    seed=seed * 0x10001 + frame))
+    return Case("sensitive", beats, configs,
+                [f"{SENSITIVE_FRAMES} frames. Frame k holds a group of {SENSITIVE_GROUP} pixels "
+                 f"for every angle a with a % {SENSITIVE_FRAMES} == k, at threshold "
+                 f"{SENSITIVE_GROUP}, minimum length 1 and maximum gap 0.",
+                 "The pixels of a group share one bin at their angle, half of them within "
+                 "1/32 of a bin of each edge."])
+
+
+def frame_alone(case, frame, mutation=model.NO_MUTATION):
+    first = frame * model.FRAME_BEATS
+    beats = case.beats[first:first + model.FRAME_BEATS]
+    return outputs(model.run_stream(beats, [case.configs[frame]], TIMING, mutation))
+
+
+def edge_faults(case, frame, angle, upper):
+    # move every pixel of the frame that lies within EDGE_MARGIN of a bin edge
+    first = frame * model.FRAME_BEATS
+    load = model.load_frame([data for _, _, data in case.beats[first:first + model.FRAME_BEATS]])
+    faults = []
+    for x, y in load.pool:
+        residue = scaled_rho(x, y, angle) % 4096
+        bin_index = model.rho_bin(x, y, angle)
+        if upper and residue >= 4096 - EDGE_MARGIN and bin_index < model.BINS - 1:
+            faults.append((x, y, angle, bin_index + 1))
+        elif not upper and residue < EDGE_MARGIN and bin_index > 0:
+            faults.append((x, y, angle, bin_index - 1))
+    return tuple(faults)
+
+
+def lane_histogram(result):
+    lanes = collections.Counter()
+    for frame in result.frames:
+        for hit in frame.hits:
+            lanes[lane_of(hit.launch.peak_angle)] += 1
+    return lanes
+
+
+def sensitive_condition(case):
+    result = run(case)
+    angles = {hit.launch.peak_angle for frame in result.frames for hit in frame.hits}
+    lanes = lane_histogram(result)
+    if len(lanes) < 64 or len(angles) < 240:
+        return None
+    return result, angles, lanes
+
+
+def check_sensitive(case):
+    found = sensitive_condition(case)
+    require(found is not None, "some lane decides no hit, or fewer than 240 angles hit")
+    result, angles, lanes = found
+    for partition in range(4):
+        counts = " ".join(f"{lanes[(partition, lane)]:2d}" for lane in range(16))
+        case.notes.append(f"Hits of partition {partition} by lane: {counts}")
+    case.notes.append(f"{len(angles)} of 256 angles decide a hit. A bin error of 1/32 of a bin, "
+                      f"up or down, at the angles of any one lane changes the expected output.")
+
+    # show that a small address error in each lane changes the output
+    reference = [frame_alone(case, frame) for frame in range(SENSITIVE_FRAMES)]
+    for partition in range(4):
+        for lane in range(16):
+            base = 64 * partition + 4 * lane
+            for upper in (True, False):
+                seen = False
+                for angle in range(base, base + 4):
+                    frame = angle % SENSITIVE_FRAMES
+                    mutation = model.Mutation(wrong_bins=edge_faults(case, frame, angle, upper))
+                    if frame_alone(case, frame, mutation) != reference[frame]:
+                        seen = True
+                        break
+                require(seen, f"a bin error {'up' if upper else 'down'} in partition {partition} "
+                              f"lane {lane} leaves the output unchanged")
+    return result.frames[0]
+
+
 CASES = [
     (workload_case, check_workload),
     (r1_case, check_r1),
@@ -553,6 +779,7 @@ CASES = [
     (c3_case, check_c3),
     (c4_case, check_c4),
     (small_case, check_small),
+    (sensitive_case, check_sensitive),
 ]
 
 
@@ -594,12 +821,24 @@ def search_c4():
     return None
 
 
+def search_sensitive():
+    for seed in range(1, 50):
+        case = sensitive_case(seed)
+        try:
+            check_sensitive(case)
+        except AssertionError:
+            continue
+        return f"SENSITIVE_SEED = {seed:#010x}"
+    return None
+
+
 SEARCHES = {
     "r1_next_on_line": search_r1,
     "r10_pop_walk_word": search_r10,
     "saturate": search_saturate,
     "c3_discarded_hit": search_c3,
     "c4_corridor": search_c4,
+    "sensitive": search_sensitive,
 }
 
 

@@ -9,7 +9,9 @@ module keady_ppht_tb;
   localparam int OUTPUT_WORDS = 8192;
   localparam int MOST_FRAMES = 16;
   localparam int LATENCY_BOUND = 25;
-  localparam int HOLD_EDGES = 9;
+  // The first edge after rst_n rises that can take a beat: two synchronizer edges, the hold of 8 cycles, and one
+  // more for the registered s_axis_tready.
+  localparam int READY_EDGE = 12;
   localparam int MOST_ERRORS = 10;
   localparam int ACK_WAIT = 200;
 
@@ -438,7 +440,7 @@ module keady_ppht_tb;
     idle_cycles = 0;
     if (reset_window)
       return;
-    if (edges_since_release <= HOLD_EDGES)
+    if (edges_since_release < READY_EDGE)
       fail($sformatf("a beat was accepted %0d edges after rst_n was released, inside the reset hold", edges_since_release));
     if (feed_next >= input_count) begin
       fail("a beat was accepted that the bench never offered");
@@ -457,6 +459,18 @@ module keady_ppht_tb;
       dropped_since_reset++;
     end
     feed_next++;
+  endtask
+
+  // check the end of the reset hold to the edge
+  task automatic watch_reset_hold();
+    if (!checks_on || reset_window || edges_since_release > READY_EDGE)
+      return;
+    if (edges_since_release < READY_EDGE && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is %b %0d edges after rst_n was released, inside the reset hold", s_axis_tready,
+                     edges_since_release));
+    if (edges_since_release == READY_EDGE && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is %b %0d edges after rst_n was released, where the reset hold has ended",
+                     s_axis_tready, edges_since_release));
   endtask
 
   task automatic drive_input_port();
@@ -578,6 +592,7 @@ module keady_ppht_tb;
     else if (edges_since_release < 1000000)
       edges_since_release++;
 
+    watch_reset_hold();
     watch_input_port();
     watch_output_port();
     drive_input_port();
@@ -954,9 +969,7 @@ module keady_ppht_tb;
       @(posedge reg_clk);
     #(random_ns(STREAM_MAIN, 0.1, 3.9));
     reg_rst_n = 1'b1;
-    #(random_ns(STREAM_MAIN, 0.1, 2.0));
-    rst_n = 1'b1;
-    note("reset released");
+    release_rst_n();
   endtask
 
   // wait into the load phase
@@ -990,7 +1003,9 @@ module keady_ppht_tb;
     note("rst_n asserted");
   endtask
 
+  // Release between two clk edges, so that the bench and the synchronizer count the same edges.
   task automatic release_rst_n();
+    @(posedge clk);
     #(random_ns(STREAM_MAIN, 0.05, clk_period_ns - 0.05));
     rst_n = 1'b1;
     note("rst_n released");
