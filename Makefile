@@ -10,6 +10,7 @@ all: place-all
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/equiv.mk
 include model/model.mk
 
 # Run the unit testbenches
@@ -35,7 +36,7 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit place-all early check
+ci: bench mutants unit place-all early check equiv-all
 
 clean:
 	rm -rf $(BUILD)/*
