@@ -83,6 +83,10 @@ set_output_delay {*}$register_side -min 0 [get_ports {scan_out[11]}]
 # Chains 0 to 7 return through up to three partitions without a register, so their setup is checked
 # in shift mode alone. Hold stays checked.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+# Each scan input feeds only the scan inputs of flops, which are ignored while scan enable is low. Chains
+# 2 to 7 pass up to three partitions without a register before their first flop, so their setup is
+# likewise checked in shift mode alone. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # asynchronous resets
 # rst_n and reg_rst_n are asserted at any time and released through two-stage reset synchronizers,

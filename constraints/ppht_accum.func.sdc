@@ -59,6 +59,10 @@ set_input_delay {*}$outside -max 300 [get_ports {acc_id_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {acc_id_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {acc_id_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {acc_id_out[*]}]
+# The index never changes while the clock runs, since the top ties it to 0 at u_accum0 and each copy
+# adds a constant 1. Its +1 from acc_id_in to acc_id_out therefore has no setup check, which the clock
+# latency's derates alone would fail within a 93 ps share. Hold stays checked.
+set_false_path -setup -from [get_ports {acc_id_in[*]}] -to [get_ports {acc_id_out[*]}]
 
 # scan
 set scan_in_ports [get_ports {scan_en scan_in[*] scan_ret_in[*]}]

@@ -2,7 +2,7 @@
 
 source flow/lib/start.tcl
 source flow/keady_ppht/setup.tcl
-foreach part {macros pins taps scan report} { source flow/lib/$part.tcl }
+foreach part {macros pins buffers taps scan report} { source flow/lib/$part.tcl }
 source flow/keady_ppht/grid.tcl
 
 open_design netlist
@@ -40,6 +40,13 @@ place_pins_at $south [spread_offsets [llength $south] $first_x $last_x 0.048 0.0
 # taps and power grid
 place_taps 25 $macro_halo
 top_grid
+
+# clock roots
+# Each clock starts from one small root buffer beside its pin, so that the port drives little wire
+# before and after the tree is built.
+foreach clock {clk reg_clk} {
+    split_port_loads $clock $clock_port_cell
+}
 
 # scan flops
 swap_scan_flops scan_en

@@ -20,7 +20,11 @@ proc top_grid {} {
     add_pdn_connect -grid core -layers {M5 M6}
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ppht_accum ppht_walker}
+    # The core straps stop 1.2 um short of the partitions, and 1.0 um on the west where the top region's
+    # rows end, so that the top's wires can reach the partition pins on the facing edge without running
+    # beside a strap end. The top row of the south band ends 1.2 um below u_accum0 and keeps its straps.
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ppht_accum ppht_walker} \
+        -halo {1.0 1.2 1.2 1.2}
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
     define_pdn_grid -name pool -voltage_domains CORE -macro -cells {fakeram7_2048x39} -halo {1.0 1.0 1.0 1.0}

@@ -58,8 +58,59 @@ proc build_buffer_tree {net leaf_cell trunk_cell leaf_size trunk_size prefix} {
     puts "tree: [$net getName] gets $made buffers in $level levels"
 }
 
+# Fix a cell at the free site nearest to {x y} in microns, in the rows within reach of y, clear of the
+# cells already placed there (taps and other fixed buffers)
+proc fix_at_site {inst x y {reach_rows 10}} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set target_x [ord::microns_to_dbu $x]
+    set target_y [ord::microns_to_dbu $y]
+    set placed {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+        set box [$other getBBox]
+        lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set best {}
+    set best_distance -1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+        if {$row_distance > $reach_rows * [$box dy]} continue
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach other $placed {
+            lassign $other x0 y0 x1 y1
+            if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+            lappend taken [list $x0 $x1]
+        }
+        set column [expr {round(double($target_x - [$box xMin]) / $site)}]
+        for {set step 0} {$step < 400} {incr step} {
+            set candidate [expr {[$box xMin] + ($column + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $site}]
+            if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+            set clear 1
+            foreach span $taken {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} { set clear 0; break }
+            }
+            if {!$clear} continue
+            set distance [expr {abs($candidate - $target_x) + $row_distance}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [list $candidate [$box yMin] [$row getOrient]]
+                set best_distance $distance
+            }
+            break
+        }
+    }
+    if {![llength $best]} { error "buffers: no free site for [$inst getName] near $x $y" }
+    lassign $best spot_x spot_y orient
+    $inst setOrient $orient
+    $inst setLocation $spot_x $spot_y
+    $inst setPlacementStatus FIRM
+}
+
 # Replace the buffer between two ports with a chain of count buffers spaced evenly on the straight line
-# between their pins, kept from later repair so that the feedthrough delay stays as built
+# between their pins. The chain is fixed in place and kept from later repair, so that the feedthrough
+# delay stays as built.
 proc buffer_feedthrough {from_port to_port count cell} {
     set block [ord::get_db_block]
     set from_net [[$block findBTerm $from_port] getNet]
@@ -75,32 +126,36 @@ proc buffer_feedthrough {from_port to_port count cell} {
     lassign [pin_center $from_port] x0 y0
     lassign [pin_center $to_port] x1 y1
     set master [[ord::get_db] findMaster $cell]
+    set base [string map {[ _ ] _} $to_port]
+    set chain_nets {}
     set previous $from_net
     for {set index 1} {$index <= $count} {incr index} {
-        set buffer [odb::dbInst_create $block $master "${to_port}_feedthrough_$index"]
+        set buffer [odb::dbInst_create $block $master "${base}_feedthrough_$index"]
         [$buffer findITerm A] connect $previous
         if {$index == $count} {
             set previous $to_net
         } else {
-            set previous [odb::dbNet_create $block "${to_port}_feedthrough_$index"]
+            set previous [odb::dbNet_create $block "${base}_feedthrough_$index"]
         }
         [$buffer findITerm Y] connect $previous
+        lappend chain_nets [$previous getName]
         set share [expr {double($index) / ($count + 1)}]
-        $buffer setLocation [ord::microns_to_dbu [expr {$x0 + $share * ($x1 - $x0)}]] \
-            [ord::microns_to_dbu [expr {$y0 + $share * ($y1 - $y0)}]]
-        $buffer setPlacementStatus PLACED
+        fix_at_site $buffer [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
         set_dont_touch [get_cells [$buffer getName]]
     }
+    foreach net $chain_nets { set_dont_touch [get_nets $net] }
     puts "feedthrough: $from_port to $to_port through $count $cell"
 }
 
-# Give a clock port one root buffer next to its pin for all loads but the feedthrough chains, so that the
-# port's own net stays short before the tree is built
-proc split_clock_root {clock_port cell} {
+# Give an input port one buffer next to its pin for all loads but the feedthrough chains. The buffer is
+# fixed there and the port's own net is kept from repair, so that the port drives two short wires and
+# the chain's delay stays as built. Returns the buffer's output net.
+proc split_port_loads {port cell} {
     set block [ord::get_db_block]
-    set net [[$block findBTerm $clock_port] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${clock_port}_root"]
-    set output [odb::dbNet_create $block "${clock_port}_root"]
+    set net [[$block findBTerm $port] getNet]
+    set base [string map {[ _ ] _} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${base}_root"]
+    set output [odb::dbNet_create $block "${base}_root"]
     set moved 0
     foreach iterm [$net getITerms] {
         if {[string match *_feedthrough_* [[$iterm getInst] getName]]} continue
@@ -110,8 +165,9 @@ proc split_clock_root {clock_port cell} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    lassign [pin_center $clock_port] x y
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + 2.0}]]
-    $buffer setPlacementStatus PLACED
-    puts "clock: $clock_port root buffer drives $moved pins"
+    lassign [pin_center $port] x y
+    fix_at_site $buffer $x [expr {$y + 2.0}]
+    set_dont_touch [get_nets [$net getName]]
+    puts "buffers: $port drives $moved pins through [$buffer getName]"
+    return $output
 }

@@ -17,13 +17,21 @@ foreach block {ppht_accum ppht_walker} {
 }
 read_def $::env(BUILD)/$::env(LEVEL)/$::env(STAGE).def
 
-# Draw the outlines of macros and the density of placed cells on a 4 um grid. Single cells, pins and
-# wires are too small to be drawn at this scale.
+# The placement picture shows macro outlines and the density of placed cells on a 4 um grid, since single
+# cells are too small to see at this scale. The final picture shows cells, macros and signal wires, with
+# the supply grid and the fill left out.
 gui::set_display_controls "Layers/*" visible false
-gui::set_heatmap Placement GridX 4.0
-gui::set_heatmap Placement GridY 4.0
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(VIEW)] && $::env(VIEW) eq "layout"} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+} else {
+    gui::set_heatmap Placement GridX 4.0
+    gui::set_heatmap Placement GridY 4.0
+    gui::set_heatmap Placement rebuild
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # An offscreen session has no window to take the area from, so the die is named. The longer side of
 # the picture is 800 pixels.

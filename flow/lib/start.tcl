@@ -24,8 +24,10 @@ proc cell_liberty {corner} {
     return $files
 }
 
-# LEF and Liberty of the kit, the SRAMs and the hardened blocks
-proc read_views {corner macros blocks} {
+# LEF and Liberty of the kit, the SRAMs and the hardened blocks, at one corner or several. The SRAMs
+# have one typical view, which serves every corner.
+proc read_views {corners macros blocks} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
         read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -36,14 +38,17 @@ proc read_views {corner macros blocks} {
     foreach block $blocks {
         read_lef $::env(BUILD)/$block/$block.lef
     }
-    foreach lib [cell_liberty $corner] {
-        read_liberty $lib
-    }
-    foreach block $blocks {
-        read_liberty $::env(BUILD)/$block/${block}_[string tolower $corner].lib
-    }
-    foreach macro $macros {
-        read_liberty $::nldm_dir/$macro.lib
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [cell_liberty $corner] {
+            read_liberty {*}$scope $lib
+        }
+        foreach block $blocks {
+            read_liberty {*}$scope $::env(BUILD)/$block/${block}_[string tolower $corner].lib
+        }
+        foreach macro $macros {
+            read_liberty {*}$scope $::nldm_dir/$macro.lib
+        }
     }
 }
 
@@ -54,9 +59,10 @@ proc set_wire_values {} {
 }
 
 # Open a stage's database, or the netlist for the first stage
-proc open_design {from} {
+proc open_design {from {corners SS}} {
     global level build sdc macros blocks
-    read_views SS $macros $blocks
+    set ::corners $corners
+    read_views $corners $macros $blocks
     if {$from eq "netlist"} {
         read_verilog $build/1_synth.v
         link_design $level

@@ -4,13 +4,14 @@ source flow/lib/start.tcl
 source flow/$level/setup.tcl
 set corner $::env(CORNER)
 
-# one corner per session, constraints without driving cells
+# one corner per session, extracted wires, and constraints without driving cells
 set sdc $build/views.sdc
+set ::clock_tree_built 1
 read_views $corner $macros $blocks
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 read_sdc $sdc
-set_wire_values
-estimate_parasitics -placement
+read_spef $build/6_final.spef
+set_propagated_clock [all_clocks]
 
 set name [string tolower $corner]
 write_timing_model -library_name ${level}_$name $build/${level}_$name.lib

@@ -76,15 +76,24 @@ set paired_offsets [lrange $offsets [llength $south_only] [expr {[llength $south
 place_pins_at $north $paired_offsets north M5
 check_pin_partners $south $north [llength $south_only]
 
-# clock feedthrough and root
-# clk_out gets a chain of three buffers straight up the channel, about 25 um apart, and the
-# partition's own clock starts from one root buffer beside the pin.
-buffer_feedthrough clk clk_out 3 BUFx4f_ASAP7_75t_SL
-split_clock_root clk BUFx12f_ASAP7_75t_R
-
 # taps and power grid
 place_taps 25 $macro_halo
 partition_grid
+
+# clock feedthrough and root
+# clk_out gets a chain of two buffers straight up the channel, about 31 um apart, and the
+# partition's own clock starts from one small root buffer beside the pin, so that the port drives
+# little wire. They are placed after the taps to find free sites.
+buffer_feedthrough clk clk_out 2 $feedthrough_cell
+split_port_loads clk $clock_port_cell
+
+# broadcast feedthroughs
+# Each broadcast bit passes the partition through a chain built as the clock's, so that it reaches the
+# partition above no earlier than the clock does, and it keeps the hold that the port budgets ask for.
+foreach bit [expand_bits {bc_in_valid bc_in_op[1..0] bc_in_x[8..0] bc_in_y[8..0]}] {
+    buffer_feedthrough $bit [string map {bc_in bc_out} $bit] 2 $feedthrough_cell
+    split_port_loads $bit $broadcast_port_cell
+}
 
 # scan flops
 swap_scan_flops scan_en

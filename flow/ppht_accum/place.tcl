@@ -15,6 +15,9 @@ set flops [flops_of_clock clk]
 stitch_chains $flops $scan_ports $scan_bands
 build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
 
+# A buffer at each port that switches, so that the port drives one short wire
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # place again with the chains, then repair and legalize
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -24,5 +24,29 @@ set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set scan_bands 8
 
 # placement
+set port_buffer_cell BUFx2_ASAP7_75t_SL
 set place_density 0.60
 set setup_margin 0
+
+# clock feedthrough and tree
+set feedthrough_cell BUFx6f_ASAP7_75t_SL
+set clock_port_cell BUFx6f_ASAP7_75t_SL
+set broadcast_port_cell BUFx4f_ASAP7_75t_SL
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_cells {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_skew 20
+set hold_margin 10
+# On extracted wires the repair aims at half that, since the layout tool read hold 0 to 2 ps below
+# sign-off there, and flat timing across the levels has read hold inside a block 4 to 6 ps worse.
+set routed_hold_margin 5
+
+# routing
+# Global routing used a fifth of the tracks at most (M3) with the platform's share of 0.25 on every
+# layer, and left one gcell edge in the spine one track over the derated capacity, with tracks free, so
+# that share is kept.
+set layer_adjustments {M2-M6 0.25}
+set top_layer M6
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

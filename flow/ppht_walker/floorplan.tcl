@@ -51,6 +51,11 @@ place_pins_at $west [spread_offsets [llength $west] [expr {$core_bottom + 1.0}] 
 place_taps 25 $macro_halo
 partition_grid
 
+# clock root
+# The partition's clock starts from one small root buffer beside the pin, so that the port drives
+# little wire before and after the tree is built.
+split_port_loads clk $clock_port_cell
+
 # scan flops
 swap_scan_flops scan_en
 

@@ -1,0 +1,33 @@
+# Walker partition clock tree
+
+source flow/lib/start.tcl
+source flow/ppht_walker/setup.tcl
+foreach part {clock report} { source flow/lib/$part.tcl }
+
+open_design 3_place {SS FF}
+estimate_parasitics -placement
+
+# register tree
+# The tree starts below the root buffer beside the clock pin, and the SRAM clock pins are sinks of it,
+# each on a leaf buffer of its own.
+set_cts_config -skip_nets clk
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_skew
+set_propagated_clock [all_clocks]
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_stage 4_clock_built
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_clock
+save_stage 4_clock
