@@ -42,6 +42,12 @@ module ppht_output_queue (
   wire [1:0] count_d = count_q + {1'b0, push} - {1'b0, refill};
   wire [63:0] incoming = eof_push ? eof_data : {10'd0, sg_length, sg_angle, sg_y1, sg_x1, sg_y0, sg_x0};
 
+  // Read the ring by an explicit select, so that the unused pointer value 3
+  // reads slot 0 instead of an unknown. An unknown there leaves the
+  // equivalence proof of the top without an answer.
+  wire [63:0] ring_data_head = (read_q == 2'd2) ? ring_data_q[2] : (read_q == 2'd1) ? ring_data_q[1] : ring_data_q[0];
+  wire ring_last_head = (read_q == 2'd2) ? ring_last_q[2] : (read_q == 2'd1) ? ring_last_q[1] : ring_last_q[0];
+
   // step a ring pointer
   function [1:0] next_slot;
     input [1:0] slot;
@@ -69,7 +75,7 @@ module ppht_output_queue (
       sent_q <= pop & head_last_q;
       if (refill) begin
         head_valid_q <= 1'b1;
-        head_last_q <= ring_last_q[read_q];
+        head_last_q <= ring_last_head;
       end else if (pop) begin
         head_valid_q <= 1'b0;
         head_last_q <= 1'b0;
@@ -83,7 +89,7 @@ module ppht_output_queue (
       ring_last_q[write_q] <= eof_push;
     end
     if (m_axis_tready || !head_valid_q)
-      head_data_q <= ring_data_q[read_q];
+      head_data_q <= ring_data_head;
   end
 
   assign sg_ready = ready_q;
