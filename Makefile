@@ -4,13 +4,14 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all model unit bench mutants early check ci signoff clean
+.PHONY: all model unit bench mutants early check ci signoff signoff-levels clean
 all: place-all
 
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/hier.mk
 include model/model.mk
 
 # Run the unit testbenches
@@ -37,6 +38,16 @@ check: place-all
 
 # Continuous integration
 ci: bench mutants unit place-all early check equiv-all
+
+# Sign off every level, the partitions first, then run the checks across the levels
+signoff: final-all
+	$(MAKE) signoff-levels
+	$(MAKE) check equiv-all flat-timing clock-report ir-sum
+
+signoff-levels:
+	signoff run signoff/ppht_accum.toml -j 4
+	signoff run signoff/ppht_walker.toml -j 4
+	signoff run signoff/keady_ppht.toml -j 4
 
 clean:
 	rm -rf $(BUILD)/*

@@ -170,7 +170,7 @@ Run times
 Step                                Wall time
 ==================================  ==========
 extraction of the three levels      42 to 52 s
-make flat-timing (four sessions)    47 to 73 s
+make flat-timing (four sessions)    47 to 74 s
 make clock-report (eight sessions)  35 to 43 s
 make hier-faults                    102 to 116 s
 ==================================  ==========
