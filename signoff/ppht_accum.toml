@@ -23,10 +23,18 @@ name = ["pk_out_*"]
 modes = ["func"]
 output_ns = [0.0, 0.514]
 
+# clk_out is the clock itself on its way to the partition above, so its budget counts from the clock pin
 [[timing.port]]
 name = ["clk_out"]
 modes = ["func"]
 output_ns = [0.0, 0.593]
+against = "pin"
+
+[[timing.port]]
+name = ["clk_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+against = "pin"
 
 [[timing.port]]
 name = ["rst_n"]

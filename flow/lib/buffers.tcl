@@ -35,7 +35,7 @@ proc build_buffer_tree {net leaf_cell trunk_cell leaf_size trunk_size prefix} {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
             set buffer [odb::dbInst_create $block $master "${prefix}_${level}_$index"]
-            set output [odb::dbNet_create $block "${prefix}_${level}_$index"]
+            set output [odb::dbNet_create $block "${prefix}_${level}_${index}_net"]
             foreach load $group {
                 set iterm [lindex $load 0]
                 $iterm disconnect
@@ -135,7 +135,7 @@ proc buffer_feedthrough {from_port to_port count cell} {
         if {$index == $count} {
             set previous $to_net
         } else {
-            set previous [odb::dbNet_create $block "${base}_feedthrough_$index"]
+            set previous [odb::dbNet_create $block "${base}_feedthrough_${index}_net"]
         }
         [$buffer findITerm Y] connect $previous
         lappend chain_nets [$previous getName]
@@ -155,7 +155,9 @@ proc split_port_loads {port cell} {
     set net [[$block findBTerm $port] getNet]
     set base [string map {[ _ ] _} $port]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${base}_root"]
-    set output [odb::dbNet_create $block "${base}_root"]
+    # Name the net apart from its buffer, because a Verilog module cannot hold an instance and a wire
+    # of one name.
+    set output [odb::dbNet_create $block "${base}_root_net"]
     set moved 0
     foreach iterm [$net getITerms] {
         if {[string match *_feedthrough_* [[$iterm getInst] getName]]} continue
