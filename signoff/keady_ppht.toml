@@ -45,3 +45,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request_q*"]
+reason = "the request level, raised in reg_clk and held until the acknowledge returns, enters clk through u_register_file.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge_q*"]
+reason = "the acknowledge level, raised in clk once the access is made, enters reg_clk through u_register_bridge.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage2*"]
+reason = "the clk domain's reset enters reg_clk through u_register_bridge.u_reset_sync, so that it alone clears the request level and the hold registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.hold_we_q*", "u_register_bridge.hold_addr_q*", "u_register_bridge.hold_wdata_q*"]
+reason = "direction, address and data are held stable from the capture until the acknowledge returns, and clk reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data_q*"]
+reason = "the read data is loaded in clk before the acknowledge level rises and is held until the request falls, and reg_clk captures it only when the synchronized acknowledge completes the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through ppht_reset_sync in the domain that they reset"
