@@ -62,8 +62,9 @@ change to the architecture is reviewed the same way and added here.
    * - R8
      - The accumulator partitions started at 65 % utilization
      - moderate
-     - A 296 x 592 um outline with 296 x 102 um accumulator partitions
-     - floorplan report
+     - A 296 x 592 um outline with 296 x 102 um accumulator partitions, derived again
+       from the first synthesis as 278.1 x 556.2 um with 278.1 x 93 um partitions
+     - floorplan check (``make check``)
    * - R9
      - The rho bin expression works only with a floor, and with no margin
      - moderate
@@ -163,9 +164,10 @@ R7
 
 R8
    62,000 cells at 0.12 um\ :sup:`2` and 16 macros of 702 um\ :sup:`2` in 290 x 99 um
-   give 65 %, while the top region sat at 50 %. The new partitions start at 61.9 % and
-   the walker at 60.8 %, and the floorplan script reports each partition's starting
-   utilization.
+   give 65 %, while the top region sat at 50 %. The planned partitions start at 61.9 %
+   and the walker at 60.8 %. The first synthesis gave far fewer cells, so the outline was
+   derived again for 62 %, and the floorplan check holds the accumulator at 62.2 % and
+   the walker at 62.0 %.
 
 R9
    At pixel (0, 0) angles 51 to 53 give exactly bin 0, and at (0, 383) angles 203 to

@@ -10,3 +10,4 @@ Keady-PPHT is a progressive probabilistic Hough line-segment engine in ASAP7 at
    plan
    interface
    design_review
+   checks

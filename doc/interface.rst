@@ -131,8 +131,10 @@ Ports
 Port timing
 -----------
 
-Delays are the share outside the block, relative to the port's clock at the pin.
-Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
+Delays are the share outside the block. They count from the port's clock as it arrives
+at the block's registers (their mean arrival, once the clock tree is built), so the
+registers that face the block outside are taken to be clocked at that time too. Inputs
+are driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +155,23 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
      - functional, ``reg_clk``
      - 1.8 ns
      - 1.8 ns
-   * - every other port
-     - functional
-     - 20 % of its clock
-     - 20 % of its clock
-   * - every port
+   * - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - functional, ``clk``
+     - 143 ps
+     - 143 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - functional, ``reg_clk``
+     - 800 ps
+     - 800 ps
+   * - every port but the clocks and resets
      - shift, 10 ns
      - 2 ns
      - 2 ns
+
+In functional mode ``scan_in`` and ``scan_out`` have a hold check only, because they
+carry no function while ``scan_en`` is 0. Their setup is checked in shift mode.
+``rst_n`` and ``reg_rst_n`` have no clocked budget. In both modes each must reach its
+synchronizers within 714 ps of the pin, and it has no hold check.
 
 Edge map input
 --------------
@@ -426,11 +437,13 @@ UPDATE_CYCLES and MAX_LATENCY are defined in plan.rst.
 Bits 0 to 3 are all 0 during a ``clk`` reset and its reset hold, and exactly one is set
 otherwise. Bits 4 to 6 clear at a frame's first beat.
 
-THRESHOLD, MIN_LENGTH, MAX_GAP and SEED are copied into shadow registers at a frame's
-accepted first beat, and the frame uses only the copies. A write therefore takes effect
-from the next frame. A write performed in the same ``clk`` cycle as the first beat is
-accepted is not seen by that frame. If a frame must use a new value, wait for the
-write's ``reg_ack`` before you present the frame's first beat.
+THRESHOLD, MIN_LENGTH, MAX_GAP and SEED are copied into shadow registers one ``clk``
+edge after a frame's first beat is accepted, and the frame uses only the copies. A write
+therefore takes effect from the next frame. A write performed at the edge that accepts
+the first beat is still seen by that frame, and a later one is not. The edge at which a write is performed follows ``reg_req`` through a synchronizer,
+so for a write whose request overlaps the first beat the order is free. If a frame must
+use a new value, wait for the write's ``reg_ack`` before you present the frame's first
+beat.
 
 Resets
 ------
@@ -452,9 +465,11 @@ the release.
      - ``reg_ack`` falls at once. A request in flight is dropped, and any write it made
        is undone by the reset. Registers and counters return to their reset values.
    * - ``rst_n`` released
-     - ``s_axis_tready`` stays low for 2 edges of synchronizer delay and a reset hold
-       of 8 cycles, then rises with the block idle. Counted from the first ``clk`` edge
-       after ``rst_n`` rises as edge 1, the first beat can be accepted at edge 12.
+     - Counted from the first ``clk`` edge after ``rst_n`` rises as edge 1,
+       ``s_axis_tready`` is low at edges 1 to 11 and high at edge 12, where the first
+       beat can be accepted with the block idle. The 11 edges are 2 edges of
+       synchronizer delay, a reset hold of 8 cycles and 1 edge for the registered
+       ``s_axis_tready``.
      - The port accepts requests 2 ``reg_clk`` edges after both resets are released.
    * - ``reg_rst_n`` asserted
      - not affected

@@ -23,26 +23,40 @@ Levels
    * - Level
      - Module
      - Instances
-     - Own cells (planning)
+     - Own cells, planned
+     - First synthesis
+     - Routed
      - Macros
    * - Top
      - ``keady_ppht``
      - 1
      - 22,000
+     - 8,880
+     - 10,645
      - 2 x ``fakeram7_2048x39`` (edgel pool)
    * - Accumulator partition
      - ``ppht_accum``
      - ``u_accum0`` to ``u_accum3``
      - 62,000 each
+     - 28,409 each
+     - 34,126 each
      - 16 x ``fakeram_256x64`` each
    * - Walker partition
      - ``ppht_walker``
      - ``u_walker``
      - 20,000
+     - 8,467
+     - 11,177
      - 12 x ``fakeram_256x128`` (pixel map)
 
-The design holds about 290,000 cells and 78 macros. The cell counts are planning
-figures and will be refined from the first synthesis.
+The design holds 78 macros. It was planned at about 290,000 cells, and the first
+synthesis gave 4 x 28,409 + 8,467 + 8,880 = 130,983 standard cells at 16 lanes
+(``runs/first_synthesis.rst``). The routed counts are those of the clean build in the
+run table (``runs/runs.rst``, first routing) and include the clock trees, hold buffers
+and port buffers but not taps and fillers. That is 158,326 standard cells for the whole
+design. Later RTL changes moved the synthesized counts a little, to 27,895 for the
+accumulator, 8,505 for the walker and 9,019 for the top's own logic. The outline was
+derived again from the synthesized cell area, as described under Floorplan.
 
 The top contains the loader, the edgel pool, the dispatcher, the threshold test, the
 registers with their clock-domain crossing, and the output queue. The four accumulator
@@ -51,9 +65,10 @@ holds the pixel map, its port controller and the corridor walker.
 
 The number of lanes in each accumulator partition is the parameter ``LANES`` of
 ``ppht_accum``, with its default set in that module because the top instantiates the
-partitions without overrides. It is 16 as planned and may be set to 8 after the first
-synthesis if that comes nearer the cell estimate. Both values must work. Figures below
-are for 16 lanes, with the 8-lane figure in parentheses where it differs.
+partitions without overrides. At 8 lanes the accumulator synthesized to 15,705 cells.
+Both sizes fall well short of the estimate of 62,000, and 16 lanes is the nearer, so
+``LANES`` stays at its default of 16. Both values must work. Figures
+below are for 16 lanes, with the 8-lane figure in parentheses where it differs.
 
 Frame phases
 ------------
@@ -620,7 +635,8 @@ The partitions receive their reset from one top register, ``part_rst_n_q``, whic
 drives ``rst_n`` of ``u_accum0`` and ``u_walker``. Each partition registers its
 ``rst_n`` once and uses that register as its internal reset, and ``ppht_accum`` passes
 it on as ``rst_n_out`` to the partition above. Let E be the edge at which the top's
-synchronizer output rises, two edges after ``rst_n`` is released.
+synchronizer output rises. If the first ``clk`` edge after ``rst_n`` rises is counted as
+edge 1, E is edge 2.
 
 .. list-table::
    :header-rows: 1
@@ -649,12 +665,17 @@ synchronizer output rises, two edges after ``rst_n`` is released.
 
 Without a hold, a beat accepted as soon as the top leaves reset would launch the first
 clear while the accumulator partitions, the upper ones longest, are still in reset, and
-their histograms would keep stale counts. The top therefore
-holds ``s_axis_tready`` low and the dispatcher idle for a reset hold of 8 cycles after
-E. The first clear then reaches the partition input registers at E + 9 or later, three
-cycles after ``u_accum3`` starts working. The chain acts the same way on assertion, so
-a reset reaches ``u_accum3`` five edges after the top. The clock must run during and
-after a reset.
+their histograms would keep stale counts. The top therefore holds ``s_axis_tready`` low
+and the dispatcher idle for a reset hold of 8 cycles after E. The hold ends at E + 8,
+and the registered ``s_axis_tready`` rises at E + 9.
+
+The first beat can therefore be accepted at edge 12 (E + 10) at the earliest, counted as
+above. The 11 edges before it are the two synchronizer edges, the hold of 8 cycles and
+one edge for the registered ``s_axis_tready``, and interface.rst gives the same count
+at the port. The first clear launches after the first beat, so it reaches the partition
+input registers at E + 12 or later, six cycles after ``u_accum3`` starts working. The
+chain acts the same way on assertion, so a reset reaches ``u_accum3`` five edges after
+the top. The clock must run during and after a reset.
 
 A ``clk`` reset abandons the frame in progress, empties the output queue and returns
 all registers and counters to their reset values, DROPPED and FRAMES included. The
@@ -700,33 +721,130 @@ Clocking
      - the ``reg_clk`` half of the register port
 
 Uncertainty is 21 ps for setup and 8 ps for hold on both clocks in both modes. Setup is
-signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5 % on-chip variation. In
-shift mode ``scan_en`` is 1.
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5 % on-chip variation. The
+SRAMs have typical views only, so their own cell delays get 10 % derates, and every
+figure that rests on them is an estimate. In shift mode ``scan_en`` is 1.
 
 Clock feedthrough
 ~~~~~~~~~~~~~~~~~
 
 ``clk`` enters each accumulator partition on its south edge and leaves on its north
-edge as ``clk_out``, through a buffered feedthrough of delay F (a planning figure of 90
-to 100 ps at SS). The partition at position k is therefore clocked k x F after
-``u_accum0``. The top's tree is balanced to the registers of ``u_accum0``, using that
-partition's insertion delay from its timing model, and to those of ``u_walker`` in the
-same way.
+edge as ``clk_out``, through a feedthrough of delay F. The partition at position k is
+therefore clocked k x F after ``u_accum0``. The feedthrough is a chain of two SLVT
+``BUFx6f`` cells, which the floorplan fixes on free sites about 31 um apart on the
+straight line between the two pins and keeps from later repair. The partition's own
+tree starts from a ``BUFx6f`` root buffer fixed beside the ``clk`` pin, and it is built
+below that root with the port's net and the chain left out. The port then drives two
+short wires, and the chain's delay stays as built.
 
-The broadcast runs north, the way the clock does. It passes each partition as a
-buffered feedthrough and is registered in all four partitions at L + 1. It gains the
-skew for setup. For hold, the data feedthroughs must be no faster than the clock
-feedthroughs, which is checked at FF in flat timing across the levels.
+The plan took F as 90 to 100 ps at SS. ``clk_out`` is still bounded to 100 ps at SS,
+which is the share that the partition above counts for F in its ``pk_in_*`` budget. A
+first chain of three RVT ``BUFx4f`` took 100.2 ps (``runs/clock_feedthrough.rst``). The
+built chain measured as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feedthrough
+     - SS
+     - FF
+     - Record
+   * - ``clk`` to ``clk_out``, partition alone, after its tree
+     - 70 ps
+     -
+     - ``runs/clock_tree.rst``
+   * - one partition to the next, flat design, routed
+     - 44.4 to 44.8 ps
+     - 29.4 to 29.5 ps
+     - ``runs/flat_timing.rst``
+
+The top's tree is balanced to the registers of ``u_accum0``, using that partition's
+insertion delay from its timing view, and to those of ``u_walker`` in the same way. At
+the top both partitions are sinks of the ``clk`` tree at that delay, and the clock that
+each accumulator partition passes to the next keeps its short straight wire between the
+partitions.
+
+The broadcast runs north, the way the clock does. Each broadcast bit passes each
+partition through a chain of two fixed SLVT ``BUFx6f`` built as the clock's, so that it
+reaches the partition above no earlier than the clock does. Its input port drives only
+that chain and one fixed ``BUFx4f`` beside the pin, which feeds the partition's input
+register, and the nets of the port and the chain are kept from repair. The broadcast is
+registered in all four partitions at L + 1 and gains the clock's skew for setup. For
+hold, the data feedthroughs must be no faster than the clock feedthroughs, which flat
+timing checks at FF across the levels.
 
 The peak returns run south, against the clock, so each return path loses one F for
 setup. Each partition therefore registers the channels from above in a return station
 before passing them on, and each return path crosses one partition boundary in one
 cycle. Without the stations the return from ``u_accum3`` would pay 3F of skew and three
-partition crossings in one cycle (about 848 ps at RVT against 714 ps).
+partition crossings in one cycle (about 848 ps at RVT against 714 ps, with the planned
+F).
 
-In each partition the SRAM clock pins are sinks of the register tree and are balanced
-with the flops, because the SRAM's read and write paths are one cycle each to and from
-registers.
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing across the levels measured these mean register latencies on the routed
+design (``runs/flat_timing.rst``). The skew in parentheses is that within the scope.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - Mean latency, SS
+     - Mean latency, FF
+   * - top
+     - 320.9 ps (6.4 ps)
+     - 210.5 ps (7.9 ps)
+   * - ``u_accum0``
+     - 328.8 ps (8.6 ps)
+     - 215.1 ps (13.9 ps)
+   * - ``u_accum3``
+     - 463.3 ps (8.6 ps)
+     - 303.6 ps (13.9 ps)
+   * - ``u_walker``
+     - 319.7 ps (22.2 ps)
+     - 207.6 ps (18.4 ps)
+
+Each accumulator partition's registers sit 245.0 to 253.6 ps behind its own clock pin
+at SS. The skew across each boundary is held to a budget. A return station captures
+what the partition above launched one feedthrough later, and its ``pk_in_*`` budget
+allows 100 ps for that. The top's boundaries with ``u_accum0`` and ``u_walker`` are
+balanced, so they allow 5 % of the period (36 ps) either way. The broadcast into the
+upper partitions gains skew for setup and is judged for hold by flat timing, so it has
+no skew budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Budget
+     - Worst, flat design
+   * - peak return from ``u_accumK`` to ``u_accumK-1``
+     - launch later by at most 100 ps
+     - 46.9 ps
+   * - top and ``u_accum0``
+     - 36 ps either way
+     - 10.3 ps
+   * - top and ``u_walker``
+     - 36 ps either way
+     - 11.2 ps (pixel-map write)
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+In each partition the SRAM clock pins are sinks of the register tree like the flops,
+and the tree builder gives each SRAM a leaf buffer of its own. The SRAM's read and write
+paths are one cycle each to and from registers, so the SRAMs are clocked with their
+registers. The tree clocks them 30 ps after their registers at FF, and hold is met after
+repair of the SRAM inputs, whose hold time is 50 ps. That repair takes about 3,600 hold
+buffers in each accumulator partition.
+
+Taking the SRAM clock pins off the net before the tree is built and joining them
+afterwards was tried three ways in the accumulator and dropped
+(``runs/clock_tree.rst``). Hung on the nearest leaf net, or given a buffer of their own
+from the nearest feed, the SRAMs were clocked over 100 ps after their registers at FF,
+and hold repair stopped at its buffer limit. Fed by arrival, they landed between 131 and
+296 ps against a mean of 280 ps, and the broadcast inputs missed setup after repair.
 
 Clock gates are the ICG cells behind ``ppht_clock_gate``. Their test enable is
 ``scan_en``, so gated flops are clocked in shift mode too.
@@ -735,13 +853,22 @@ Crossings
 ~~~~~~~~~
 
 The register port is the only crossing between ``clk`` and ``reg_clk``. Its request and
-acknowledge levels cross through ``ppht_sync2``. The held write enable, address and
-data, and the read data, cross as qualified data. Each is stable while the level that
-qualifies it passes its two-stage synchronizer, so each is constrained by a
-datapath-only maximum delay of one period of the receiving clock. The asynchronous
-assertion of a reset reaches ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack``
-through the synchronizer's clear-to-output arc and one AND gate, and that path has a
-written constraint of its own.
+acknowledge levels cross through ``ppht_sync2``, and so does the synchronized ``clk``
+reset on its way into the ``reg_clk`` half. The held write enable, address and data,
+and the read data, cross as qualified data. Each is stable while the level that
+qualifies it passes its two-stage synchronizer. Every crossing, in either direction, is
+bounded by a datapath-only maximum delay of one ``clk`` period (714 ps) and has no hold
+check. In shift mode ``scan_en`` holds the ``clk`` reset released where it enters the
+``reg_clk`` half, so that crossing carries no path there and has no bound.
+
+The release of a reset is an ordinary clocked path. ``s_axis_tready`` and
+``m_axis_tvalid`` are ANDed with the output of the ``clk`` reset synchronizer and
+``reg_ack`` with that of the ``reg_clk`` one, so the release is timed under the port's
+budget. The assertion passes the synchronizer's asynchronous clear, an arc that the
+timer does not follow. It is bounded only where ``rst_n`` and ``reg_rst_n`` meet the
+clear pins, by 714 ps from the pin with no hold check. That is enough because a reset is
+asserted without regard to either clock, and the gated outputs follow it through one
+AND gate.
 
 Scan
 ----
@@ -800,6 +927,14 @@ inputs (``acc_id_in`` and the walker's ``cfg_*``). The budgets below are in ps o
 714 ps clock, as the share outside the partition before an input pin (input delay) or
 after an output pin (output delay).
 
+Once the tree is built, every budget counts from the clock's mean arrival at the
+partition's registers, taken at the register nearest that mean. The one exception is
+``clk_out``, whose budget counts from the clock pin, because ``clk_out`` is the clock
+itself. A path from an input pin to an output pin is launched on the late arrival of
+the reference register and captured on its early arrival, and the timer gives no credit
+for the clock path that the two share. At SS that costs a feedthrough about 45 ps of its
+share (``runs/port_paths.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -831,36 +966,58 @@ after an output pin (output delay).
      - ``acc_id_in``, ``acc_id_out``
      - 300
      - 300
+   * - ``ppht_accum``
+     - ``clk_out``, each edge against the same edge one period later, from the clock
+       pin
+     -
+     - 593 (9,879 in shift mode)
    * - ``ppht_walker``
      - all functional inputs and outputs
      - 400
      - 400
    * - both
-     - ``scan_*`` in shift mode (10 ns)
-     - 2,000
-     - 2,000
-   * - both
      - ``scan_*`` in functional mode
      - 143
      - 143
+   * - both
+     - every other port in shift mode (10 ns)
+     - 2,000
+     - 2,000
 
 The budgets come from the paths around each pin.
 
 - ``bc_in_*`` 450. The launch register sits under ``u_accum0``'s pins, so the outside
   share there is a clock-to-output and a short route, about 100 ps. At an upper
   partition the feedthroughs below add about as much delay as the clock feedthrough,
-  so the arrival is similar. The partition keeps 264 ps to its input register.
-- ``bc_out_*`` 114. It leaves the feedthrough 714 - 450 - 114 = 150 ps for 102 um.
+  so the arrival is similar. The partition keeps 264 ps to its input register. In flat
+  timing the broadcast met setup at SS by 274.5 ps into ``u_accum0`` and by 255.8 ps
+  into ``u_accum3`` (``runs/flat_timing.rst``).
+- ``bc_out_*`` 114. It leaves the feedthrough 714 - 450 - 114 = 150 ps for 93 um, less
+  the uncertainty and the derates on the clock path common to launch and capture. The
+  two-buffer chain meets it by 18.1 ps at SS (``runs/port_paths.rst``).
 - ``pk_in_*`` 450. The partition above launches F later and reaches its pin within
-  200 ps, so the return arrives at about 100 + 200 + 10 = 310 ps, which leaves 140 ps of
-  margin. The partition keeps 264 ps to its return station.
-- ``pk_out_*`` 514. The partition keeps 200 ps for clock-to-output and about 51 um from
-  the spine to the pin.
+  200 ps, so with the planned F of 100 ps the return arrives at about 100 + 200 + 10 =
+  310 ps, which leaves 140 ps of margin. The partition keeps 264 ps to its return
+  station. In flat timing the hop from ``u_accum3`` to ``u_accum2`` met setup by
+  319.3 ps at SS.
+- ``pk_out_*`` 514. The partition keeps 200 ps for clock-to-output and about 46 um from
+  mid-height to the pin.
 - ``rst_n`` and ``rst_n_out`` 400. Each side keeps 314 ps. Going north the clock
   feedthrough helps, so ``rst_n_out`` reaches the partition above at about 314 - F.
-- ``acc_id`` 300 each. It is static and tied at the top, and the +1 gets 114 ps.
-- Walker 400. The top's registers for these ports sit by the walker's west edge, about
-  100 ps away including a crossing of the east pool SRAM, and the walker keeps 314 ps.
+- ``acc_id`` 300 each. It is static, and the +1 across the partition gets 114 ps, or
+  93 ps at SS after the uncertainty, for an XNOR, an inverter and 93 um of wire. Its
+  setup check is dropped, as described under Timing exceptions, and its hold check and
+  both budgets stay.
+- ``clk_out`` 593. The partition above counts one feedthrough of 100 ps into its
+  ``pk_in_*`` budget. The output delay is set for each edge against the same edge one
+  period later and counts from the clock pin, which bounds the chain to
+  714 - 593 - 21 = 100 ps at SS like a data path. In shift mode 9,879 ps gives the same
+  bound at 10 ns.
+- Walker 400. The top's registers for these ports sit on the east side of the top
+  region's central channel, about 100 ps away including a crossing of the east pool
+  SRAM, and the walker keeps 314 ps to its port registers in the strip along its west
+  edge. In flat timing the narrowest walker hops met setup at SS by 150.3 ps (the
+  pixel-map write's ready) and 151.2 ps (segments), and hold at FF by 59.7 ps (walk).
 - Scan in functional mode 143, which is 20 % of the clock. ``scan_en`` is static there.
 
 .. list-table::
@@ -887,6 +1044,72 @@ The budgets come from the paths around each pin.
        (18), ``pm_wr_*`` (142), ``ps_*`` (22), ``wk_*`` (28), ``uv_*`` (20),
        ``sg_*`` (56)
 
+Timing exceptions
+-----------------
+
+Apart from the case analysis that sets each mode, the constraints hold the exceptions
+below and no others. Where a setup check is dropped, the path carries no transition that
+a flop takes in that mode, and its hold check stays.
+
+Partition index
+   ``ppht_accum.func.sdc`` has no setup check from ``acc_id_in[*]`` to
+   ``acc_id_out[*]`` (``set_false_path -setup`` between the ports). The index is tied to
+   the constant 0 at ``u_accum0`` and each partition adds 1 combinationally, so the path
+   never toggles while the design runs. The partitions' views carry no logic function,
+   so the top's SDCs state the constants by case analysis on ``acc_id_in`` of
+   ``u_accum1`` to ``u_accum3`` (1, 2 and 3). After the clock tree the 93 ps left
+   between the two budgets was failed by the derates on the clock latency alone, and the
+   path missed by 60.5 ps at SS (``runs/port_paths.rst``).
+
+Scan inputs of the top
+   ``keady_ppht.func.sdc`` has no setup check from ``scan_in[*]``
+   (``set_false_path -setup -from``). In functional mode ``scan_en`` is 0, so the scan
+   inputs reach only SI pins, which the scan flops ignore in that mode. Chains 2 to 7
+   pass up to three accumulator partitions without a register before their first flop.
+   ``keady_ppht.shift.sdc`` times these paths at 10 ns with budgets of 2,000 ps.
+
+Scan outputs of the top
+   ``keady_ppht.func.sdc`` has no setup check to ``scan_out[*]``
+   (``set_false_path -setup -to``) for the same reason. Each scan output carries the
+   last flop of a chain, which has no function while ``scan_en`` is 0, and chains 0 to
+   7 return through up to three partitions without a register. Shift mode times them
+   at 10 ns.
+
+Resets
+   Both SDCs of the top bound ``rst_n`` and ``reg_rst_n`` by 714 ps from the pin
+   (``set_max_delay -ignore_clock_latency``) with no hold check, in place of a clocked
+   input delay. Both resets are asserted at any time and released through two-stage
+   synchronizers.
+
+Register-port crossings
+   Both SDCs of the top bound each crossing by 714 ps with no hold check, as described
+   under Crossings. The functional SDC has five such bounds and the shift SDC four.
+
+The first three exceptions each followed a miss on the paths that they cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+     - Record
+   * - ``acc_id_in`` to ``acc_id_out``, ``ppht_accum``, SS
+     - -60.5 ps
+     - no setup check
+     - ``runs/port_paths.rst``
+   * - ``scan_out[6]`` of the placed top, SS
+     - -152.0 ps
+     - no setup check, worst slack of the top +17.1 ps
+     - ``runs/top_constraints.rst``
+   * - ``scan_in`` of the placed top, SS
+     - -201.1 ps
+     - no setup check, worst slack of the top +31.9 ps
+     - ``runs/port_paths.rst``
+
+``clk_out`` has no exception. Its budget counts from the clock pin, as described under
+Partitions.
+
 Floorplan
 ---------
 
@@ -897,12 +1120,18 @@ partitions are stacked above it.
 Sizing
 ~~~~~~
 
-Each partition is sized for 62 % starting utilization (cells and macros over the core)
-at an assumed 0.12 um\ :sup:`2` a cell. The macros are ``fakeram_256x64`` (16.72 x
-42.0 um), ``fakeram_256x128`` (16.72 x 84.0 um) and ``fakeram7_2048x39`` (20.33 x
-166.6 um).
+Each partition is sized for 62 % starting utilization (cells and macros over the core).
+The macros are ``fakeram_256x64`` (16.72 x 42.0 um), ``fakeram_256x128`` (16.72 x
+84.0 um) and ``fakeram7_2048x39`` (20.33 x 166.6 um). The bottom band is 172 um high,
+set by the 166.6 um pool SRAMs and by the walker's two stacked 84 um SRAMs. Above it
+come a 2 um gap, four partitions of height h with three 2 um gaps between them, and a
+4 um north strip, which is 184 um plus 4h. A 1:2 outline of width W therefore needs
+184 + 4h = 2W, so W = 92 + 2h.
 
-.. list-table::
+The plan sized the partitions from the cell estimates at an assumed 0.12 um\ :sup:`2`
+a cell.
+
+.. list-table:: Planned outline
    :header-rows: 1
 
    * - Region
@@ -930,14 +1159,57 @@ at an assumed 0.12 um\ :sup:`2` a cell. The macros are ``fakeram_256x64`` (16.72
      - 110 x 172 = 18,920
      - 49.8 %
 
-The bottom band is 172 um high, set by the 166.6 um pool SRAMs and by the walker's two
-stacked 84 um SRAMs. Above it come a 2 um gap, four partitions of height h with three
-2 um gaps between them, and a 4 um north strip, which is 184 um plus 4h. A 1:2 outline
-of width W needs 184 + 4h = 2W, and 62 % needs h = 18,675.8 / (0.62 W) = 30,122 / W.
-Together these give W = 295.7 um, which is rounded to 296 um, and h = 102 um, for an
-outline of 296 x 592 um. The walker takes the band's width beyond the top region and
-its 2 um gap, 296 - 110 - 2 = 184 um. All figures are before snapping to the placement
-grid, and they will be refined from the first synthesis.
+With 62 % of the outline, h = 18,675.8 / (0.62 W) = 30,122 / W. Together with the 1:2
+rule this gave W = 295.7 um, rounded to 296 um, and h = 102 um, for an outline of
+296 x 592 um, with the walker 296 - 110 - 2 = 184 um wide.
+
+The first floorplan of the accumulator at 296 x 102 um held 28,412 cells of
+4,230.0 um\ :sup:`2` and reached only 52.8 % (``runs/outline.rst``). The cells are
+larger than assumed, at about 0.15 um\ :sup:`2` each, but fewer than half as many, so
+the outline was derived again from that cell area. It replaces the planned
+296 x 592 um. At RTL freeze it becomes the goal on ``die_area_um2``, 278.1 x 556.2 =
+154,679 um\ :sup:`2`.
+
+An accumulator partition spans the die (W x h), and its core is 2.16 um smaller each
+way, because every partition core keeps 1.08 um (four rows) to its die. 62 % of
+4,230 + 11,236 um\ :sup:`2` needs a core of about 24,950 um\ :sup:`2`, which gives
+h = 93 um and W = 278 um. The top's core is the whole die, so both sides of the die are
+made whole numbers of sites (0.054 um) and rows (0.27 um), which gives 278.1 x 556.2 um.
+The north strip takes the extra 0.2 um and is 4.2 um high. The walker gets the rest of
+the band. Its 12 SRAMs take 16,854 um\ :sup:`2` and its cells about
+1,450 um\ :sup:`2`, so 62 % needs a core of about 29,500 um\ :sup:`2`, which a width
+of 176 um gives at 172 um height. The top region shrinks from 110 to 100 um to leave
+that room, and the walker starts at x = 102.1 um. The top's two pool SRAMs and about
+1,440 um\ :sup:`2` of cells fill under half of the top region and the north strip,
+which is enough for the loader and dispatcher beside the pins.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+
+   * - Region
+     - Cells (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - Outline (um)
+     - Utilization, clean build
+   * - ``ppht_accum``
+     - 4,230
+     - 11,235.8
+     - 278.1 x 93
+     - 62.2 %
+   * - ``ppht_walker``
+     - about 1,450
+     - 16,853.8
+     - 176 x 172
+     - 62.0 %
+   * - Top region and north strip
+     - about 1,440
+     - 6,774.0
+     - 100 x 172 and 278.1 x 4.2
+     - 44.7 %
+
+The utilization is that of the clean build at the floorplan, as the run table
+(``runs/runs.rst``) gives it. The outline's figures are kept in
+``flow/lib/outline.tcl``, which all three floorplans read.
 
 Regions
 ~~~~~~~
@@ -950,33 +1222,33 @@ Regions
      - y (um)
      - Contents
    * - Top region
-     - 0 to 110
+     - 0 to 100
      - 0 to 172
      - pins, loader, pool SRAMs, dispatcher, threshold, registers, synchronizers,
        output queue
    * - ``u_walker``
-     - 112 to 296
+     - 102.1 to 278.1
      - 0 to 172
      - pixel map, port controller, walker
    * - ``u_accum0``
-     - 0 to 296
-     - 174 to 276
+     - 0 to 278.1
+     - 174 to 267
      - accumulator partition
    * - ``u_accum1``
-     - 0 to 296
-     - 278 to 380
+     - 0 to 278.1
+     - 269 to 362
      - accumulator partition
    * - ``u_accum2``
-     - 0 to 296
-     - 382 to 484
+     - 0 to 278.1
+     - 364 to 457
      - accumulator partition
    * - ``u_accum3``
-     - 0 to 296
-     - 486 to 588
+     - 0 to 278.1
+     - 459 to 552
      - accumulator partition
    * - North strip
-     - 0 to 296
-     - 588 to 592
+     - 0 to 278.1
+     - 552 to 556.2
      - tie cells for ``u_accum3``'s unused north inputs
 
 The ties for ``scan_in[7:6]`` of ``u_accum1`` to ``u_accum3`` sit in the 2 um gaps
@@ -985,108 +1257,146 @@ below those partitions.
 Accumulator partition
 ~~~~~~~~~~~~~~~~~~~~~
 
-A horizontal spine at mid-height (y 43 to 59 um in partition coordinates) holds the
-broadcast station, the lane-group input registers, the peak tree and the output
-register. The 16 SRAMs stand in eight columns, one SRAM below the spine (y 1 to 43 um)
-and one above it (y 59 to 101 um). Pairs of columns face each other across four
-lane-group channels of 38.56 um, and each channel serves the four SRAMs around it
-(lanes 4c to 4c + 3 for channel c, from 0). The west column of each pair is mirrored
-(MY) so that the SRAM pins face the channel.
+The 16 SRAMs stand in eight columns of two, one SRAM in a lower row (y 1.10 to 43.10 um
+in partition coordinates) and one in an upper row (y 49.75 to 91.75 um). Pairs of
+columns face each other across four lane-group channels of 34.0 um, and each channel
+serves the four SRAMs around it (lanes 4c to 4c + 3 for channel c, from 0). The west
+column of each pair is mirrored so that the SRAM pins face the channel, and the upper
+SRAM of each column is flipped so that the address and control pins of both rows face
+the gap between them. The plan had a 16 um spine in that gap for the broadcast station,
+the lane-group input registers, the peak tree and the output register. At 93 um height
+the gap is 6.7 um, so that logic sits in the lane channels.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - x (um)
-   * - Column 0 (MY)
-     - 1.00 to 17.72
-   * - Channel 0 (feedthroughs at x = 37)
-     - 17.72 to 56.28
+     - Orientation, lower and upper
+   * - Column 0
+     - 1.080 to 17.800
+     - MY, R180
+   * - Channel 0 (feedthroughs and pins)
+     - 17.800 to 51.845
+     -
    * - Column 1
-     - 56.28 to 73.00
-   * - Column 2 (MY)
-     - 75.00 to 91.72
+     - 51.845 to 68.565
+     - R0, MX
+   * - Column 2
+     - 70.565 to 87.285
+     - MY, R180
    * - Channel 1
-     - 91.72 to 130.28
+     - 87.285 to 121.330
+     -
    * - Column 3
-     - 130.28 to 147.00
-   * - Column 4 (MY)
-     - 149.00 to 165.72
+     - 121.330 to 138.050
+     - R0, MX
+   * - Column 4
+     - 140.050 to 156.770
+     - MY, R180
    * - Channel 2
-     - 165.72 to 204.28
+     - 156.770 to 190.815
+     -
    * - Column 5
-     - 204.28 to 221.00
-   * - Column 6 (MY)
-     - 223.00 to 239.72
+     - 190.815 to 207.535
+     - R0, MX
+   * - Column 6
+     - 209.535 to 226.255
+     - MY, R180
    * - Channel 3
-     - 239.72 to 278.28
+     - 226.255 to 260.300
+     -
    * - Column 7
-     - 278.28 to 295.00
+     - 260.300 to 277.020
+     - R0, MX
 
 Back-to-back columns are 2 um apart, within the 12 um limit for plain channels, and
-these gaps are blocked for placement. The feedthrough pins lie at one x on both edges,
-centred on x = 37 um in channel 0, which is above the top region. Each north pin sits
-at the same x as the south pin of the partition above that it connects to, so the
-connections between stacked partitions are straight 2 um jumps. With 110 pins on the
-south edge at 0.24 um (five M5 tracks), the group spans 26.2 um (x 23.9 to 50.1).
+these gaps are blocked for placement. All pins lie in channel 0, which is above the top
+region. Each north pin sits at exactly the x of the south pin of the partition above
+that it connects to, so the connections between stacked partitions are straight 2 um
+jumps. The 110 south pins are on M5 at 0.24 um (five M5 tracks) and span 26.2 um
+(x 21.76 to 47.92). The clock and broadcast chains stand on the straight lines between
+their pin pairs.
 
 Walker partition
 ~~~~~~~~~~~~~~~~
 
-The 12 SRAMs stand in six columns of two (y 1 to 85 um and 87 to 171 um), paired across
-three channels of 25.89 um. Columns 0, 2 and 4 are mirrored (MY). The port controller
-and the walker sit in channel 0, nearest the top region.
+The 12 SRAMs stand in six columns of two (y 1.10 to 85.10 um and 86.90 to 170.90 um),
+paired across three channels of 20.5 um. An 8 um strip along the west edge holds the
+port registers beside the pins and keeps SRAM column 0 off that edge. Columns are
+mirrored and flipped as in the accumulator. Bank b takes slot b, so banks 0 to 3 face
+channel 0, nearest the top region, where the port controller and the walker sit.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - x (um, partition coordinates)
-   * - Column 0 (MY)
-     - 1.00 to 17.72
+     - Orientation, lower and upper
+   * - West strip (pins, port registers)
+     - 1.080 to 9.080
+     -
+   * - Column 0
+     - 9.080 to 25.800
+     - MY, R180
    * - Channel 0 (walker, port controller)
-     - 17.72 to 43.61
+     - 25.800 to 46.302
+     -
    * - Column 1
-     - 43.61 to 60.33
-   * - Column 2 (MY)
-     - 62.33 to 79.05
+     - 46.302 to 63.022
+     - R0, MX
+   * - Column 2
+     - 65.022 to 81.742
+     - MY, R180
    * - Channel 1
-     - 79.05 to 104.95
+     - 81.742 to 102.244
+     -
    * - Column 3
-     - 104.95 to 121.67
-   * - Column 4 (MY)
-     - 123.67 to 140.39
+     - 102.244 to 118.964
+     - R0, MX
+   * - Column 4
+     - 120.964 to 137.684
+     - MY, R180
    * - Channel 2
-     - 140.39 to 166.28
+     - 137.684 to 158.186
+     -
    * - Column 5
-     - 166.28 to 183.00
+     - 158.186 to 174.906
+     - R0, MX
 
-The 293 pins are on the west edge, facing the top region. A column of SRAMs blocks M1
-to M4 on both sides of that edge (column 0 inside the walker and the east pool SRAM in
-the top region), so the pins are on M6, between the power straps. At 0.512 um (eight
-M6 tracks) they span 149.5 um.
+The 293 pins are on the west edge, facing the top region, on M4 at 0.528 um (eleven M4
+tracks), and span 154.2 um (y 8.89 to 163.07). From south to north they follow the
+top's units that they meet: the loader, the output queue, the dispatcher and the walk
+control. The west strip keeps M4 clear of SRAMs on the walker's side of the edge, and
+on the top's side 3.1 um lie between the east pool SRAM and the walker. The plan had
+put these pins on M6, when column 0 stood at the edge and blocked M1 to M4 there.
 
 Top region
 ~~~~~~~~~~
 
-The two pool SRAMs face a central channel. The west one (MY) spans x 2.00 to 22.33 um
-and the east one x 87.67 to 108.00 um, both from y 2.7 to 169.3 um. The loader sits by
+The two pool SRAMs face a central channel. The west one (MY) spans x 1.00 to 21.33 um
+and the east one x 78.67 to 99.00 um, both from y 1.01 to 167.61 um. The loader sits by
 the ``s_axis`` pins. The dispatcher and the threshold test sit under the feedthrough
 pins of ``u_accum0``, and the registers that face the walker sit on the east side of
-the central channel. The 243 top pins are on M5 at 0.24 um, in the order given in
-interface.rst, and span 58.1 um (x 26.0 to 84.0) of the central channel.
+the central channel. The 243 top pins are on M5 at 0.192 um (four M5 tracks), in the
+order given in interface.rst, and span 46.5 um (x 26.75 to 73.21) of the central
+channel.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions route on M1 to M6 and the top on M1 to M7. Partition pins are on M5 on
-the accumulator's north and south edges and on M6 on the walker's west edge. The SRAMs
-block M1 to M4.
+The partitions route on M1 to M6 and the top on M1 to M7. Signal routing starts at M2
+and clock routing at M4. Partition pins are on M5 on the accumulator's north and south
+edges and on M4 on the walker's west edge. The SRAMs block M1 to M4. At the top, signal
+wires over the partitions run on M7 only, because the abstracts block M1 to M6 there.
 
-Each partition has M1 and M2 rails under its rows and M5 and M6 straps, which also
-reach the SRAMs' M4 power pins. Its M6 straps are its power pins. The top has the same
-rails and straps in its own region, the gaps and the north strip, and M7 straps over the
-whole die that drop onto the partitions' M6 straps.
+Each partition has M1 and M2 rails under its rows and M5 and M6 straps on a 5.4 um
+pitch, which also reach the SRAMs' M4 power pins. Its M6 straps are its power pins. The
+top has the same rails and straps in its own region, the gaps and the north strip, and
+M7 straps over the whole die that drop onto the partitions' M6 straps. The top's core
+straps stop 1.2 um short of each partition (1.0 um on the west), so that the top's wires
+can turn away from the strap ends before they reach the partition pins
+(``runs/first_route.rst``).
 
 Static IR drop must stay within 3 % on each rail. The drops of the two levels add, so
 the budget is split into 1.5 % inside each partition (from its M6 pins to its cells)
@@ -1109,10 +1419,16 @@ The macro powers used are these.
      - 2 x 3 mW
      - 6 mW
 
-The cells' power comes from the workload's activity in the power check.
+The cells' power comes from the workload's activity in the power check. The sum of the
+two levels' drops is checked across the levels, but it has not yet run on the figures
+of a sign-off run, only on the reports that its fault tests build
+(``runs/flat_timing.rst``).
 
 Cell library
 ------------
 
 Each level may use SLVT cells for at most 35 % of its cells, which keeps the whole
-design within that limit.
+design within that limit. The placed clean build had 8.4 % SLVT cells in
+``ppht_accum``, 7.1 % in ``ppht_walker`` and 5.9 % in the top, or 8.1 % over the whole
+design with the accumulator counted four times (``runs/first_placement.rst``). The
+clock and broadcast feedthrough chains use SLVT buffers to keep F short.
