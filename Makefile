@@ -4,8 +4,8 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all model unit bench mutants early check ci signoff signoff-levels clean
-all: place-all
+.PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels clean
+all: final-all
 
 include tools/tools.mk
 include tools/sim.mk
@@ -37,7 +37,13 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit place-all early check equiv-all
+ci: bench mutants unit final-all early check equiv-all layout-checks
+
+# Hold each routed level to sign-off's macro, grid, routing and slack checks
+layout-checks: final-all
+	signoff run signoff/ppht_accum.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_ppht_accum
+	signoff run signoff/ppht_walker.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_ppht_walker
+	signoff run signoff/keady_ppht.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_keady_ppht
 
 # Sign off every level, the partitions first, then run the checks across the levels
 signoff: final-all

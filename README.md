@@ -42,16 +42,34 @@ level is padded.
 
 ## Bus plan
 
-The top-level buses, as planned. Layers follow the top's routing (M1 to M7). Worst flat slack
-is not measured yet, because no level is routed.
+Every top-level bus with its width, the layers its wires take, its stations, the repeaters on
+its worst path and the partitions it passes through, with its worst slack from flat timing of
+the routed top linked with every routed partition and their extracted parasitics
+(`make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst)). All buses close with
+margin at both corners and in both modes.
 
-| Bus | Width | Path | Stations | Repeaters | Fed through | Worst flat slack |
-|---|---|---|---|---|---|---|
-| Broadcast | 21 | dispatcher launch register to `u_accum0`, then buffered through each partition to `u_accum3` | 1, the launch register | in each partition's feedthrough | `u_accum0` to `u_accum2` | not measured |
-| Peak returns | 4 x 17 | each partition's output register, registered again in each partition below, to the peak station | 4 for `u_accum3`'s peak | in each partition | `u_accum1` to `u_accum3` | not measured |
-| Clock | 1 | top tree to `u_accum0`, then a buffer chain through each partition | none | 3-buffer chain per partition | `u_accum0` to `u_accum2` | not measured |
-| Pixel-map write | 141 | loader to `u_walker` | 1 | top placement | none | not measured |
-| Pixel state, walk, un-vote, segment | about 120 | top region to `u_walker` and back | 1 each way | top placement | none | not measured |
+| Bus | Hop | Bits | Layers (share of length) | Stations | Repeaters | Fed through | Worst setup at SS (ps) | Worst hold at FF (ps) |
+|---|---|---|---|---|---|---|---|---|
+| broadcast | top to u_accum0 | 21 | M5 33 %, M4 31 %, M3 26 %, M6 6 % | 1 (launch register) | 5 | none | 274.5 | 73.9 |
+| broadcast | top to u_accum1 | 21 | M3 43 %, M5 37 %, M4 13 %, M2 7 % | 1 (launch register) | 7 | u_accum0 | 268.8 | 73.0 |
+| broadcast | top to u_accum2 | 21 | M5 45 %, M3 40 %, M4 10 %, M2 5 % | 1 (launch register) | 9 | u_accum0, u_accum1 | 262.6 | 71.9 |
+| broadcast | top to u_accum3 | 21 | M5 49 %, M3 39 %, M4 8 % | 1 (launch register) | 11 | u_accum0, u_accum1, u_accum2 | 255.8 | 70.9 |
+| peak return | u_accum3 to u_accum2 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
+| peak return | u_accum2 to u_accum1 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.4 | 96.8 |
+| peak return | u_accum0 to top | 68 | M5 42 %, M4 36 %, M2 10 %, M3 8 % | 1 a hop, 4 from u_accum3 | 6 | none | 359.1 | 65.3 |
+| pixel-map write | top to u_walker | 141 | M6 48 %, M5 22 %, M4 11 %, M3 8 %, M7 6 % | 1 | 3 | none | 228.0 | 69.8 |
+| pixel-map write | u_walker to top | 1 | M5 30 %, M4 24 %, M6 20 %, M3 15 %, M2 10 % | 1 | 5 | none | 150.3 | 66.4 |
+| pixel state | top to u_walker | 20 | M6 41 %, M3 29 %, M4 11 %, M5 11 %, M2 8 % | 1 each way | 6 | none | 251.5 | 86.2 |
+| pixel state | u_walker to top | 2 | M5 41 %, M6 33 %, M3 17 %, M4 8 % | 1 each way | 2 | none | 431.3 | 62.9 |
+| walk | top to u_walker | 27 | M3 46 %, M1 20 %, M5 18 % | 1 each way | 5 | none | 252.9 | 89.2 |
+| walk | u_walker to top | 1 | M3 47 %, M6 34 %, M5 14 % | 1 each way | 2 | none | 427.2 | 59.7 |
+| un-vote | u_walker to top | 19 | M6 59 %, M5 12 %, M4 12 %, M3 11 % | 1 each way | 3 | none | 190.3 | 63.9 |
+| un-vote | top to u_walker | 1 | M5 36 %, M3 34 %, M2 22 %, M1 5 % | 1 each way | 5 | none | 299.5 | 114.8 |
+| segment | u_walker to top | 55 | M6 48 %, M5 24 %, M7 15 %, M4 8 % | 1 each way | 4 | none | 151.2 | 90.1 |
+| segment | top to u_walker | 1 | M5 35 %, M7 18 %, M6 17 %, M2 12 %, M3 11 %, M4 7 % | 1 each way | 5 | none | 243.3 | 132.8 |
+| configuration | top to u_walker | 18 | M5 42 %, M6 23 %, M3 16 %, M7 15 % | 1 (shadow register) | 5 | none | 179.9 | 110.0 |
+| clock | u_accum0 to u_accum3 | 1 | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 44 to 45 a hop | skew 29 to 30 a hop |
 
 ## Use
 
