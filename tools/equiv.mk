@@ -39,14 +39,13 @@ EQUIV_ppht_walker_VIEWS := $(EQUIV_NLDM)/fakeram_256x128.lib
 EQUIV_ppht_walker_SCAN_KEPT :=
 
 # The partitions are read as their Liberty views, which have no function, so both designs keep them as
-# boxes compared at their pins. The output queue reads its three-entry ring with a two-bit pointer, which
-# the reference gives as x at entry 3, so the top lets an x of the reference take any value.
+# boxes compared at their pins.
 EQUIV_keady_ppht_DESIGN := design.json
 EQUIV_keady_ppht_CLOCKS := clk reg_clk
 EQUIV_keady_ppht_VIEWS = $(EQUIV_NLDM)/fakeram7_2048x39.lib \
     $(EQUIV_BUILD)/ppht_accum/ppht_accum_ss.lib $(EQUIV_BUILD)/ppht_walker/ppht_walker_ss.lib
 EQUIV_keady_ppht_SCAN_KEPT := 0 1 2 3 4 5 6 7 8 9
-EQUIV_keady_ppht_GOLDEN_X := dont_care
+EQUIV_keady_ppht_GOLDEN_X := free
 
 equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 equiv_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(1)/$(stage).odb))))
