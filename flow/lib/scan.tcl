@@ -142,7 +142,9 @@ proc stitch_chain {scan_in scan_out flops} {
         $driver disconnect
         remove_orphans $tie
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${scan_out}_scan_buffer"]
+    # Keep brackets out of the buffer's name, which parasitics and power readers take apart.
+    set buffer_name "[string map {[ _ ] _} $scan_out]_scan_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     lassign [[lindex $flops end] getLocation] x y

@@ -13,7 +13,9 @@ global_placement -density $place_density
 # stitch the chains by location and buffer scan enable
 set flops [flops_of_clock clk]
 stitch_chains $flops $scan_ports $scan_bands
-build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
+# Use leaves of 16 loads, because leaves of 32 left the port registers in the west strip at 0.38 ns
+# of slew against the 0.32 ns limit.
+build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 16 8 scan_enable
 
 # A buffer at each port that switches, so that the port drives one short wire
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
