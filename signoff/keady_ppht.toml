@@ -82,3 +82,17 @@ reason = "both resets are asserted asynchronously and released through ppht_rese
 [[goal]]
 figure = "die_area_um2"
 max = 154680
+
+# The scan inputs carry data only in shift mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_accum*.scan_in", "u_walker.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is 0, so the scan inputs reach only the SI pins of scan flops, whose data no flop takes; shift mode times them at 10 ns"
+
+# Registers are 32-bit words at byte addresses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the two low address bits select a byte within a 32-bit register, which the register port ignores"
