@@ -14,3 +14,18 @@ ppht_accum,setup_slack_ns,0.016852
 ppht_accum,synth_cells,27973
 ppht_accum,timed_endpoints,22572
 ppht_accum,wire_length_um,188221
+ppht_walker,bench_cycles,39549
+ppht_walker,bench_decision_latency,21
+ppht_walker,bench_update_cycles,8
+ppht_walker,cell_area_um2,1737.28
+ppht_walker,core_area_um2,26503.7
+ppht_walker,die_area_um2,30272
+ppht_walker,excepted_endpoints,0
+ppht_walker,exceptions,2
+ppht_walker,hold_slack_ns,0.010396
+ppht_walker,period_ns,0.714
+ppht_walker,power_mw,80.8165
+ppht_walker,setup_slack_ns,0.035034
+ppht_walker,synth_cells,8505
+ppht_walker,timed_endpoints,12260
+ppht_walker,wire_length_um,288049

@@ -50,25 +50,25 @@ margin at both corners and in both modes.
 
 | Bus | Hop | Bits | Layers (share of length) | Stations | Repeaters | Fed through | Worst setup at SS (ps) | Worst hold at FF (ps) |
 |---|---|---|---|---|---|---|---|---|
-| broadcast | top to u_accum0 | 21 | M5 33 %, M4 31 %, M3 26 %, M6 6 % | 1 (launch register) | 5 | none | 274.5 | 73.9 |
-| broadcast | top to u_accum1 | 21 | M3 43 %, M5 37 %, M4 13 %, M2 7 % | 1 (launch register) | 7 | u_accum0 | 268.8 | 73.0 |
-| broadcast | top to u_accum2 | 21 | M5 45 %, M3 40 %, M4 10 %, M2 5 % | 1 (launch register) | 9 | u_accum0, u_accum1 | 262.6 | 71.9 |
-| broadcast | top to u_accum3 | 21 | M5 49 %, M3 39 %, M4 8 % | 1 (launch register) | 11 | u_accum0, u_accum1, u_accum2 | 255.8 | 70.9 |
+| broadcast | top to u_accum0 | 21 | M5 30 %, M6 30 %, M3 20 %, M4 14 % | 1 (launch register) | 5 | none | 308.5 | 68.4 |
+| broadcast | top to u_accum1 | 21 | M3 41 %, M5 28 %, M6 26 % | 1 (launch register) | 7 | u_accum0 | 298.1 | 68.3 |
+| broadcast | top to u_accum2 | 21 | M3 49 %, M5 27 %, M6 20 % | 1 (launch register) | 9 | u_accum0, u_accum1 | 286.5 | 68.2 |
+| broadcast | top to u_accum3 | 21 | M3 54 %, M5 27 %, M6 16 % | 1 (launch register) | 11 | u_accum0, u_accum1, u_accum2 | 275.0 | 68.2 |
 | peak return | u_accum3 to u_accum2 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
 | peak return | u_accum2 to u_accum1 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
-| peak return | u_accum1 to u_accum0 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.4 | 96.8 |
-| peak return | u_accum0 to top | 68 | M5 42 %, M4 36 %, M2 10 %, M3 8 % | 1 a hop, 4 from u_accum3 | 6 | none | 359.1 | 65.3 |
-| pixel-map write | top to u_walker | 141 | M6 48 %, M5 22 %, M4 11 %, M3 8 %, M7 6 % | 1 | 3 | none | 228.0 | 69.8 |
-| pixel-map write | u_walker to top | 1 | M5 30 %, M4 24 %, M6 20 %, M3 15 %, M2 10 % | 1 | 5 | none | 150.3 | 66.4 |
-| pixel state | top to u_walker | 20 | M6 41 %, M3 29 %, M4 11 %, M5 11 %, M2 8 % | 1 each way | 6 | none | 251.5 | 86.2 |
-| pixel state | u_walker to top | 2 | M5 41 %, M6 33 %, M3 17 %, M4 8 % | 1 each way | 2 | none | 431.3 | 62.9 |
-| walk | top to u_walker | 27 | M3 46 %, M1 20 %, M5 18 % | 1 each way | 5 | none | 252.9 | 89.2 |
-| walk | u_walker to top | 1 | M3 47 %, M6 34 %, M5 14 % | 1 each way | 2 | none | 427.2 | 59.7 |
-| un-vote | u_walker to top | 19 | M6 59 %, M5 12 %, M4 12 %, M3 11 % | 1 each way | 3 | none | 190.3 | 63.9 |
-| un-vote | top to u_walker | 1 | M5 36 %, M3 34 %, M2 22 %, M1 5 % | 1 each way | 5 | none | 299.5 | 114.8 |
-| segment | u_walker to top | 55 | M6 48 %, M5 24 %, M7 15 %, M4 8 % | 1 each way | 4 | none | 151.2 | 90.1 |
-| segment | top to u_walker | 1 | M5 35 %, M7 18 %, M6 17 %, M2 12 %, M3 11 %, M4 7 % | 1 each way | 5 | none | 243.3 | 132.8 |
-| configuration | top to u_walker | 18 | M5 42 %, M6 23 %, M3 16 %, M7 15 % | 1 (shadow register) | 5 | none | 179.9 | 110.0 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.4 | 96.9 |
+| peak return | u_accum0 to top | 68 | M5 53 %, M4 28 %, M2 8 %, M3 8 % | 1 a hop, 4 from u_accum3 | 4 | none | 375.2 | 61.3 |
+| pixel-map write | top to u_walker | 141 | M6 45 %, M5 20 %, M3 11 %, M4 10 %, M7 8 % | 1 | 7 | none | 173.3 | 79.3 |
+| pixel-map write | u_walker to top | 1 | M6 29 %, M5 25 %, M3 22 %, M4 18 %, M2 6 % | 1 | 5 | none | 71.4 | 81.2 |
+| pixel state | top to u_walker | 20 | M6 42 %, M5 20 %, M3 19 %, M4 10 %, M2 8 % | 1 each way | 6 | none | 256.3 | 85.4 |
+| pixel state | u_walker to top | 2 | M6 62 %, M3 27 %, M5 7 % | 1 each way | 3 | none | 399.7 | 71.4 |
+| walk | top to u_walker | 27 | M3 45 %, M5 20 %, M1 20 % | 1 each way | 5 | none | 235.9 | 101.5 |
+| walk | u_walker to top | 1 | M5 39 %, M6 37 %, M3 15 %, M4 7 % | 1 each way | 3 | none | 399.3 | 70.6 |
+| un-vote | u_walker to top | 19 | M6 66 %, M4 12 %, M5 11 %, M3 9 % | 1 each way | 3 | none | 167.8 | 63.4 |
+| un-vote | top to u_walker | 1 | M3 70 %, M6 20 %, M4 6 % | 1 each way | 5 | none | 322.6 | 100.8 |
+| segment | u_walker to top | 55 | M6 60 %, M5 16 %, M4 10 %, M7 8 %, M3 5 % | 1 each way | 6 | none | 141.6 | 89.0 |
+| segment | top to u_walker | 1 | M7 26 %, M3 25 %, M5 20 %, M6 15 %, M4 8 %, M2 5 % | 1 each way | 6 | none | 269.4 | 125.2 |
+| configuration | top to u_walker | 18 | M5 44 %, M6 30 %, M3 14 %, M7 5 % | 1 (shadow register) | 5 | none | 189.4 | 117.5 |
 | clock | u_accum0 to u_accum3 | 1 | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 44 to 45 a hop | skew 29 to 30 a hop |
 
 ## Use
