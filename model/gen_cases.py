@@ -2,6 +2,7 @@
 # Test case generator
 import argparse
 import collections
+import contextlib
 import dataclasses
 import os
 import sys
@@ -541,6 +542,115 @@ def check_small(case):
     return frame
 
 
+# walker_paths: walker slope and the last pixel-map word
+
+# A line at an angle with an odd S, whose walk gives other endpoints or other
+# clears when the walker's S loses its low bit, and a line along the bottom
+# row, whose voted pixels in the last word (y 383, x 448 to 511) are un-voted
+# by its walk. Found with --search walker_paths.
+WALKER_ANGLE = 3
+WALKER_START = (150, 10)
+WALKER_LENGTH = 300
+WALKER_SEED = 0x00000001
+WALKER_THRESHOLD = 30
+LAST_WORD = model.FRAME_BEATS - 1
+
+
+def angle_line(angle, x, y, length):
+    # step the major axis as the walk does, from (x, y) on
+    cos_term, sin_term = model.ANGLE_TABLE[angle]
+    major_is_x = abs(sin_term) >= abs(cos_term)
+    major_span = abs(sin_term) if major_is_x else abs(cos_term)
+    minor_span = abs(cos_term) if major_is_x else abs(sin_term)
+    slope_sign = -model.sign(cos_term) * model.sign(sin_term)
+    major0, minor0 = (x, y) if major_is_x else (y, x)
+    pixels = []
+    for k in range(length):
+        minor = minor0 + slope_sign * ((2 * k * minor_span + major_span) // (2 * major_span))
+        pixels.append((major0 + k, minor) if major_is_x else (minor, major0 + k))
+    return pixels
+
+
+def walker_case(angle=WALKER_ANGLE, seed=WALKER_SEED):
+    canvas = canvas_from(angle_line(angle, *WALKER_START, WALKER_LENGTH))
+    canvas.line(380, 383, 511, 383)
+    config = model.Config(threshold=WALKER_THRESHOLD, min_length=1, max_gap=3, seed=seed)
+    return Case("walker_paths", frame_beats(canvas.words()), [config], [])
+
+
+@contextlib.contextmanager
+def walker_table(table):
+    # Swap the table for the walk alone, because the accumulator keeps its own.
+    original = model.walk
+
+    def patched(*args, **kwargs):
+        saved = model.ANGLE_TABLE
+        model.ANGLE_TABLE = table
+        try:
+            return original(*args, **kwargs)
+        finally:
+            model.ANGLE_TABLE = saved
+
+    model.walk = patched
+    try:
+        yield
+    finally:
+        model.walk = original
+
+
+@contextlib.contextmanager
+def frozen_last_word():
+    # Keep the loaded value of the last word after the load, as a port
+    # controller does that writes its last loader beat again in every free slot.
+    original_load = model.load_frame
+    original_set = model.PixelMap.set
+
+    def load(words):
+        result = original_load(words)
+        result.pixel_map.frozen = True
+        return result
+
+    def set_pixel(self, x, y, value):
+        if getattr(self, "frozen", False) and model.word_address(x, y) == LAST_WORD:
+            return
+        original_set(self, x, y, value)
+
+    model.load_frame = load
+    model.PixelMap.set = set_pixel
+    try:
+        yield
+    finally:
+        model.load_frame = original_load
+        model.PixelMap.set = original_set
+
+
+def walker_sin_low_cleared():
+    return [(cos_term, sin_term & ~1) for cos_term, sin_term in model.ANGLE_TABLE]
+
+
+def walker_condition(case):
+    reference = outputs(run(case))
+    with walker_table(walker_sin_low_cleared()):
+        slope_seen = outputs(run(case)) != reference
+    return slope_seen, reference
+
+
+def check_walker(case):
+    require(model.ANGLE_TABLE[WALKER_ANGLE][1] % 2 == 1, "the line's angle has an even S")
+    slope_seen, reference = walker_condition(case)
+    require(slope_seen, "the walker's S without its low bit leaves the output unchanged")
+    frame = first_frame(case)
+    last_unvotes = [pixel for hit in frame.hits if hit.walk_result
+                    for pixel in hit.walk_result.unvotes
+                    if model.word_address(*pixel) == LAST_WORD]
+    require(last_unvotes, "no walk un-votes a pixel of the last word")
+    with frozen_last_word():
+        require(outputs(run(case)) != reference, "a frozen last word leaves the output unchanged")
+    case.notes.append(f"The walker's S without its low bit changes the expected output, and "
+                      f"{len(last_unvotes)} un-votes come from pixels of the last word.")
+    return frame
+
+
 # sensitive: every lane of every partition decides hits
 
 # Frame k holds one group of six pixels for every angle a with a % 8 == k.
@@ -780,6 +890,7 @@ CASES = [
     (c4_case, check_c4),
     (small_case, check_small),
     (sensitive_case, check_sensitive),
+    (walker_case, check_walker),
 ]
 
 
@@ -832,6 +943,16 @@ def search_sensitive():
     return None
 
 
+def search_walker():
+    for angle in range(1, model.ANGLES - 1):
+        if model.ANGLE_TABLE[angle][1] % 2 == 0:
+            continue
+        for seed in range(1, 20):
+            if walker_condition(walker_case(angle, seed))[0]:
+                return f"WALKER_ANGLE = {angle}, WALKER_SEED = {seed:#010x}"
+    return None
+
+
 SEARCHES = {
     "r1_next_on_line": search_r1,
     "r10_pop_walk_word": search_r10,
@@ -839,6 +960,7 @@ SEARCHES = {
     "c3_discarded_hit": search_c3,
     "c4_corridor": search_c4,
     "sensitive": search_sensitive,
+    "walker_paths": search_walker,
 }
 
 

@@ -109,3 +109,104 @@ No port-level test can show the five survivors of the second check.
   and the next vote's first slot overwrites the lane peak.
 
 Not checked here: the gate-level runs and coverage with the new run, and the runs at 8 lanes.
+
+Mutants of the walker partition
+===============================
+
+The walker's sign-off draws its mutants inside ``keady_ppht_tb.dut.u_walker`` and runs the
+top-level testbench against them. Its first check caught 24 of the 30 mutants of the all-modules
+draw, below the 85 % asked for, while the control draw passed::
+
+    FAIL  mutants
+      all      80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+      control  80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+
+Two of the six survivors could be reached from the top's ports::
+
+    3,all,survived,,"rtl/walker/ppht_walker_port.v:110: u_port.load_stays stuck at 1 in
+        'if (!rst_n) begin', in the logic of u_port.load_held"
+    6,all,survived,,"rtl/common/ppht_angle_table.v:11: u_stepper.u_table.sin_term[0] stuck at 0 ..."
+
+Walker paths case
+-----------------
+
+The new case ``walker_paths`` is played as the last case of the ``directed`` run, so the number
+of runs stays at twelve. Its one frame holds two lines at threshold 30, minimum length 1 and
+maximum gap 3:
+
+* a line at angle 3 (C = 3275, S = 121), 300 rows long from (150,10), drawn with the walk's own
+  nearest-pixel rule,
+* a line on the bottom row from x = 380 to 511.
+
+S of angle 3 is odd. When the walker's table loses the low bit of S, the walk steps the first
+line with S = 120 and the far endpoint of its segment moves from (138,309) to (139,309). The older
+cases had no long line whose endpoint falls on such a rounding boundary. The generator searches
+the angles with an odd S for one whose walk with the low bit cleared changes the expected output
+(``--search walker_paths``), and refuses the case otherwise.
+
+With ``load_held`` stuck high, the port controller writes its last loader beat again in every
+free slot. That beat is word 3071 (y = 383, x = 448 to 511), so every test-and-set and every
+clear in that word is undone soon after it is made. No case had edge pixels in that word. In
+``walker_paths`` the walk of the bottom line un-votes 13 voted pixels of word 3071. The generator
+runs the model with the last word kept at its loaded value and refuses the case unless the
+output changes.
+
+Both checks were seen to refuse bad frames. At angle 8, whose S is even, and without the bottom
+line, the generator stopped with::
+
+    check failed as it should: the walker's S without its low bit leaves the output unchanged
+
+Without the bottom line, the model with a frozen last word gave the same output as the reference
+model. The case adds 0.1 s to ``make -f model/model.mk model``, which passes.
+
+In the mutant check, both survivors now fail the ``directed`` run::
+
+    mutant 3 test=directed,seed=2  BENCH FAIL at 45910.557 ns: m_axis beat beyond the 3 the
+        model gives: segment (448,383)-(511,383) angle 128 length 64
+    mutant 6 test=directed,seed=2  BENCH FAIL at 44299.773 ns: walker_paths output beat 0
+
+Results
+-------
+
+================================  ================  ================
+Figure                            Before            After
+================================  ================  ================
+Runs                              12                12
+Simulated time of ``directed``    38 us             47 us
+Wall time of all runs             17.4 s            16.6 s
+All modules                       24 of 30 (80 %)   26 of 30 (87 %)
+Control logic                     16 of 20 (80 %)   16 of 20 (80 %)
+Time of the mutant check          1042 s            347 s
+================================  ================  ================
+
+The wall times are those of the mutant check's own first pass, on a loaded machine. The top's
+bench (``signoff/keady_ppht.toml``, lock, design and bench) passes with the new case.
+
+Survivors
+---------
+
+Port-level tests cannot show the four remaining survivors of the all-modules draw. To confirm
+the conditions below, you can bind a probe to ``ppht_walker_port`` and ``ppht_walker_stepper``
+in a scratch build of the bench. In all twelve runs it counted 0 cycles with ``hold_valid`` high,
+0 pixel-state requests behind an issued operation and 0 cycles with a loader beat waiting beside a
+walker request. In the workload, directed and backpressure runs the same probe counted 1,295 to
+4,432 cycles of pixel-state requests and 3,779 to 17,089 cycles of walker requests.
+
+* ``hold_index[1]`` stuck at 1 and the lost ``hold_valid`` term in ``hold_valid`` both act
+  only when the hold register is in use. A pixel-state request is held only when it arrives
+  the cycle after another operation issued. Pops start at least 4 cycles apart, the return step
+  waits for each response before the next request, the load ends before the vote phase, and the
+  walk starts only when no pop is in progress. The return step begins only after ``wk_busy``
+  falls, several cycles after the walker's last clear has issued.
+* ``walk_req_valid`` stuck at 0 in ``issue_load`` acts only when a loader beat waits while the
+  walker has a request. The walker runs in the vote phase, after the frame's last word is
+  written, and the next frame's first beat is accepted only after the end-of-frame beat has left,
+  which needs the walker idle.
+* ``error_start[13]`` stuck at 1 is equivalent. ``error_start`` is -B in 14 bits, and B, the
+  larger of abs(C) and abs(S), lies between 2317 and 3277, so bit 13 is always 1. Every walk
+  loads the constants before the stepper starts. The proof did not finish within its minute.
+
+The control draw still has four survivors in the stepper and the corridor (92, 93, 94 and 111),
+which were not studied here because that draw passes.
+
+Not checked here: the gate-level runs and coverage with the new case.

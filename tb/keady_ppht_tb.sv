@@ -1317,16 +1317,17 @@ module keady_ppht_tb;
         print_figures(1'b1);
       end
       "directed": begin
-        string names [0:5];
+        string names [0:6];
         names[0] = "r1_next_on_line";
         names[1] = "r2_ten_edgels";
         names[2] = "r9_corners";
         names[3] = "r10_pop_walk_word";
         names[4] = "c3_discarded_hit";
         names[5] = "c4_corridor";
+        names[6] = "walker_paths";
         ready_mode = READY_MOSTLY;
         feed_gap_percent = 10;
-        for (int k = 0; k < 6; k++)
+        for (int k = 0; k < 7; k++)
           play_case(names[k], 1'b0, 1'b0);
         print_figures(1'b0);
       end
