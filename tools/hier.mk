@@ -43,7 +43,7 @@ clock-report: $(HIER_NETLISTS) $(call block_views,keady_ppht)
 	@$(HIER_RUN) python3 scripts/clock_report/clock_report.py --build $(BUILD) --parasitics $(HIER_PARASITICS)
 
 ir-sum:
-	@python3 scripts/ir_sum/ir_sum.py --build $(BUILD)
+	@python3 scripts/ir_sum/ir_sum.py --build $(BUILD) --top-own-cells
 
 # Each check on damaged copies under build/hier, where it must fail
 flat-timing-faults: $(HIER_NETLISTS)
