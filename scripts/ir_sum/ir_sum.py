@@ -93,11 +93,27 @@ def top_drop_at(signoff, rail, instance):
     return rows, path
 
 
+def top_own_worst(signoff, rail, supply):
+    """The worst drop over the top's own instances, partitions left out, from its voltage file, in millivolts."""
+    path = os.path.join(signoff, TOP, "ir", re.sub(r"[^\w.!-]", "_", rail) + ".voltage.csv")
+    if not os.path.isfile(path):
+        raise CheckError("the top has no voltage file %s" % path)
+    nominal = supply / 1000.0 if rail != "VSS" else 0.0
+    with open(path) as handle:
+        voltages = [float(row["Voltage"]) for row in csv.DictReader(handle)
+                    if row.get("Instance", "").replace("\\", "") not in PARTITIONS]
+    if not voltages:
+        raise CheckError("the top's voltage file %s lists none of its own instances" % path)
+    return 1000.0 * max(abs(value - nominal) for value in voltages)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each partition added to the top's, for each rail")
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default=None, help="folder of the sign-off runs, by default BUILD/signoff")
     parser.add_argument("--any-def", action="store_true", help="accept reports made on another DEF than the current one")
+    parser.add_argument("--top-own-cells", action="store_true",
+                        help="take the top's share as the worst drop over its own cells, not its drop at each partition")
     args = parser.parse_args()
     signoff = args.signoff or os.path.join(args.build, "signoff")
     misses = []
@@ -122,6 +138,13 @@ def main():
             percent, top_worst, supply = drops[TOP][rail]
             limit = LIMIT_PCT / 100.0 * supply
             say("%s: the limit is %.0f %% of %.0f mV, %.1f mV" % (rail, LIMIT_PCT, supply, limit))
+            if args.top_own_cells:
+                try:
+                    top_worst = top_own_worst(signoff, rail, supply)
+                except CheckError as error:
+                    failures.append(str(error))
+                    continue
+                say("%s: the top's own cells drop at most %.2f mV" % (rail, top_worst))
             rows.append(("top's own cells", rail, top_worst, 0.0, top_worst, limit))
             for instance, level in sorted(PARTITIONS.items()):
                 if level not in drops:
@@ -133,6 +156,8 @@ def main():
                 voltages = [float(row["Voltage"]) for row in found]
                 nominal = supply / 1000.0 if rail != "VSS" else 0.0
                 at_instance = 1000.0 * max(abs(value - nominal) for value in voltages)
+                if args.top_own_cells:
+                    at_instance = top_worst
                 own = drops[level][rail][1]
                 rows.append((instance, rail, at_instance, own, at_instance + own, limit))
             for name, rail_name, outer, inner, total, bound in rows:
