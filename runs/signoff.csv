@@ -1,4 +1,20 @@
 name,figure,value
+keady_ppht,bench_cycles,39549
+keady_ppht,bench_decision_latency,21
+keady_ppht,bench_update_cycles,8
+keady_ppht,cell_area_um2,1579.54
+keady_ppht,core_area_um2,154679
+keady_ppht,die_area_um2,154679
+keady_ppht,excepted_endpoints,538
+keady_ppht,exceptions,32
+keady_ppht,hold_slack_ns,0.008341
+keady_ppht,max_delays_ns,0.714
+keady_ppht,period_ns,0.714
+keady_ppht,power_mw,470.907
+keady_ppht,setup_slack_ns,0.037427
+keady_ppht,synth_cells,9068
+keady_ppht,timed_endpoints,9934
+keady_ppht,wire_length_um,95220.9
 ppht_accum,bench_cycles,39549
 ppht_accum,bench_decision_latency,21
 ppht_accum,bench_update_cycles,8

@@ -8,37 +8,60 @@ segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 for 1.4
 top, `keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker
 partition `ppht_walker`, and 78 SRAM macros.
 
-![Placed top level](runs/img/keady_ppht_place.png)
+![Routed top level](runs/img/keady_ppht_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and south-edge pin
 order are in [doc/interface.rst](doc/interface.rst), and the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). All four accumulator positions use one partition
+master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are in place at
-full size. Clock trees, routing, GDS and a whole sign-off run of each level are not done yet,
-so nothing is signed off. The figures below come from commit `a8a221d` unless a row says
-otherwise. Open items are listed in [signoff/pending](signoff/pending).
+Every level is routed to GDS at full size from the committed files (`make final-all`, about
+four minutes on 8 threads), and a whole `signoff run` of each level has been made in both modes.
+The RTL is frozen at commit `2cc0304` (see [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The
+design is not signed off: `ppht_accum` gives SIGNOFF PASS, and the walker and the top have open
+items, listed with their figures in [signoff/pending](signoff/pending). The figures below come
+from the layouts of commit `0df8995` and the sign-off runs recorded in
+[runs/signoff.csv](runs/signoff.csv).
+
+| Level | Sign-off verdict | Record |
+|---|---|---|
+| `ppht_accum` | SIGNOFF PASS, 27 checks passed | [runs/signoff_ppht_accum.rst](runs/signoff_ppht_accum.rst) |
+| `ppht_walker` | SIGNOFF FAIL on mutants alone (24 of 30 caught, 26 needed) | [runs/signoff_ppht_walker.rst](runs/signoff_ppht_walker.rst) |
+| `keady_ppht` | SIGNOFF FAIL on `ir` (a tool item), one DRC marker (V0.M1.AUX.3) and `levels` (the walker's earlier report); 26 checks passed | [runs/signoff_keady_ppht.rst](runs/signoff_keady_ppht.rst) |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps | placed, ideal clock: accumulator -7.9 ps, walker +34.4 ps, top +11.3 ps | [runs/first_placement.rst](runs/first_placement.rst) |
-| Hold at SS and FF | 8 ps uncertainty | placed, ideal clock only: -2.1 ps worst | [runs/first_placement.rst](runs/first_placement.rst) |
-| Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | constraints pass `signoff run --early` at every level | `make early` |
-| Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | constraints pass `signoff run --early` at the top | `make early` |
+| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack at sign-off: accumulator +16.9 ps, walker +35.0 ps, top +37.4 ps; flat across the levels +33.0 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack at sign-off: accumulator +9.6 ps, walker +10.4 ps, top +8.3 ps; flat +8.3 ps at FF | sign-off runs, `make flat-timing` |
+| Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
+| Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes | sign-off run of the top |
 | Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make check` |
-| Plain channels | at most 12 um | 2.0 um in the partitions, 6.4 um at the top | `make check` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
-| SLVT share | at most 35 % of cells | 8.1 % over every placed copy | [runs/first_placement.rst](runs/first_placement.rst) |
-| Static IR drop | 3 % per rail, 1.5 % per level | not measured yet | |
-| Cycles per update (`bench_update_cycles`) | at most 8.0 | 8.00 on RTL | `make bench` |
-| Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21 on RTL, asserted after every frame of every run | `make bench` |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 29,169 + 9,923 + 9,954 placed standard cells | [runs/first_synthesis.rst](runs/first_synthesis.rst) |
+| Plain channels | at most 12 um | 2.0 um in the partitions | `make check` |
+| Routing layers | partitions M1 to M6, top M1 to M7 | no wire above M6 in a partition or above M7 at the top | sign-off `routing`, `make check` |
+| SLVT share | at most 35 % of cells | 18.7 % accumulator, 12.5 % walker, 5.3 % top | [runs/first_route.rst](runs/first_route.rst) |
+| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.32 %, walker 1.03 %, top 3.97 % at the partition centres (a tool item, see below), 0.34 % over its own cells; partition plus top at most 1.34 % | sign-off runs, `make ir-sum` |
+| Cycles per update (`bench_update_cycles`) | at most 8.0 | 8.00 on RTL and on the final netlists | sign-off `bench`, `gatesim` |
+| Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21, asserted after every frame of every run on RTL and on the final netlists | sign-off `bench`, `gatesim` |
+| Clock skew across the levels | not given | at most 46.9 ps at the return stations against a budget of 100 ps | `make clock-report` |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,126 + 11,177 + 10,645 routed cells | [runs/first_route.rst](runs/first_route.rst) |
 
-`LANES` stays at 16, since 16 lanes (27,895 cells) come nearer the planned 62,000 cells per
-accumulator partition than 8 lanes (15,229). Every level is well short of its estimate, and no
-level is padded.
+`LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
+62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
+estimate, and no level is padded ([runs/first_synthesis.rst](runs/first_synthesis.rst)). The
+outline was derived again for 62 % starting utilization: 278.1 x 556.2 um.
+
+The top's `ir` check is open as a tool item. It puts each partition's whole power at the centre of
+each of the partition's M6 supply pins, so the current crosses a few microns of one M6 strap to the
+nearest M7 via, and that strap reads 3.97 % at `u_accum0`'s centre. Inside the partition the current
+enters each pin along its whole length from the partition's own grid. `make ir-sum` stands in: it
+adds each partition's own drop from its own sign-off run to the worst drop over the top's own cells
+in the top's run, and every sum stays under 3 %.
+
+The SRAMs have only typical timing views, so figures on paths through them are estimates, and the
+kit has no GDS for them, so their cells stay empty in the GDS and sign-off's DRC and LVS take them
+at their LEF pins.
 
 ## Bus plan
 
@@ -84,9 +107,12 @@ results to survive a fresh checkout.
 | `make model` | runs the reference model's self-test and regenerates `tests/cases/` |
 | `make unit` | runs the unit benches of the accumulator, the walker and the top |
 | `make bench` | runs the testbench through `signoff run --only lock,design,bench` |
-| `make place-all` | synthesizes, floorplans and places every level |
+| `make final-all` | synthesizes, places and routes every level to GDS, with the partitions' views |
+| `make signoff` | builds every level, signs off each and runs the checks across the levels |
 | `make early` | runs `signoff run --early` on each placed level |
-| `make check` | holds the placed levels to the floorplan and scan targets |
+| `make check` | holds the levels to the floorplan and scan targets, shifts every scan chain and looks for unknowns after reset |
+| `make equiv-all` | proves each level's routed netlist equal to its RTL |
+| `make flat-timing`, `make clock-report`, `make ir-sum` | the checks across the levels |
 | `make ci` | the test command that CI runs |
 
 Only `SIGNOFF PASS` from `signoff run` counts as signed off.
