@@ -40,12 +40,12 @@ from the layouts of commit `0df8995` and the sign-off runs recorded in
 | Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make check` |
 | Plain channels | at most 12 um | 2.0 um in the partitions | `make check` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | no wire above M6 in a partition or above M7 at the top | sign-off `routing`, `make check` |
-| SLVT share | at most 35 % of cells | 18.7 % accumulator, 12.5 % walker, 5.3 % top | [runs/first_route.rst](runs/first_route.rst) |
+| SLVT share | at most 35 % of cells | 18.7 % accumulator, 12.5 % walker, 5.3 % top, at the first routing | [runs/first_route.rst](runs/first_route.rst) |
 | Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.32 %, walker 1.03 %, top 3.97 % at the partition centres (a tool item, see below), 0.34 % over its own cells; partition plus top at most 1.34 % | sign-off runs, `make ir-sum` |
 | Cycles per update (`bench_update_cycles`) | at most 8.0 | 8.00 on RTL and on the final netlists | sign-off `bench`, `gatesim` |
 | Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21, asserted after every frame of every run on RTL and on the final netlists | sign-off `bench`, `gatesim` |
 | Clock skew across the levels | not given | at most 46.9 ps at the return stations against a budget of 100 ps | `make clock-report` |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,126 + 11,177 + 10,645 routed cells | [runs/first_route.rst](runs/first_route.rst) |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,126 + 11,407 + 10,563 placed cells at sign-off (129,306 over all levels as sign-off counts them) | sign-off runs |
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
