@@ -57,7 +57,13 @@ reads 0.32 %. In the same run the top's own cells read at most 2.12 mV (0.30 %) 
 router's M1 wire meets the cell's V0. Both partitions have none. It needs an ECO reroute of that net,
 which is not done yet.
 
-``levels``. The walker's report of the time said FAIL on mutants (24 of 30). The ``walker_paths``
-case then raised that to 26 of 30, and the walker is being signed off again.
+``levels``. The walker's report of the time said FAIL on mutants (24 of 30). With the
+``walker_paths`` case the walker's third run gives SIGNOFF PASS, and the top's ``levels`` check, run
+alone afterwards, passes::
+
+    PASS  levels       2 of 2 items passed, 7 s
+
+The top was not run whole again in this pass, so its recorded verdict stays FAIL, with ``ir`` and
+``drc`` open in ``signoff/pending``.
 
 The run's figures were written to ``runs/signoff.csv`` with ``--record``.

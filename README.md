@@ -20,16 +20,16 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 Every level is routed to GDS at full size from the committed files (`make final-all`, about
 four minutes on 8 threads), and a whole `signoff run` of each level has been made in both modes.
 The RTL is frozen at commit `2cc0304` (see [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The
-design is not signed off: `ppht_accum` gives SIGNOFF PASS, and the walker and the top have open
-items, listed with their figures in [signoff/pending](signoff/pending). The figures below come
+design is not signed off: both partitions give SIGNOFF PASS, and the top has two open items, listed
+with their figures in [signoff/pending](signoff/pending). The figures below come
 from the layouts of commit `0df8995` and the sign-off runs recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
 | Level | Sign-off verdict | Record |
 |---|---|---|
 | `ppht_accum` | SIGNOFF PASS, 27 checks passed | [runs/signoff_ppht_accum.rst](runs/signoff_ppht_accum.rst) |
-| `ppht_walker` | SIGNOFF FAIL on mutants alone (24 of 30 caught, 26 needed) | [runs/signoff_ppht_walker.rst](runs/signoff_ppht_walker.rst) |
-| `keady_ppht` | SIGNOFF FAIL on `ir` (a tool item), one DRC marker (V0.M1.AUX.3) and `levels` (the walker's earlier report); 26 checks passed | [runs/signoff_keady_ppht.rst](runs/signoff_keady_ppht.rst) |
+| `ppht_walker` | SIGNOFF PASS, 27 checks passed | [runs/signoff_ppht_walker.rst](runs/signoff_ppht_walker.rst) |
+| `keady_ppht` | SIGNOFF FAIL on `ir` (a tool item), one DRC marker (V0.M1.AUX.3) and `levels`, which read the walker's earlier report and passes when run again alone; 26 checks passed | [runs/signoff_keady_ppht.rst](runs/signoff_keady_ppht.rst) |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
