@@ -76,3 +76,8 @@ max = 25
 [[goal]]
 figure = "bench_update_cycles"
 max = 8.0
+
+# Outline from 62 % starting utilization per partition: 278.1 x 556.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 154680

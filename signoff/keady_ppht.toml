@@ -78,11 +78,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through ppht_reset_sync in the domain that they reset"
 
-# The outline that 62 % starting utilization of the partitions gives (doc/plan.rst, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 154680
-
 # The scan inputs carry data only in shift mode
 [[crossing]]
 scheme = "static"

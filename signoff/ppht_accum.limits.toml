@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+# Outline from 62 % starting utilization: 278.1 x 93 um
+[[goal]]
+figure = "die_area_um2"
+max = 25864

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.5
+
+# Outline from 62 % starting utilization: 176 x 172 um
+[[goal]]
+figure = "die_area_um2"
+max = 30273
