@@ -25,9 +25,13 @@ proc check_router_violations {report} {
 
 # Detailed route, and one more call where markers are left, which goes on from the wires of the first.
 # A repair that adds cells among routed wires can leave a few knots that a second call opens.
+# The router keeps to the signal layers from M2 up. Allowed on M1, it once joined two M2 wires by an
+# M1 jog across a cell's pin, over the cell's V0, which breaks V0.M1.AUX.3 (the V0 must be exactly as
+# wide as the M1 around it), a rule that the router does not know.
 proc route_detailed {report top_layer} {
+    set bottom_layer [lindex [split $::signal_layers -] 0]
     for {set pass 1} {$pass <= 2} {incr pass} {
-        detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer $top_layer
+        detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
         set count [router_violations $report]
         puts "route: detailed route pass $pass leaves $count router violations"
         if {$count == 0} break
