@@ -7,21 +7,29 @@ source flow/keady_ppht/grid.tcl
 
 open_design netlist
 
-# The core is the whole die, since the accumulator partitions span its full width.
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+# The core spans the die's full width, since the accumulator partitions do. It stops one row short of
+# the south and north edges, because the rails of a row on the edge would reach 9 nm past the die.
+set row_height 0.27
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # partitions
 # The walker fills the south band east of the top region. The four accumulator partitions stand on it
 # in order, so that each one's north pins meet the south pins of the next by straight wires.
-place_on_slots [instances_of ppht_walker] [list [list $walker_x 0 R0]]
-set slots {}
-for {set index 0} {$index < 4} {incr index} {
-    lappend slots [list 0 [expr {$accum_bottom + $index * ($accum_height + $accum_gap)}] R0]
+# The walker stands on the die's south edge, below the core, so it is placed in the database directly.
+proc place_block {name x y} {
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set instance [[ord::get_db_block] findInst $name]
+    $instance setOrient R0
+    $instance setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+    $instance setPlacementStatus FIRM
 }
-place_on_slots [instances_of ppht_accum] $slots
+place_block [instances_of ppht_walker] $walker_x 0
+for {set index 0} {$index < 4} {incr index} {
+    place_block [lindex [instances_of ppht_accum] $index] 0 [expr {$accum_bottom + $index * ($accum_height + $accum_gap)}]
+}
 
 # pool SRAMs
 # The two pool SRAMs stand at the sides of the top region with their pins facing the channel between.
