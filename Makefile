@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels clean
+.PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels measure measure-faults clean
 all: final-all
 
 include tools/tools.mk
@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/hier.mk
 include model/model.mk
+include flow/views.mk
 
 # Run the unit testbenches
 unit:
@@ -37,7 +38,7 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit final-all early check equiv-all layout-checks
+ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks
 layout-checks: final-all
@@ -45,15 +46,32 @@ layout-checks: final-all
 	signoff run signoff/ppht_walker.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_ppht_walker
 	signoff run signoff/keady_ppht.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_keady_ppht
 
-# Sign off every level, the partitions first, then run the checks across the levels
+# Sign off every level, the partitions first, then run every check across the levels, each whether or not
+# an earlier one failed, and list the verdicts
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the level runs.
 signoff: final-all
-	$(MAKE) signoff-levels
-	$(MAKE) check equiv-all flat-timing clock-report ir-sum
+	@BUILD=$(BUILD) MAKE='$(MAKE)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' bash scripts/signoff_all.sh
 
 signoff-levels:
 	signoff run signoff/ppht_accum.toml -j 4
 	signoff run signoff/ppht_walker.toml -j 4
 	signoff run signoff/keady_ppht.toml -j 4
+
+# Write the hand-off views of every level under build/views
+.PHONY: views check-views
+views: $(VIEWS_FILES)
+	@echo "views: written to $(VIEWS)"
+
+# Read the top's views back and hold them to its ports, pin order and port budgets
+check-views: $(VIEWS_CHECK_INPUTS)
+	@$(VIEWS_CHECK_RUN) python3 scripts/check_views/check_views.py --views $(VIEWS)
+
+# Table of the measured figures of the final layouts and the checks across the levels
+measure:
+	python3 scripts/measure/measure.py --build $(BUILD)
+
+measure-faults:
+	python3 tests/faults/measure_faults.py --build $(BUILD)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Sign-off of every level and the checks across the levels
+
+set -u -o pipefail
+
+build=${BUILD:-build}
+make_command=${MAKE:-make}
+signoff_command=${SIGNOFF:-signoff}
+signoff_flags=${SIGNOFF_FLAGS:-}
+folder=$build/signoff/summary
+mkdir -p "$folder"
+rm -f "$folder"/*.log
+
+# Whole sign-off of each level, partitions first. The runs keep their own output folders, in which the
+# top's levels check reads the partitions' verdicts.
+steps=()
+for level in ppht_accum ppht_walker keady_ppht; do
+    steps+=("$level|$signoff_command run signoff/$level.toml -j 4 $signoff_flags")
+done
+
+# Checks across the levels. Each level's equivalence runs on its own, so that one failure leaves the
+# others to run.
+steps+=("floorplan|python3 scripts/check_floorplan.py --build $build")
+for target in scan-shift four-state equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht flat-timing clock-report ir-sum; do
+    steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
+done
+
+# Hand-off views of every level and their check
+for target in views check-views; do
+    steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
+done
+
+# The measurement reads the flat timing and the clock report, so it comes last.
+steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
+
+# Run each step with its log and keep its verdict, its time and the line that gives it
+names=()
+verdicts=()
+times=()
+notes=()
+count=${#steps[@]}
+started=$SECONDS
+for index in "${!steps[@]}"; do
+    name=${steps[$index]%%|*}
+    command=${steps[$index]#*|}
+    log=$folder/$name.log
+    echo "signoff_all: [$((index + 1))/$count] $name: $command"
+    begin=$SECONDS
+    $command 2>&1 | tee "$log"
+    code=$?
+    seconds=$((SECONDS - begin))
+
+    # A level's verdict is the one that sign-off prints. Only PASS signs it off, although OPEN and PARTIAL
+    # exit 0 with items pending or left out.
+    if [[ $command == "$signoff_command run "* ]]; then
+        note=$(grep -a '^SIGNOFF ' "$log" | tail -1 | cut -c1-90)
+        verdict=$(echo "$note" | awk '{print $2}')
+        if [[ $code -ne 0 && $verdict == PASS ]] || [[ -z $verdict ]]; then verdict=FAIL; fi
+        note=${note:-no verdict line, exit $code}
+    else
+        note=$(grep -av '^make\(\[[0-9]*\]\)\?: \|^\s*$' "$log" | tail -1 | cut -c1-90)
+        if [[ $code -eq 0 ]]; then verdict=PASS; else verdict=FAIL; fi
+        note=${note:-exit $code}
+    fi
+    echo "signoff_all: $name: $verdict after $((seconds / 60)) min $((seconds % 60)) s"
+    names+=("$name")
+    verdicts+=("$verdict")
+    times+=("$((seconds / 60)) min $((seconds % 60)) s")
+    notes+=("$note")
+done
+
+# Summary table, also kept beside the logs
+failed=0
+for verdict in "${verdicts[@]}"; do
+    [[ $verdict == PASS ]] || failed=$((failed + 1))
+done
+{
+    rule="=================  =======  ==========  $(printf '=%.0s' {1..90})"
+    echo "$rule"
+    printf '%-17s  %-7s  %-10s  %s\n' Step Verdict Time "Last line"
+    echo "$rule"
+    for index in "${!names[@]}"; do
+        printf '%-17s  %-7s  %-10s  %s\n' "${names[$index]}" "${verdicts[$index]}" "${times[$index]}" "${notes[$index]}"
+    done
+    echo "$rule"
+} | tee "$folder/summary.rst"
+total=$((SECONDS - started))
+echo "signoff_all: $((count - failed)) of $count steps passed in $((total / 60)) min $((total % 60)) s, logs in $folder"
+if [[ $failed -ne 0 ]]; then
+    echo "signoff_all: FAIL"
+    exit 1
+fi
+echo "signoff_all: PASS"
