@@ -44,7 +44,7 @@ The difference is in sign-off's timer. On sign-off's worst path (``pk_in_count[2
 The SPEF gives the net ``clk_root`` 8.9 fF, but the net bears the name of a cell, and OpenROAD's reader
 drops its wire (``report_net clk_root``: wire capacitance 0.00). It leaves 40 drivers of ``ppht_accum``
 unannotated and 336 partly annotated, where the layout tool annotates all of them and warns of the
-names (LPN-0158, 1639 nets in the flat design). Sign-off's slack of that path is 19.1 ps against 16.7 ps
+names (1639 nets in the flat design). Sign-off's slack of that path is 19.1 ps against 16.7 ps
 with every wire counted. The flow's netlists should give these nets names of their own.
 
 Port reference

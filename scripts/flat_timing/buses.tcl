@@ -23,3 +23,14 @@ set hops {
     {segment "top to u_walker" u_walker {sg_*} input u_walker}
     {configuration "top to u_walker" u_walker {cfg_*} input u_walker}
 }
+
+# Scan chains 2 to 7 pass north through the partitions below their own and return south the same way.
+# Their data is timed in shift mode only, since the functional constraints drop its setup checks.
+set scan_hops {
+    {"scan chains" "top to u_accum1" u_accum1 {scan_in\[0\] scan_in\[1\]} input u_accum1}
+    {"scan chains" "top to u_accum2" u_accum2 {scan_in\[0\] scan_in\[1\]} input u_accum2}
+    {"scan chains" "top to u_accum3" u_accum3 {scan_in\[0\] scan_in\[1\]} input u_accum3}
+    {"scan chains" "u_accum1 to top" u_accum1 {scan_out\[0\] scan_out\[1\]} output top}
+    {"scan chains" "u_accum2 to top" u_accum2 {scan_out\[0\] scan_out\[1\]} output top}
+    {"scan chains" "u_accum3 to top" u_accum3 {scan_out\[0\] scan_out\[1\]} output top}
+}

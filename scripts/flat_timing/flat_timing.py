@@ -15,6 +15,7 @@ from levels import CheckError, PARTITIONS, TOP, owner
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "timing.tcl")
 REPEATER = re.compile(r"^(BUF|INV|HB\d)")
+SESSIONS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
 
 # Register stations of each bus, from its launch register to where it is used
 STATIONS = {
@@ -27,7 +28,30 @@ STATIONS = {
     "un-vote": "1 each way",
     "segment": "1 each way",
     "configuration": "1 (shadow register)",
+    "scan chains": "none",
 }
+
+# Planned layers of each bus's long run, and the run's direction. The accumulator partitions have their
+# pins on M5 at both edges, each north pin straight above its south partner, so what passes north or
+# south through them is planned on M5. The walker's buses cross the east pool SRAM, which blocks M1 to
+# M4, on M6, and drop to the walker's M4 pins in the 3.1 um between that SRAM and the walker.
+NORTH_SOUTH = (["M5"], "north-south")
+EAST_WEST = (["M6", "M4"], "east-west")
+PLAN = {
+    "broadcast": NORTH_SOUTH,
+    "peak return": NORTH_SOUTH,
+    "clock": NORTH_SOUTH,
+    "scan chains": NORTH_SOUTH,
+    "pixel-map write": EAST_WEST,
+    "pixel state": EAST_WEST,
+    "walk": EAST_WEST,
+    "un-vote": EAST_WEST,
+    "segment": EAST_WEST,
+    "configuration": EAST_WEST,
+}
+
+# A long run with more than this share of its length off its planned layers is flagged.
+OFF_PLAN_SHARE = 0.2
 
 
 def say(text):
@@ -36,7 +60,7 @@ def say(text):
 
 def read_results(path):
     """Bus hops, worst paths and clock entries of one session."""
-    result = {"design": {}, "hops": {}, "paths": {}, "clock": {}}
+    result = {"design": {}, "hops": {}, "paths": {}, "clock": {}, "bits": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -51,6 +75,9 @@ def read_results(path):
             elif kind == "point":
                 key = (fields[1], fields[2], fields[3])
                 result["paths"][key]["points"].append({"pin": fields[4], "cell": fields[5], "net": fields[6]})
+            elif kind == "bit":
+                result["bits"].setdefault((fields[1], fields[2]), []).append(
+                    {"pin": fields[3], "slack": float(fields[4]), "route": fields[5].split()})
             elif kind == "clock":
                 result["clock"][fields[1]] = {"pin": fields[2], "early": float(fields[3]), "late": float(fields[4])}
     return result
@@ -100,6 +127,16 @@ class Layout:
             routing.add_lengths(total, self.routes[self.level(holder)].lengths.get(net, {}))
         return total
 
+    def axis_lengths(self, pieces):
+        """Wire length of the pieces by layer, split into east-west and north-south."""
+        total = {}
+        for holder, net in pieces:
+            for layer, (across, along) in self.routes[self.level(holder)].axes.get(net, {}).items():
+                split = total.setdefault(layer, [0.0, 0.0])
+                split[0] += across
+                split[1] += along
+        return total
+
     def clock_chain(self, level):
         """Nets and cells of a partition's clock feedthrough, from clk_out back to clk."""
         route = self.routes[level]
@@ -122,6 +159,34 @@ def split_pin(name):
     local = name[len(holder) + 1:] if holder != "top" else name
     instance, _, pin = local.rpartition("/")
     return holder, instance, pin
+
+
+def route_pieces(route, layout):
+    """Each (holder, net) of the flat nets along a path, the top's ports included."""
+    pieces = set()
+    for name in route:
+        holder, instance, pin = split_pin(name)
+        pieces |= layout.pieces(holder, instance or "PIN", pin)
+    return pieces
+
+
+def plan_share(bus, axes):
+    """The long run's length in its planned direction, the share of it on the planned layers, and the flag."""
+    layers, direction = PLAN[bus]
+    axis = 0 if direction == "east-west" else 1
+    run = sum(split[axis] for split in axes.values())
+    planned = sum(split[axis] for layer, split in axes.items() if layer in layers)
+    share = planned / run if run > 0 else 0.0
+    return {"layers": layers, "direction": direction, "run_um": round(run, 1), "share": round(share, 4),
+            "off_plan": run <= 0 or share < 1 - OFF_PLAN_SHARE}
+
+
+def plan_words(plan):
+    layers = plan["layers"]
+    text = "%s %s" % (layers[0], plan["direction"])
+    if len(layers) > 1:
+        text += ", %s at the pins" % " and ".join(layers[1:])
+    return [text, "%d %% of %.0f um" % (round(100 * plan["share"]), plan["run_um"]), "yes" if plan["off_plan"] else "no"]
 
 
 def describe_path(path, layout):
@@ -231,14 +296,21 @@ def main():
                     misses.append("%s, %s: %s %s %s slack %.1f ps, %s to %s" % (
                         bus, hop, mode, corner, check, path["slack"], path["start"], path["end"]))
 
-        # bus plan from the functional mode
+        # bus plan, with the scan chains from shift mode
         if ("func", "SS") in results and ("func", "FF") in results:
-            rows, figures = bus_rows(results, args.modes, layout)
+            if "shift" not in args.modes:
+                say("shift mode was not timed, so the scan chains are left out of the bus plan")
+            rows, figures = bus_rows(results, layout)
             clock_row, clock_figures = clock_feedthrough(results, layout)
             rows.append(clock_row)
-            figures["clock"] = clock_figures
-            header = ["Bus", "Hop", "Bits", "Layers (share of length)", "Stations", "Repeaters", "Fed through",
-                      "Setup SS (ps)", "Hold FF (ps)"]
+            figures["clock, %s" % clock_figures["hop"]] = clock_figures
+            for name, figure in figures.items():
+                plan = figure["plan"]
+                if plan["off_plan"]:
+                    say("OFF PLAN %s: %d %% of its %.0f um %s run on %s" % (
+                        name, round(100 * plan["share"]), plan["run_um"], plan["direction"], " and ".join(plan["layers"])))
+            header = ["Bus", "Hop", "Bits", "Planned layer", "On plan", "Off plan", "Layers (share of length)",
+                      "Stations", "Repeaters", "Fed through", "Setup SS (ps)", "Hold FF (ps)"]
             text = rst_table(header, rows)
             with open(os.path.join(out, "bus_plan.rst"), "w") as handle:
                 handle.write(text + "\n")
@@ -271,27 +343,41 @@ def main():
     return 0
 
 
-def bus_rows(results, modes, layout):
+def bus_rows(results, layout):
+    """One row for each hop, with the worst slack over the modes that time it and the wires of every bit."""
+    hops = {}
+    for session in SESSIONS:
+        if session in results:
+            for key, info in results[session]["hops"].items():
+                hops.setdefault(key, info)
     rows = []
     figures = {}
-    base = results[("func", "SS")]
-    for (bus, hop), hop_info in base["hops"].items():
-        setup = min(results[(mode, "SS")]["paths"][(bus, hop, "setup")]["slack"]
-                    for mode in modes if (mode, "SS") in results)
-        hold = min(results[(mode, "FF")]["paths"][(bus, hop, "hold")]["slack"]
-                   for mode in modes if (mode, "FF") in results)
-        path = base["paths"][(bus, hop, "setup")]
+    for (bus, hop), hop_info in hops.items():
+        slow = [results[session] for session in SESSIONS if session[1] == "SS" and session in results
+                and (bus, hop, "setup") in results[session]["paths"]]
+        fast = [results[session] for session in SESSIONS if session[1] == "FF" and session in results
+                and (bus, hop, "hold") in results[session]["paths"]]
+        if not slow or not fast:
+            raise CheckError("%s, %s was not timed at both corners" % (bus, hop))
+        setup = min(result["paths"][(bus, hop, "setup")]["slack"] for result in slow)
+        hold = min(result["paths"][(bus, hop, "hold")]["slack"] for result in fast)
+
+        # The first slow session that times the hop gives its worst path and each bit's route.
+        path = slow[0]["paths"][(bus, hop, "setup")]
         repeaters, fed, pieces = describe_path(path, layout)
+        bits = slow[0]["bits"].get((bus, hop), [])
+        for bit in bits:
+            pieces |= route_pieces(bit["route"], layout)
         for pin in hop_info["pins"]:
             holder, _, port = pin.partition("/")
-            outer = layout.routes[TOP].net(holder, port)
-            if outer:
-                pieces.add(("top", outer))
+            pieces |= layout.pieces(holder, "PIN", port)
         layers = routing.describe_layers(layout.lengths(pieces))
-        rows.append([bus, hop, hop_info["bits"], layers, STATIONS.get(bus, ""), repeaters,
+        plan = plan_share(bus, layout.axis_lengths(pieces))
+        rows.append([bus, hop, hop_info["bits"]] + plan_words(plan) + [layers, STATIONS.get(bus, ""), repeaters,
                      ", ".join(fed) if fed else "none", "%.1f" % setup, "%.1f" % hold])
-        figures["%s, %s" % (bus, hop)] = {"bits": hop_info["bits"], "layers": layers, "repeaters": repeaters,
-                                          "fed_through": fed, "setup_ss_ps": setup, "hold_ff_ps": hold,
+        figures["%s, %s" % (bus, hop)] = {"bus": bus, "hop": hop, "bits": hop_info["bits"], "bits_routed": len(bits),
+                                          "plan": plan, "layers": layers, "repeaters": repeaters, "fed_through": fed,
+                                          "setup_ss_ps": setup, "hold_ff_ps": hold,
                                           "setup_path": [path["start"], path["end"]]}
     return rows, figures
 
@@ -305,6 +391,7 @@ def clock_feedthrough(results, layout):
         if outer:
             pieces.add(("top", outer))
     layers = routing.describe_layers(layout.lengths(pieces))
+    plan = plan_share("clock", layout.axis_lengths(pieces))
     steps = {}
     for corner in ("SS", "FF"):
         entries = results[("func", corner)]["clock"]
@@ -312,11 +399,12 @@ def clock_feedthrough(results, layout):
         steps[corner] = [after - before for before, after in zip(middle, middle[1:])]
         say("clock feedthrough at %s: %s ps from each accumulator partition to the next" % (
             corner, ", ".join("%.1f" % step for step in steps[corner])))
-    row = ["clock", "u_accum0 to u_accum3", 1, layers, STATIONS["clock"], "%d a partition" % len(cells),
-           "u_accum0, u_accum1, u_accum2",
+    row = ["clock", "u_accum0 to u_accum3", 1] + plan_words(plan) + [layers, STATIONS["clock"],
+           "%d a partition" % len(cells), "u_accum0, u_accum1, u_accum2",
            "skew %.0f to %.0f a hop" % (min(steps["SS"]), max(steps["SS"])),
            "skew %.0f to %.0f a hop" % (min(steps["FF"]), max(steps["FF"]))]
-    return row, {"layers": layers, "repeaters_per_partition": len(cells), "skew_ss_ps": steps["SS"], "skew_ff_ps": steps["FF"]}
+    return row, {"bus": "clock", "hop": "u_accum0 to u_accum3", "bits": 1, "plan": plan, "layers": layers,
+                 "repeaters_per_partition": len(cells), "skew_ss_ps": steps["SS"], "skew_ff_ps": steps["FF"]}
 
 
 if __name__ == "__main__":

@@ -21,6 +21,7 @@ class Routing:
         self.units = 1000.0
         self.connections = {}
         self.lengths = {}
+        self.axes = {}
         self.net_of = {}
         self.read()
 
@@ -46,6 +47,7 @@ class Routing:
         for connection in connections:
             self.net_of[connection] = name
         lengths = {}
+        axes = {}
         marks = list(WIRE.finditer(wiring))
         for index, mark in enumerate(marks):
             stop = marks[index + 1].start() if index + 1 < len(marks) else len(wiring)
@@ -55,18 +57,23 @@ class Routing:
                 body = body[:other.start()]
             layer = mark.group(1)
             points = POINT.findall(RECT.sub(" ", body))
-            total = 0.0
+            across = along = 0.0
             previous = None
             for x, y in points:
                 if previous is not None:
                     x = previous[0] if x == "*" else float(x)
                     y = previous[1] if y == "*" else float(y)
-                    total += abs(x - previous[0]) + abs(y - previous[1])
+                    across += abs(x - previous[0])
+                    along += abs(y - previous[1])
                 else:
                     x, y = float(x), float(y)
                 previous = (x, y)
-            lengths[layer] = lengths.get(layer, 0.0) + total / self.units
+            lengths[layer] = lengths.get(layer, 0.0) + (across + along) / self.units
+            split = axes.setdefault(layer, [0.0, 0.0])
+            split[0] += across / self.units
+            split[1] += along / self.units
         self.lengths[name] = lengths
+        self.axes[name] = axes
 
     def net(self, instance, pin):
         return self.net_of.get((instance, pin))

@@ -48,8 +48,10 @@ foreach side {max min} {
     write_path [list design "whole design" $check] $end
 }
 
-# each bus hop
-foreach hop $hops {
+# each bus hop, and the scan chains in shift mode
+set timed $hops
+if {$mode eq "shift"} { lappend timed {*}$scan_hops }
+foreach hop $timed {
     lassign $hop bus name instance patterns direction capture
     set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns { string cat $instance/$pattern }]]
     if {![llength $pins]} { error "flat: $bus, $name matches no pin of $instance" }
@@ -61,6 +63,17 @@ foreach hop $hops {
         write_path [list $bus $name $check] $end
         puts [format "flat: %-16s %-20s %2d bits %-5s %7.1f ps" $bus $name [llength $pins] $check [get_property $end slack]]
     }
+
+    # Record each bit's worst setup path, whose wires make up that bit's run from register to register.
+    set bits 0
+    foreach pin $pins {
+        set end [worst_end max -through $pin]
+        if {$end eq ""} continue
+        set route [lmap point [get_property $end points] { get_full_name [get_property $point pin] }]
+        puts $report [join [list bit $bus $name [get_full_name $pin] [format %.2f [get_property $end slack]] [join $route " "]] \t]
+        incr bits
+    }
+    puts [format "flat: %-16s %-20s %2d bits with a setup path" $bus $name $bits]
 }
 
 # Record where the clock enters each partition, at the first cell behind its clock pin, to give the
