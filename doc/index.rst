@@ -9,5 +9,6 @@ Keady-PPHT is a progressive probabilistic Hough line-segment engine in ASAP7 at
 
    plan
    interface
+   integration
    design_review
    checks

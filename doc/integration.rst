@@ -1,0 +1,469 @@
+Keady-PPHT integration notes
+============================
+
+Keady-PPHT reaches the chip as one hard block, ``keady_ppht``, of 278.1 x 556.2 um in
+ASAP7. It holds four copies of the accumulator partition ``ppht_accum``, one walker
+partition ``ppht_walker`` and 78 SRAM macros, and it runs at 1.4 GHz. Every signal pin
+is on the south edge on M5, the supply pins are M7 straps over the whole outline, and
+the block routes on M1 to M7. You connect it to the edge detector and the DMA over two
+AXI4-Stream ports on ``clk``, and to the register bus over a four-phase port on
+``reg_clk``. What the ports do is specified in *Keady-PPHT interface*, and the floorplan,
+clocking and partition budgets in *Keady-PPHT specification*.
+
+Outline
+-------
+
+The block is a rectangle 278.1 um wide and 556.2 um high, with its origin at the
+south-west corner (0, 0). Its area is 154,679 um\ :sup:`2`, against the specification's
+goal of at most 154,680 um\ :sup:`2`. Both sides are whole numbers of sites (0.054 um)
+and rows (0.27 um), 5,150 sites by 2,060 rows. The block's rows span its full width
+and stop one row short of the south and north edges, so that no rail reaches past the
+outline, and the walker partition stands on the south edge below them. Place the block with its origin on your site
+and row grid and on the M5 track grid (0.048 um), which keeps its pins on your M5
+tracks.
+
+The outline was derived from the first synthesis for 62 % starting utilization in each
+partition, and it replaced the planned 296 x 592 um (*Keady-PPHT specification*,
+Floorplan, Sizing). A south band 172 um high holds the top region (x 0 to 100 um),
+with the pins and the two pool SRAMs, and the walker (x 102.1 to 278.1 um). The four
+accumulator partitions, each 278.1 x 93 um, are stacked above it from y = 174 um, and a
+4.2 um strip of tie cells closes the block at the north. The specification's
+Floorplan, Regions section gives every region.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - South
+     - M5
+     - all 243 signal pins
+   * - West, north and east
+     -
+     - none
+   * - Whole outline
+     - M7
+     - ``VDD`` and ``VSS`` straps (see Supply)
+
+The signal pins stand at a pitch of 0.192 um (four M5 tracks) and span x = 26.75 to
+73.21 um, between the two pool SRAMs. Pin n, counted from 1 at the west end, has its
+centre at about x = 26.75 + 0.192 (n - 1) um. The order is the numbered list in the
+South-edge pin order section of *Keady-PPHT interface*. The floorplan reads its pin
+order from that list, and the floorplan check holds the placed pins to it. In outline the
+list runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Ports, west to east
+   * - 1 to 68
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[0]`` to ``[63]``,
+       ``s_axis_tlast``, ``s_axis_tuser``
+   * - 69 to 135
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[0]`` to ``[63]``,
+       ``m_axis_tlast``
+   * - 136 to 214
+     - ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[11]``, ``reg_wdata[0]`` to ``[31]``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+   * - 215 to 218
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+   * - 219 to 243
+     - ``scan_en``, ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``
+
+Each clock pin drives one ``BUFx6f_ASAP7_75t_SL`` beside it, ``scan_en`` drives a buffer
+tree, and every other port that switches has a ``BUFx2_ASAP7_75t_SL`` beside its pin. The
+block was timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
+The Liberty model gives the pin capacitances.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are M7 straps, 0.544 um wide and 0.384 um apart, in pairs about 10
+um apart across the whole width and over the full height of the block. They are its
+supply pins, and the LEF abstract gives the place of each. They join the top's M6 straps
+and the M6 supply pins of each partition. Below them the top has M1 and M2 rails and M5
+and M6 straps on a 5.4 um pitch in the top region, in the gaps and in the north strip.
+The M6 to M7 vias are drawn at a cut pitch of 78 nm, because the default via array
+breaks the V6 spacing rule, and your M7 to M8 vias may need the same care.
+
+Sign-off feeds each rail over these M7 pins along their whole length and measures the
+static drop below them. The requirement is 3 % on each rail, which is 21.0 mV of the
+0.70 V supply, and the block spends all of it inside: 1.5 % in each partition, from its
+M6 pins to its cells, and 1.5 % in the top, from the M7 straps to the partition pins and
+the top's cells. Your grid must therefore hold every M7 strap at the supply along its
+length. Any drop in the chip's grid on the way to the straps comes on top of the block's
+3 % and must fit the share that the chip's budget sets aside for it. Reach the
+straps from M8, which crosses them at right angles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst drop
+     - Run
+   * - ``ppht_accum``, M6 pins to cells
+     - 0.32 %
+     - accumulator sign-off, second run
+   * - ``ppht_walker``, M6 pins to cells
+     - 1.03 %
+     - walker sign-off, third run
+   * - top, M7 straps to the top's cells
+     - 0.30 % on VDD, 0.34 % on VSS
+     - top sign-off
+   * - top, M7 straps to the centre of ``u_accum0``
+     - 3.97 % on VDD, 3.58 % on VSS
+     - top sign-off, open (see Status)
+   * - partition and top added
+     - 1.34 %
+     - ``make ir-sum``
+
+The top's sign-off run gives 470.9 mW for the testbench's workload, or about 0.67 A on
+each rail at 0.70 V. Of this, each accumulator partition takes 92.9 mW and the walker
+80.8 mW in their own runs. These figures rest on the specification's macro powers
+(1.5 mW for each ``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3 mW for
+each ``fakeram7_2048x39``) and are estimates.
+
+Routing layers
+--------------
+
+The block routes signals on M2 to M7 and clocks on M4 to M7. Its rails are on M1 and M2
+and its straps on M5, M6 and M7. Over the partitions the top's signal wires run on M7
+only, because the partitions' abstracts block M1 to M6 there, and M7 carries the supply
+straps over the whole outline. Sign-off holds the top to M7 for signals and supplies and
+each partition to M6.
+
+You may route over the block on M8, M9 and Pad. Keep M1 to M7 clear inside its outline,
+where the block's LEF abstract shows them taken. The buses between the levels inside the
+block, with their layers, stations and flat slack, are listed in the bus plan of the
+project's README.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - 215
+     - 714 ps (1.4 GHz)
+     - 10 ns
+     - everything but the ``reg_clk`` half of the register port
+   * - ``reg_clk``
+     - 216
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - the ``reg_clk`` half of the register port
+
+Both clocks enter on the south edge, near x = 68 um. Each pin drives one root buffer
+beside it, and the clock's tree starts there. The ``clk`` tree feeds the top's registers
+and, as sinks at the insertion delay of their timing views, ``u_accum0`` and
+``u_walker``. The clock passes up the stack from ``u_accum0`` to ``u_accum3`` through a
+feedthrough in each partition, of 44.4 to 44.8 ps at SS. The register port is the only
+crossing between the clocks. It passes through two-stage synchronizers and is bounded
+inside the block, and the clocks need no phase relation at the boundary.
+
+Uncertainty is 21 ps for setup and 8 ps for hold on both clocks in both modes. In flat
+timing across the levels the top's registers were clocked on average 320.9 ps after the
+``clk`` pin at SS and 210.5 ps at FF (run record *Flat timing, clock skew and IR across
+the levels*, made on a top route before the sign-off run). The timing model carries the
+insertion delay of each clock pin. Balance your tree to it, as the top's tree is balanced
+to its partitions' models, because the port budgets assume that the registers on your
+side are clocked with those of the block.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in the domain that they reset. Each may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted alone
+     - Released
+   * - ``rst_n``
+     - Resets the ``clk`` domain and holds the ``reg_clk`` half of the register port in
+       reset. ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` fall at once. The
+       frame in progress, the output queue and a register request in flight are lost,
+       and every register and counter, ``FRAMES`` and ``DROPPED`` included, returns to
+       its reset value. The SRAMs keep stale contents, which the next frame overwrites.
+     - ``s_axis_tready`` rises at the 12th ``clk`` edge after the release (two
+       synchronizer edges, a reset hold of 8 cycles and one registered edge). The
+       register port accepts requests 2 ``reg_clk`` edges after both resets are
+       released.
+   * - ``reg_rst_n``
+     - Resets the ``reg_clk`` half of the register port only. ``reg_ack`` falls at once
+       and stays low. A request that the port had captured is performed once without
+       ``reg_ack``, and one not yet captured is ignored. The ``clk`` domain, the frame
+       and the register values carry on.
+     - The port accepts the next request 2 ``reg_clk`` edges later.
+
+Keep both clocks running while a reset is asserted and after it ends. A pulse of any
+length takes full effect. Drop ``reg_req`` during a ``reg_rst_n``, because a request
+still high when the port leaves reset is performed a second time. Inside the block each
+reset reaches its synchronizers within 714 ps of the pin. In shift mode ``scan_en`` holds
+the synchronizer outputs inactive, so neither reset acts while ``scan_en`` is 1. The
+Resets section of *Keady-PPHT interface* gives the outcome of each case at the ports.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - ``func``
+     - 0
+     - ``clk`` 714 ps, ``reg_clk`` 4.0 ns
+     - ``constraints/keady_ppht.func.sdc``
+   * - ``shift``
+     - 1
+     - both 10 ns
+     - ``constraints/keady_ppht.shift.sdc``
+
+Hold ``scan_en`` at 0 in functional mode. In shift mode every chain shifts, the clock
+gates pass the clock (their test enable is ``scan_en``) and the reset synchronizers are
+held inactive. The block is signed off in both modes, setup at SS (0.63 V, 100 C) and hold
+at SS and FF, with 5 % on-chip variation and 10 % on the SRAM delays.
+
+Port budgets
+------------
+
+A budget is the share of the period that the block leaves outside its pin. It counts
+from the clock's mean arrival at the block's registers. The minimum delays are 0 ps,
+which means that the block's hold checks assume no delay outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode, clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_*``
+     - ``func``, ``clk``
+     - 290 ps
+     - 290 ps
+   * - ``m_axis_*``
+     - ``func``, ``clk``
+     - 320 ps
+     - 320 ps
+   * - ``reg_*`` but ``reg_clk`` and ``reg_rst_n``
+     - ``func``, ``reg_clk``
+     - 1.8 ns
+     - 1.8 ns
+   * - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``func``, ``clk``
+     - 143 ps
+     - 143 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``func``, ``reg_clk``
+     - 800 ps
+     - 800 ps
+   * - every port but the clocks and resets
+     - ``shift``, both clocks
+     - 2 ns
+     - 2 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - both
+     - none, asynchronous
+     -
+
+In functional mode the scan ports have no setup check, because they carry no function
+while ``scan_en`` is 0, and their hold is checked. Chains 2 to 7 pass up to three
+partitions without a register, so their setup is checked in shift mode alone. In shift
+mode ``scan_en`` is timed against both clocks. The partitions' budgets are derived
+in the Partitions section of *Keady-PPHT specification*.
+
+Timing models and views
+-----------------------
+
+``make views`` writes the hand-off views of the final layouts into ``build/views/``.
+None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Use
+   * - GDS
+     - the top with both partition masters merged, each partition
+     - your stream-in
+   * - LEF abstract
+     - the top, each partition
+     - placement and routing over the block
+   * - Liberty at SS, TT and FF
+     - the top, each partition
+     - timing around the block
+   * - Netlist
+     - each level
+     - flat timing, simulation and LVS
+   * - SPEF, one for each corner
+     - each level
+     - flat timing
+   * - SDC, one for each mode
+     - each level, the partitions with their port budgets
+     - the constraints that each level was signed off with
+
+Each Liberty file was written in a session with only its corner loaded, which keeps the
+delays of other corners out of it. The constraints that the models were written from
+have no driving cell on the clock ports, because the writer counts that cell into every
+arc. The arcs therefore start at the ``clk`` and ``reg_clk`` pins as your tree drives
+them.
+
+Use the models as follows.
+
+- In functional mode, time setup with the SS model and hold with the SS and FF models,
+  one corner in each session. Set ``scan_en`` to 0 by case analysis and give ``clk``
+  714 ps and ``reg_clk`` 4.0 ns as asynchronous clocks.
+- In shift mode, use the same models with ``scan_en`` set to 1 and both clocks at 10 ns.
+- Use the TT model for typical timing and power only.
+
+A model holds only the arcs to and from the pins. To time the paths inside the block
+together with yours, read the netlists with the SPEF of the corner and the SDC of the
+mode, which keeps the SRAM derates, as the flat timing across the levels does. You need
+the partitions' views only to rebuild or change the top.
+
+Scan
+----
+
+The block has full scan with 12 chains, one clock domain to a chain. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Every flop is a scan flop except those of the reset
+synchronizers, which are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops of
+     - Passes through
+   * - 0, 1
+     - ``clk``
+     - ``u_accum0``
+     -
+   * - 2, 3
+     - ``clk``
+     - ``u_accum1``
+     - ``u_accum0``
+   * - 4, 5
+     - ``clk``
+     - ``u_accum2``
+     - ``u_accum0``, ``u_accum1``
+   * - 6, 7
+     - ``clk``
+     - ``u_accum3``
+     - ``u_accum0`` to ``u_accum2``
+   * - 8, 9
+     - ``clk``
+     - ``u_walker``
+     -
+   * - 10
+     - ``clk``
+     - top
+     -
+   * - 11
+     - ``reg_clk``
+     - top
+     -
+
+Shift with ``scan_en`` at 1 and both clocks at 10 ns. The scan flops have an inverting
+output only, and a chain may invert the data that it carries. ``make scan-shift
+SCAN_SHIFT_STAGE=6_final`` shifts the chains of the routed levels and prints the length
+and the number of inversions of each chain.
+
+Estimates
+---------
+
+The SRAMs have only typical timing views, and their delays carry 10 % derates. The top
+was timed and checked with its partitions as abstracts and timing models. The figures
+below rest on one or both and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rests on
+     - Run
+   * - Setup slack at SS
+     - accumulator +16.9 ps, walker +35.0 ps, top +37.4 ps
+     - typical-only SRAM views, and at the top the partitions' models
+     - sign-off runs
+   * - Hold slack at FF
+     - accumulator +9.6 ps, walker +10.4 ps, top +8.3 ps
+     - the same
+     - sign-off runs
+   * - Flat timing across the levels
+     - setup +33.0 ps at SS, hold +8.3 ps at FF
+     - typical-only SRAM views
+     - ``make flat-timing``
+   * - Static drop of the top
+     - 0.30 % (VDD) and 0.34 % (VSS) over its cells, 3.97 % at ``u_accum0``
+     - the partitions' abstracts, with each partition's power at its pin centres
+     - top sign-off
+   * - Workload power
+     - 470.9 mW
+     - the specification's macro powers, and the partitions' own runs
+     - top sign-off
+
+The kit has no GDS for the SRAMs. Their cells are empty in the block's GDS, and
+sign-off's DRC and LVS took them at their LEF pins. Put the memories' drawings in before
+your DRC and LVS.
+
+Status
+------
+
+The block is not signed off. Only ``SIGNOFF PASS`` from a whole sign-off run counts,
+and the design is signed off once a clean rebuild gives it at every level and the
+checks across the levels pass. The RTL is frozen at commit ``2cc0304``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``ppht_accum``
+     - ``SIGNOFF PASS``, 27 checks passed
+     - second whole run, on the layout of commit ``5d05762``, which commit
+       ``0df8995`` left unchanged (*Sign-off of the accumulator partition*)
+   * - ``ppht_walker``
+     - ``SIGNOFF PASS``, 27 checks passed
+     - third whole run, on the layout of commit ``0df8995`` (*Sign-off of the walker
+       partition*)
+   * - ``keady_ppht``
+     - ``SIGNOFF FAIL``, 26 checks passed, failed ``ir``, ``drc`` and ``levels``
+     - one whole run, on the routed top of commit ``0df8995`` (*Sign-off of the top*)
+
+Three items of the top's run are open.
+
+- ``ir`` is open as a tool item. The check puts each partition's whole power at the
+  centre of each of its 18 M6 supply pins, so the current crosses 4.3 um of one M6 strap
+  to the nearest M7 via, and that strap reads 3.97 % at the centre of ``u_accum0``.
+  Inside a partition the current enters each pin along its whole length from the
+  partition's own grid. ``make ir-sum`` stands in. It adds each partition's own drop to
+  the worst drop over the top's cells, and every sum stays under 3 %.
+- ``drc`` shows one V0.M1.AUX.3 marker at (74.64, 30.91) um in the top region, at a pin
+  of an OR2x2 where the router's M1 wire meets the cell's V0. It needs an ECO reroute of
+  that net, which has not been made.
+- ``levels`` read the walker's report from before its third run. Run alone afterwards,
+  it passes on both partitions' reports, and the top has not yet been run whole again.
+
+The ``ir`` and ``drc`` items are listed with their figures in ``signoff/pending``. The
+hand-off views of ``make views`` have not yet been written from a signed-off layout.
