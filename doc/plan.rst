@@ -339,6 +339,16 @@ which T_POP includes. The frame rules keep the sources apart in time (the loader
 only in the load phase, the walk starts after the last pop has completed, and the
 return step follows the walk), so the forwarding matters at the hand-over between them.
 
+A test-and-set or test-and-restore that arrives in the cycle after another operation
+issued waits in the controller's hold register and answers one cycle late. A second
+request in the next cycle takes the register as the first leaves it and answers two
+cycles late. The partition therefore serves requests at least two cycles apart, and two
+in consecutive cycles when no request arrived in the two cycles before them. The top
+never uses the register, because pops start at least 4 cycles apart, the return step
+waits for each answer and the frame rules keep the loader and the walker away from the
+pops. The register stays so that the partition does not rely on that spacing, and the
+walker's unit testbench drives both cases.
+
 Edgel pool
 ----------
 

@@ -102,7 +102,8 @@ class Case:
     notes: list
 
 
-TIMING = model.timing_for_lanes(16)
+LANES = 16
+TIMING = model.timing_for_lanes(LANES)
 
 
 def run(case, mutation=model.NO_MUTATION):
@@ -876,6 +877,235 @@ def check_sensitive(case):
     return result.frames[0]
 
 
+# peak_ties: a tie across every select of each partition's peak tree
+
+# Every hit of this case is decided by a tie. The hitting vote's line of
+# PEAK_COUNT pixels shares one bin at angles on both sides of one select of a
+# partition's peak tree, and at no angle below them, so the select must keep
+# its lower input. A select that reads a set bit of its lower count as 0
+# takes the upper input, and the segment leaves with the upper side's angle.
+# Frame p holds one line for each select of partition p. Seed 1 was found
+# with --search peak_ties.
+PEAK_SEED = 0x00000001
+PEAK_COUNT = 8
+PEAK_BIT = 3
+PEAK_SPACING = 32
+PEAK_TRIES = 20000
+
+
+@dataclasses.dataclass(frozen=True)
+class PeakSelect:
+    partition: int
+    group: object
+    name: str
+    lower: range
+    upper: range
+
+    def label(self):
+        where = "the partition tree" if self.group is None else f"group {self.group}"
+        return f"partition {self.partition} {where} select {self.name}"
+
+
+def tree_selects(base, unit, inputs, partition, group):
+    if inputs == 4:
+        return [PeakSelect(partition, group, "lower", range(base, base + unit),
+                           range(base + unit, base + 2 * unit)),
+                PeakSelect(partition, group, "upper", range(base + 2 * unit, base + 3 * unit),
+                           range(base + 3 * unit, base + 4 * unit)),
+                PeakSelect(partition, group, "final", range(base, base + 2 * unit),
+                           range(base + 2 * unit, base + 4 * unit))]
+    if inputs == 2:
+        return [PeakSelect(partition, group, "final", range(base, base + unit),
+                           range(base + unit, base + 2 * unit))]
+    return []
+
+
+def peak_selects(partition):
+    # list the two-input selects of one partition, as ppht_accum_peak_tree builds them
+    lane_angles = 64 // LANES
+    group_angles = 4 * lane_angles
+    base = 64 * partition
+    selects = []
+    for group in range(LANES // 4):
+        selects += tree_selects(base + group * group_angles, lane_angles, 4, partition, group)
+    selects += tree_selects(base, group_angles, LANES // 4, partition, None)
+    return selects
+
+
+def tree_peak(counts, fault=None):
+    # Follow the lanes, the group trees, the partition trees and the top's
+    # station. A fault is (select, side, bit, value) on one compared count.
+    lane_angles = 64 // LANES
+
+    def select(lower, upper, place):
+        lower_count, upper_count = lower[0], upper[0]
+        if fault is not None and fault[0] == place:
+            _, side, bit, value = fault
+            if side == "lower":
+                lower_count = lower_count | 1 << bit if value else lower_count & ~(1 << bit)
+            else:
+                upper_count = upper_count | 1 << bit if value else upper_count & ~(1 << bit)
+        return upper if upper_count > lower_count else lower
+
+    def tree(inputs, partition, group):
+        if len(inputs) == 4:
+            lower = select(inputs[0], inputs[1], (partition, group, "lower"))
+            upper = select(inputs[2], inputs[3], (partition, group, "upper"))
+            return select(lower, upper, (partition, group, "final"))
+        if len(inputs) == 2:
+            return select(inputs[0], inputs[1], (partition, group, "final"))
+        return inputs[0]
+
+    best = None
+    for partition in range(4):
+        groups = []
+        for group in range(LANES // 4):
+            lane_peaks = []
+            for lane in range(4):
+                first = 64 * partition + lane_angles * (4 * group + lane)
+                peak = (counts[first], first)
+                for angle in range(first + 1, first + lane_angles):
+                    if counts[angle] > peak[0]:
+                        peak = (counts[angle], angle)
+                lane_peaks.append(peak)
+            groups.append(tree(lane_peaks, partition, group))
+        peak = tree(groups, partition, None)
+        if best is None or peak[0] > best[0]:
+            best = peak
+    return best
+
+
+@contextlib.contextmanager
+def peak_tree(fault=None):
+    # Vote through the peak trees. Counts and saturation are the model's own.
+    original = model.Accumulator.vote
+
+    def vote(self, x, y):
+        counts = []
+        saturate = self.mutation.saturate_high
+        for angle, bin_index in enumerate(self.bins(x, y)):
+            row = self.counts[angle]
+            count = row[bin_index] + 1
+            if count > model.COUNT_MAX:
+                count = model.COUNT_MAX if saturate else 0
+            row[bin_index] = count
+            counts.append(count)
+        return tree_peak(counts, fault)
+
+    model.Accumulator.vote = vote
+    try:
+        yield
+    finally:
+        model.Accumulator.vote = original
+
+
+class PeakFrame:
+    # the lines of one frame, with the number of pixels in each bin at each angle
+
+    def __init__(self):
+        self.pixels = []
+        self.counts = [collections.Counter() for _ in range(model.ANGLES)]
+        self.full = set()
+
+    def apart(self, pixels):
+        return all(abs(x - other[0]) + abs(y - other[1]) >= PEAK_SPACING
+                   for x, y in pixels for other in self.pixels)
+
+    def fits(self, pixels, shared):
+        # No bin may hold PEAK_COUNT pixels but a whole line at its shared
+        # angles, so that a line hits only on its own last vote.
+        own = {(angle, model.rho_bin(*pixels[0], angle)) for angle in shared}
+        for angle in range(model.ANGLES):
+            bins = collections.Counter(model.rho_bin(x, y, angle) for x, y in pixels)
+            for bin_index, number in bins.items():
+                total = number + self.counts[angle][bin_index]
+                if total > PEAK_COUNT or (angle, bin_index) in self.full:
+                    return False
+                if total == PEAK_COUNT and (angle, bin_index) not in own:
+                    return False
+        return True
+
+    def add(self, pixels, shared):
+        self.pixels += pixels
+        for angle in range(model.ANGLES):
+            for x, y in pixels:
+                self.counts[angle][model.rho_bin(x, y, angle)] += 1
+        self.full |= {(angle, model.rho_bin(*pixels[0], angle)) for angle in shared}
+
+
+def shares(pixels, angle):
+    return len({model.rho_bin(x, y, angle) for x, y in pixels}) == 1
+
+
+def peak_line(target, random, frame):
+    # draw a short line near the select's boundary whose pixels share a bin on both sides of it
+    boundary = target.upper[0]
+    for _ in range(PEAK_TRIES):
+        angle = (boundary - 4 + random.below(8)) % model.ANGLES
+        start = (20 + random.below(model.WIDTH - 40), 20 + random.below(model.HEIGHT - 40))
+        pixels = angle_line(angle, *start, PEAK_COUNT)
+        if any(not (0 <= x < model.WIDTH and 0 <= y < model.HEIGHT) for x, y in pixels):
+            continue
+        if not any(shares(pixels, angle) for angle in target.upper):
+            continue
+        lowest = next(angle for angle in range(model.ANGLES) if shares(pixels, angle))
+        if lowest not in target.lower or not frame.apart(pixels):
+            continue
+        shared = shared_angles(pixels)
+        if frame.fits(pixels, shared):
+            frame.add(pixels, shared)
+            return pixels
+    return None
+
+
+def peak_case(seed=PEAK_SEED):
+    random = Random(seed)
+    beats = []
+    configs = []
+    for partition in range(4):
+        frame = PeakFrame()
+        for target in peak_selects(partition):
+            require(peak_line(target, random, frame) is not None, f"no line for {target.label()}")
+        beats += frame_beats(canvas_from(frame.pixels).words())
+        configs.append(model.Config(threshold=PEAK_COUNT, min_length=1, max_gap=0,
+                                    seed=seed * 0x10001 + partition))
+    return Case("peak_ties", beats, configs,
+                [f"Frame p holds a short line of {PEAK_COUNT} pixels for each select of the peak "
+                 f"trees of partition p, at threshold {PEAK_COUNT}, minimum length 1 and maximum "
+                 f"gap 0.",
+                 "The pixels of a line share one bin at angles on both sides of their select "
+                 "and at no angle below them, so that every hit is decided by a tie."])
+
+
+def peak_misses(case):
+    # list the selects whose fault leaves the expected output unchanged
+    reference = [frame_alone(case, frame) for frame in range(4)]
+    with peak_tree():
+        require([frame_alone(case, frame) for frame in range(4)] == reference,
+                "the peak trees without a fault disagree with the model")
+    missed = []
+    for partition in range(4):
+        for target in peak_selects(partition):
+            fault = ((target.partition, target.group, target.name), "lower", PEAK_BIT, 0)
+            with peak_tree(fault):
+                if frame_alone(case, partition) == reference[partition]:
+                    missed.append(target)
+    return missed
+
+
+def check_peak_ties(case):
+    missed = peak_misses(case)
+    if missed:
+        raise AssertionError(f"bit {PEAK_BIT} of the lower count stuck at 0 leaves the output "
+                             f"unchanged at {len(missed)} selects, first at {missed[0].label()}")
+    result = run(case)
+    hits = sum(len(frame.hits) for frame in result.frames)
+    case.notes.append(f"{hits} hits, each on a tie of {PEAK_COUNT}. Bit {PEAK_BIT} of the lower "
+                      f"count stuck at 0 at any one of the {4 * len(peak_selects(0))} selects "
+                      f"changes the expected output.")
+    return result.frames[0]
+
+
 CASES = [
     (workload_case, check_workload),
     (r1_case, check_r1),
@@ -891,6 +1121,7 @@ CASES = [
     (small_case, check_small),
     (sensitive_case, check_sensitive),
     (walker_case, check_walker),
+    (peak_case, check_peak_ties),
 ]
 
 
@@ -953,6 +1184,17 @@ def search_walker():
     return None
 
 
+def search_peak_ties():
+    for seed in range(1, 50):
+        try:
+            case = peak_case(seed)
+        except AssertionError:
+            continue
+        if not peak_misses(case):
+            return f"PEAK_SEED = {seed:#010x}"
+    return None
+
+
 SEARCHES = {
     "r1_next_on_line": search_r1,
     "r10_pop_walk_word": search_r10,
@@ -961,6 +1203,7 @@ SEARCHES = {
     "c4_corridor": search_c4,
     "sensitive": search_sensitive,
     "walker_paths": search_walker,
+    "peak_ties": search_peak_ties,
 }
 
 
@@ -997,8 +1240,9 @@ def main(argv=None):
     parser.add_argument("--lanes", type=int, default=16, help="LANES of the accumulator")
     args = parser.parse_args(argv)
 
-    global TIMING
-    TIMING = model.timing_for_lanes(args.lanes)
+    global LANES, TIMING
+    LANES = args.lanes
+    TIMING = model.timing_for_lanes(LANES)
 
     if args.search:
         found = SEARCHES[args.search]()

@@ -210,3 +210,152 @@ The control draw still has four survivors in the stepper and the corridor (92, 9
 which were not studied here because that draw passes.
 
 Not checked here: the gate-level runs and coverage with the new case.
+
+Hold register
+-------------
+
+A rerun of ``signoff run signoff/ppht_walker.toml --only mutants -j 4`` still leaves the two
+hold register mutants above::
+
+    survivor 17 (all): rtl/walker/ppht_walker_port.v:98: u_port.hold_index[1] stuck at 1 in
+        'if (!hold_keep) begin', in the logic of u_port.hold_index
+    survivor 29 (all): rtl/walker/ppht_walker_port.v:94: u_port.hold_valid stuck at 0 in
+        'hold_valid | !issue_ps', in the logic of u_port.hold_valid
+
+No stimulus at the top's ports reaches the register, for the reasons given above. The walker's
+unit testbench drives the partition's own ports, where the specification (section Pixel map) lets
+a request follow another operation at once. Its same-word section already sent test-and-sets
+in the cycle after a walker clear issued, so that they waited in the register, and it checked each
+answer and its latency of 4 cycles. The testbench now counts the requests issued from the register
+and fails a section that expects some and sees none.
+
+The ``hold_valid`` term keeps a second request that arrives in the cycle in which the first leaves
+the register. Nothing drove that case, so a new section sends 150 pairs of requests in
+consecutive cycles, the first in the cycle after a walker read or clear issued, during a walk along
+300 rows. Each answer is checked for its hit and for a latency of 4 or 5 cycles, and every target
+pixel is probed after the walk::
+
+    walker tb: 618 requests issued from the hold register, 0 of them with the next request arriving
+    walker tb: 301 requests issued from the hold register, 150 of them with the next request arriving
+
+With the pairs sent one at a time after the walk instead, the new check failed as it should::
+
+    walker tb: ERROR at cycle 458766: no request arrived as a held request issued
+
+Each mutant was written by hand into a copy of ``rtl/walker``, and the unit testbench failed both::
+
+    mutant 17  walker tb: ERROR at cycle 383579: pixel-state hit 0, expected 1
+    mutant 29  walker tb: ERROR at cycle 442027: pixel-state latency 27, expected 5
+
+The specification now says which request spacing the partition serves and why the register stays.
+That rule was checked on a cycle model of the controller's issue logic with random walker traffic.
+No request was lost or reordered in 134,020 patterns that keep it. Without the term, 21,780 of
+them lost a request, and none did while requests stayed at least two cycles apart.
+
+================================  ================  ================
+Figure                            Before            After
+================================  ================  ================
+Unit testbench cycles             439,657           457,836
+Requests from the register        619               919
+Pairs taken through the register  0                 150
+Walker check, all modules         26 of 30 (87 %)   26 of 30 (87 %)
+Walker check, control logic       16 of 20 (80 %)   16 of 20 (80 %)
+================================  ================  ================
+
+Sign-off's check runs only the top-level testbench, so its figures do not move, and 17 and 29 stay
+in its report. The unit testbench would count only as an extra bench in the walker's sign-off
+configuration, which was not tried. ``make unit`` passes in both simulators.
+
+Mutants of the accumulator partition
+====================================
+
+The accumulator's sign-off draws its mutants inside ``keady_ppht_tb.dut.u_accum0`` and runs the
+top-level testbench against them. The check caught 28 of the 30 mutants of the all-modules draw
+and left two survivors::
+
+    survivor 10 (all): rtl/accum/ppht_accum_lane.v:266: g_group[2].u_group.g_lane[1].u_lane.b_half
+        inverted
+    survivor 28 (all): rtl/accum/ppht_accum_peak_select.v:16: g_group[0].u_group.u_peak_tree.g_four
+        .u_lower.lower_count[3] stuck at 0 in 'upper_count > lower_count' ...
+
+Peak ties case
+--------------
+
+Mutant 28 makes the first select of group 0's peak tree read bit 3 of its lower count as 0. It then
+takes angles 4 to 7 over angles 0 to 3 whenever the lower count has bit 3 set and the upper count
+lies less than 8 below it or equals it. Only a hit decided at angles 0 to 3 shows this. The older
+cases decide such hits only at counts with bit 3 clear (6 in ``sensitive``, 16 in ``malformed``) or
+far above the counts at angles 4 to 7 (120 against at most 12 in ``overflow``, 30 against 12 in
+``walker_paths``).
+
+The new case ``peak_ties`` has four frames at threshold 8, minimum length 1 and maximum gap 0.
+Frame p holds 15 short lines of 8 pixels, one for each two-input select of partition p's peak
+trees (three in each group tree and three in the partition tree). The pixels of a line share one
+bin at angles on both sides of its select and at no lower angle, and no other bin of the frame
+ever holds 8 pixels. Each line therefore hits on its own last vote with a tie of 8, which the
+select must give to its lower side. With a set bit of the lower count read as 0, the segment
+leaves with the upper side's angle.
+
+The generator follows every vote through the lane peaks, the group and partition trees and the
+top's station, and checks that this gives the model's own peaks. It then puts bit 3 of the lower
+count stuck at 0 on each of the 60 selects in turn, and refuses the case unless each changes the
+expected output. With lines of 7 pixels, whose ties leave bit 3 clear, it stopped with::
+
+    FAIL peak_ties: bit 3 of the lower count stuck at 0 leaves the output unchanged at 60 selects,
+        first at partition 0 group 0 select lower
+
+The case is played after ``sensitive`` in the ``sensitive`` run, so the bench keeps its twelve
+runs. It adds about 7 s to ``make -f model/model.mk model``, which passes in 21 s.
+
+The mutant bench was built again with the new testbench and cases. Mutant 28 failed the
+``sensitive`` run at the first tie of group 0, while the run passed with no mutant on::
+
+    BENCH FAIL at 79442.853 ns: peak_ties output beat 3
+        expected segment (485,279)-(485,286) angle 2 length 8 (tdata 00008028f7962fe5)
+        got      segment (485,279)-(485,286) angle 7 length 8 (tdata 00008078f7962fe5)
+
+Half-word select
+----------------
+
+Mutant 10 is equivalent. ``b_half`` is read only at the edge after it is loaded, since ``b_update``
+is ``a_update`` one edge later, and only into ``c_half``. In the mutant, ``c_half`` is therefore the
+complement of ``bin[0]`` at every update of that lane (angles 36 to 39 of ``u_accum0``). The
+register also toggles on idle cycles, because its hold path takes the inverted value, but it is
+never read then. ``c_half`` enters only the byte index ``{c_half, c_slot[1:0]}``, which becomes k
+XOR 4. That maps the eight bytes of a word one to one onto themselves, so the count of bin 2w + h
+at slot j is kept in byte ``{~h, j}`` of word w and no two counts share a byte. Every read, bypass
+and write of a count uses the same byte, and the clear writes whole words of zero. Every frame
+starts with the clear, before its first vote, so from then on each count read, each new count and
+each lane peak equals the clean design's. Only the SRAM's contents differ, and nothing but the lane
+itself reads them.
+
+The check's proof cuts the SRAMs out, so it cannot see this, and its rule for RAMs sets aside an
+inverted address bit but not a byte select. To test the argument, a probe bound to ``ppht_accum``
+in a scratch build of the mutant bench printed every partition peak with its time. With mutant 10,
+the workload, directed and sensitive runs gave the same 2,438, 1,726 and 12,666 peaks as with no
+mutant, while mutant 28 changed the workload's peaks.
+
+Results
+-------
+
+The rerun of ``signoff run signoff/ppht_accum.toml --only mutants -j 4`` gave::
+
+    PASS  mutants      2 of 2 items passed, 223 s
+          note: survivor 10 (all): rtl/accum/ppht_accum_lane.v:266: g_group[2].u_group.g_lane[1]
+          .u_lane.b_half inverted
+
+================================  ================  ================
+Figure                            Before            After
+================================  ================  ================
+All modules                       28 of 30 (93 %)   29 of 30 (97 %)
+Control logic                     20 of 20 (100 %)  20 of 20 (100 %)
+Simulated time of ``sensitive``   74 us             105 us
+Wall time of all runs             12.9 s            14.3 s
+Time of the mutant check          224 s             223 s
+================================  ================  ================
+
+The wall times are those of the mutant check's own first pass. ``make bench`` on the top passes
+with the new case, with coverage of 99.9 % of lines and 98.9 % of branches.
+
+Not checked here: the gate-level runs with the new case, the top's own mutant check, and the case
+at 8 lanes, for which the generator builds 28 lines instead of 60.

@@ -1348,6 +1348,12 @@ module keady_ppht_tb;
         chatter_on = 1'b0;
         print_figures(1'b0);
       end
+      "sensitive": begin
+        ready_mode = READY_MOSTLY;
+        play_case("sensitive", 1'b0, 1'b0);
+        play_case("peak_ties", 1'b0, 1'b0);
+        print_figures(1'b0);
+      end
       "resets": begin
         run_resets();
         print_figures(1'b0);

@@ -19,6 +19,7 @@ module ppht_walker_tb;
   localparam [7:0] OP_TARGET = 8'h0A;
   localparam [7:0] OP_EXPECT_ADJACENT = 8'h0B;
   localparam [7:0] OP_RESET = 8'h0C;
+  localparam [7:0] OP_EXPECT_HELD = 8'h0D;
   localparam [7:0] OP_SECTION = 8'h0E;
   localparam [7:0] OP_FINISH = 8'hFF;
 
@@ -136,6 +137,13 @@ module ppht_walker_tb;
   integer inject_y;
   integer inject_op;
   integer inject_hit;
+  integer inject_latency;
+  integer pair_left;
+
+  // requests taken from the port controller's hold register
+  integer held_issued;
+  integer held_followed;
+  integer held_total;
 
   // issue order at the pixel map
   integer issue_last_cycle;
@@ -164,6 +172,7 @@ module ppht_walker_tb;
     integer t;
     begin
       injected = 0;
+      inject_latency = 0;
 
       if (!in_reset) begin
         if ((pm_wr_ready !== 1'b0 && pm_wr_ready !== 1'b1) || (ps_rsp_valid !== 1'b0 && ps_rsp_valid !== 1'b1)
@@ -205,8 +214,38 @@ module ppht_walker_tb;
           end
         end
 
+        // send a pair of requests in consecutive cycles, the first behind a walker operation
+        if (pair_left) begin
+          pair_left = 0;
+          for (t = 0; t < target_x.size(); t = t + 1) begin
+            if (!injected && !target_sent[t]) begin
+              target_sent[t] = 1;
+              injected = 1;
+              inject_x = target_x[t];
+              inject_y = target_y[t];
+              inject_op = target_op[t];
+              inject_hit = target_hit[t];
+              inject_latency = PS_LATENCY + 2;
+            end
+          end
+        end else if (inject_mode == 3 && !ps_req_valid && cycle >= ps_last_sample + 2
+                     && dut.u_port.issue_walk === 1'b1) begin
+          for (t = 0; t < target_x.size(); t = t + 1) begin
+            if (!injected && !target_sent[t] && t + 1 < target_x.size() && !target_sent[t + 1]) begin
+              target_sent[t] = 1;
+              injected = 1;
+              pair_left = 1;
+              inject_x = target_x[t];
+              inject_y = target_y[t];
+              inject_op = target_op[t];
+              inject_hit = target_hit[t];
+              inject_latency = PS_LATENCY + 1;
+            end
+          end
+        end
+
         // send a target pixel-state operation next to a clear of its word
-        if (inject_mode != 0 && !ps_req_valid && cycle >= ps_last_sample + 1) begin
+        if (inject_mode != 0 && !injected && !ps_req_valid && cycle >= ps_last_sample + 1) begin
           word_addr = -1;
           if (inject_mode == 1 && dut.u_port.issue_walk === 1'b1 && dut.u_port.walk_req_clear === 1'b1)
             word_addr = dut.u_port.walk_req_addr;
@@ -224,12 +263,20 @@ module ppht_walker_tb;
               end
             end
           end
-          if (injected) begin
-            ps_req_valid = 1'b1;
-            ps_req_op = inject_op[0];
-            ps_req_x = inject_x[8:0];
-            ps_req_y = inject_y[8:0];
-          end
+        end
+        if (injected) begin
+          ps_req_valid = 1'b1;
+          ps_req_op = inject_op[0];
+          ps_req_x = inject_x[8:0];
+          ps_req_y = inject_y[8:0];
+        end
+
+        // count requests issued from the hold register, and those that arrive as one leaves it
+        if (dut.u_port.issue_ps === 1'b1 && dut.u_port.hold_valid === 1'b1) begin
+          held_issued = held_issued + 1;
+          held_total = held_total + 1;
+          if (dut.u_port.ps_valid_q === 1'b1)
+            held_followed = held_followed + 1;
         end
 
         // count pixel-state and clear issues two cycles apart on one word
@@ -269,7 +316,7 @@ module ppht_walker_tb;
         ps_expect_hit.push_back(inject_hit);
         ps_expect_check.push_back(1);
         ps_expect_cycle.push_back(cycle);
-        ps_expect_latency.push_back(PS_LATENCY + issue_at_edge);
+        ps_expect_latency.push_back(inject_latency != 0 ? inject_latency : PS_LATENCY + issue_at_edge);
       end
 
       if (stall_left > 0) begin
@@ -550,6 +597,11 @@ module ppht_walker_tb;
     stall_left = 0;
     inject_mode = 0;
     injected = 0;
+    inject_latency = 0;
+    pair_left = 0;
+    held_issued = 0;
+    held_followed = 0;
+    held_total = 0;
     issue_last_cycle = -10;
     issue_last_kind = 0;
     issue_last_addr = -1;
@@ -649,6 +701,17 @@ module ppht_walker_tb;
           clear_then_ps = 0;
           index = index + 1;
         end
+        OP_EXPECT_HELD: begin
+          $display("walker tb: %0d requests issued from the hold register, %0d of them with the next request arriving",
+                   held_issued, held_followed);
+          if (record[0] && held_issued == 0)
+            fail("no request waited in the hold register");
+          if (record[1] && held_followed == 0)
+            fail("no request arrived as a held request issued");
+          held_issued = 0;
+          held_followed = 0;
+          index = index + 1;
+        end
         OP_RESET: begin
           reset_in_walk(record[151:0]);
           index = index + 1;
@@ -669,8 +732,9 @@ module ppht_walker_tb;
     ticks(10);
     $display("walker tb: %0d walks, %0d segments, %0d un-votes, %0d probes, %0d cycles",
              walks, segments_total, unvotes_total, probes, cycle);
-    $display("walker tb: %0d pixel-state ops, %0d latencies checked, %0d of them %0d cycles and the rest %0d",
-             ps_count, ps_latency_checked, ps_latency_delayed, PS_LATENCY + 1, PS_LATENCY);
+    $display("walker tb: %0d pixel-state ops, %0d latencies checked, %0d of them longer than %0d cycles",
+             ps_count, ps_latency_checked, ps_latency_delayed, PS_LATENCY);
+    $display("walker tb: %0d requests issued from the hold register", held_total);
     if (errors == 0 && walks > 0)
       $display("PASS");
     else

@@ -22,6 +22,7 @@ OP_INJECT = 0x09
 OP_TARGET = 0x0A
 OP_EXPECT_ADJACENT = 0x0B
 OP_RESET = 0x0C
+OP_EXPECT_HELD = 0x0D
 OP_SECTION = 0x0E
 OP_FINISH = 0xFF
 
@@ -462,6 +463,7 @@ def adjacent(commands, rng):
             commands.emit(OP_TARGET, px | (py << 9) | (op << 18) | (result << 19))
         commands.walk(200, 200, 128, 3, 10)
         commands.emit(OP_INJECT, 0)
+    commands.emit(OP_EXPECT_HELD, 1)
 
 
 def random_walks(commands, rng, count):
@@ -492,6 +494,34 @@ def random_walks(commands, rng, count):
         commands.walk(sx, sy, angle, rng.randrange(0, 7), rng.randrange(1, 60))
 
 
+def pairs(commands, rng):
+    # Send two requests in consecutive cycles, the first in the cycle after a
+    # walker operation issued, so that the second arrives as the first leaves
+    # the hold register.
+    commands.section("request pairs")
+    pixel_map = PixelMap()
+    targets = []
+    for py in range(40, 340):
+        pixel_map.state[py][20] = 2 if py % 3 else 1
+        px = rng.randrange(24, 64)
+        state = rng.choice((1, 2, 0))
+        pixel_map.state[py][px] = state
+        targets.append((px, py, 0 if state != 2 else 1))
+    commands.load(pixel_map)
+    commands.emit(OP_INJECT, 3)
+    for px, py, op in targets:
+        if op == 0:
+            result = commands.model.set_and_test(px, py)
+        else:
+            result = commands.model.restore_and_test(px, py)
+        commands.emit(OP_TARGET, px | (py << 9) | (op << 18) | (result << 19))
+    commands.walk(20, 190, 0, 3, 10)
+    commands.emit(OP_INJECT, 0)
+    for px, py, _ in targets:
+        commands.probe(px, py)
+    commands.emit(OP_EXPECT_HELD, 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -504,6 +534,7 @@ def main():
     directed(commands, rng)
     adjacent(commands, rng)
     random_walks(commands, rng, args.random_walks)
+    pairs(commands, rng)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     commands.write(args.out)
     print(f"walker_ref: {len(commands.records)} records, {commands.walks} walks, "
