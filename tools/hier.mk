@@ -42,8 +42,13 @@ flat-timing: $(HIER_NETLISTS)
 clock-report: $(HIER_NETLISTS) $(call block_views,keady_ppht)
 	@$(HIER_RUN) python3 scripts/clock_report/clock_report.py --build $(BUILD) --parasitics $(HIER_PARASITICS)
 
+# The IR sum solves the top's supply network again from its sign-off run, one rail at a time on one
+# thread. IR_SUM_OPTIONS can name other run folders (--top-run, --accum-run, --walker-run).
+IR_SUM_OPTIONS ?=
+
 ir-sum:
-	@python3 scripts/ir_sum/ir_sum.py --build $(BUILD) --top-own-cells
+	@python3 scripts/ir_sum/ir_sum.py --build $(BUILD) --openroad 'openroad -no_splash -no_init -threads 1 -exit' \
+	    --spice 'ngspice -b' $(IR_SUM_OPTIONS)
 
 # Each check on damaged copies under build/hier, where it must fail
 flat-timing-faults: $(HIER_NETLISTS)
