@@ -91,3 +91,75 @@ reason = "in functional mode scan_en is 0, so the scan inputs reach only the SI 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the two low address bits select a byte within a 32-bit register, which the register port ignores"
+
+# Faults that the project's own checks across the levels must catch
+# Past 3 GB a fault's copy holds only the built files that needs lists, and make would rebuild any
+# stage that the copy lacks.
+[[fault]]
+name = "pin_order_swap"
+build = "python3 tests/faults/damage_def.py keady_ppht pin_order_swap"
+command = "make check SIMULATION_THREADS=1"
+says = "s_axis_tdata[1] where the table has s_axis_tdata[0]"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/2_floorplan.def", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+name = "crossed_scan_inputs"
+build = "python3 tests/faults/damage_def.py keady_ppht crossed_scan_inputs"
+command = "make scan-shift SCAN_SHIFT_FORMAT=def SCAN_SHIFT_LEVELS=keady_ppht SIMULATION_THREADS=1"
+says = "ends at scan_out[3], not scan_out[2]"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+patch = "tests/faults/four_state_output_valid.patch"
+command = "make four-state SIMULATION_THREADS=1"
+says = "m_axis_tvalid"
+
+[[fault]]
+patch = "tests/faults/four_state_segment_valid.patch"
+command = "make four-state SIMULATION_THREADS=1"
+says = "u_walker.sg_valid"
+
+# A fault's copy holds no voltage files of the sign-off runs, so the IR sum reads a small set of
+# reports that the command writes, unless the fault's build has written a damaged set
+[[fault]]
+name = "ir_sum_over_limit"
+build = "python3 tests/faults/ir_sum_reports.py build/faults/ir_sum --own ppht_accum=16"
+command = "test -d build/faults/ir_sum || python3 tests/faults/ir_sum_reports.py build/faults/ir_sum; make ir-sum BUILD=build/faults/ir_sum"
+says = "MISS u_accum0 VSS"
+
+[[fault]]
+name = "ir_sum_stale_report"
+build = "python3 tests/faults/ir_sum_reports.py build/faults/ir_sum --moved ppht_walker"
+command = "test -d build/faults/ir_sum || python3 tests/faults/ir_sum_reports.py build/faults/ir_sum; make ir-sum BUILD=build/faults/ir_sum"
+says = "was not made on its current"
+
+[[fault]]
+name = "views_lef_pin_removed"
+build = "make check-views && python3 tests/faults/damage_views.py lef_pin_removed"
+command = "make check-views"
+says = "LEF: s_axis_tdata[5] is a port of the RTL but no pin of the LEF"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/6_final.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef", "build/views/*"]
+
+[[fault]]
+name = "views_output_late"
+build = "make check-views && python3 tests/faults/damage_views.py output_late"
+command = "make check-views"
+says = "budget SS: m_axis_tdata[9] misses setup"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/6_final.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef", "build/views/*"]
+
+# Flat timing takes minutes on one thread, so these wait for a release
+[[fault]]
+name = "flat_timing_resistive_wire"
+build = "make hier-extract HIER_THREADS=1 && python3 tests/faults/damage_spef.py resistive"
+command = "make flat-timing HIER_PARASITICS=own HIER_THREADS=1"
+says = "MISS broadcast, top to u_accum0"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/6_final.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef", "build/hier/*"]
+release = true
+
+[[fault]]
+name = "flat_timing_unannotated_wire"
+build = "make hier-extract HIER_THREADS=1 && python3 tests/faults/damage_spef.py unannotated"
+command = "make flat-timing HIER_PARASITICS=own HIER_THREADS=1"
+says = "leaves out 1 routed nets"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/6_final.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef", "build/hier/*"]
+release = true

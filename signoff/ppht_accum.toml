@@ -99,3 +99,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_fwd_out*", "scan_ret_in*", "scan_en_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Faults that the project's own checks must catch in this partition
+# Past 3 GB a fault's copy holds only the built files that needs lists, and make would rebuild any
+# stage that the copy lacks.
+[[fault]]
+name = "moved_north_pin"
+build = "python3 tests/faults/damage_def.py ppht_accum moved_north_pin"
+command = "make check SIMULATION_THREADS=1"
+says = "bc_out_x[3] at x"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/2_floorplan.def", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+name = "detached_scan_input"
+build = "python3 tests/faults/damage_def.py ppht_accum detached_scan_input"
+command = "make scan-shift SCAN_SHIFT_FORMAT=def SCAN_SHIFT_LEVELS=ppht_accum SIMULATION_THREADS=1"
+says = "reaches nothing"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]

@@ -57,3 +57,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Faults that the project's own checks must catch in this partition
+# Past 3 GB a fault's copy holds only the built files that needs lists, and make would rebuild any
+# stage that the copy lacks.
+[[fault]]
+name = "detached_scan_input"
+build = "python3 tests/faults/damage_def.py ppht_walker detached_scan_input"
+command = "make check SIMULATION_THREADS=1"
+says = "breaks after"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/2_floorplan.def", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+name = "unclocked_flop"
+build = "python3 tests/faults/damage_def.py ppht_walker unclocked_flop"
+command = "make scan-shift SCAN_SHIFT_FORMAT=def SCAN_SHIFT_LEVELS=ppht_walker SIMULATION_THREADS=1"
+says = "bits wrong"
+needs = ["build/*.odb", "build/*/1_synth.v", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
