@@ -874,13 +874,27 @@ class LevelCheck:
         figure = "%d cells inside" % len(intruders)
         self.add("macro halo", not intruders, figure, "no cell within %.2f um" % self.um(halo), details)
 
+    # A core edge at most one row inside the die only keeps rails off the die's edge, and a macro may
+    # stand across it up to the die.
+    def macro_area(self):
+        die = self.design.die
+        row = self.design.site[1]
+        area = list(self.core)
+        for index in range(4):
+            if abs(self.core[index] - die[index]) <= row:
+                area[index] = die[index]
+        return tuple(area)
+
     def check_core(self):
-        outside = [macro for macro in self.macros if not inside(self.macro_box(macro), self.core)]
+        area = self.macro_area()
+        outside = [macro for macro in self.macros if not inside(self.macro_box(macro), area)]
         details = ["core %s, rebuilt from the rows" % self.box_um(self.core)]
+        if area != tuple(self.core):
+            details.append("macros may reach the die at an edge row: %s" % self.box_um(area))
         for macro in outside[:5]:
             box = self.macro_box(macro)
-            beyond = {"west": self.core[0] - box[0], "south": self.core[1] - box[1],
-                      "east": box[2] - self.core[2], "north": box[3] - self.core[3]}
+            beyond = {"west": area[0] - box[0], "south": area[1] - box[1],
+                      "east": box[2] - area[2], "north": box[3] - area[3]}
             sides = ", ".join("%.3f um past the %s edge" % (self.um(value), side)
                               for side, value in beyond.items() if value > 0)
             details.append("%s at %s, %s" % (unescape(macro), self.box_um(box), sides))

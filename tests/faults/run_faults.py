@@ -94,6 +94,18 @@ def widen_gap(text):
     return text[:line.start(1)] + str(int(line.group(1)) + 12000) + text[line.end(1):]
 
 
+def sram_in_margin(text):
+    line = find_sram(text)
+    return text[:line.start(1)] + "540" + text[line.end(1):]
+
+
+def walker_below_die(text):
+    damaged = re.sub(r"^(\s+- u_walker ppht_walker \+ FIXED \( \d+ )0( \) N ;)$", r"\g<1>-270\2", text, count=1, flags=re.M)
+    if damaged == text:
+        raise RuntimeError("u_walker was not found fixed on the south edge")
+    return damaged
+
+
 def swap_pins(text):
     _, first = pin_location(text, "s_axis_tdata[0]")
     _, second = pin_location(text, "s_axis_tdata[1]")
@@ -138,6 +150,10 @@ FAULTS = [
      "bc_out_x[3] moved 0.048 um east of bc_in_x[3]"),
     ("mirrored_macro", "ppht_accum", "macro orientation", "with its west pins at 2.000 um",
      "a west SRAM of lane group 1 placed N, pins toward its back-to-back neighbour"),
+    ("sram_in_margin", "ppht_accum", "macros in core", "past the west edge",
+     "a west SRAM of lane group 1 moved into the core margin, 0.54 um from the die"),
+    ("walker_below_die", "keady_ppht", "macros in core", "0.270 um past the south edge",
+     "the walker moved 0.27 um south, past the die, where the edge row lets it reach only the die"),
     ("pin_order_swap", "keady_ppht", "pin order", "s_axis_tdata[1] where the table has s_axis_tdata[0]",
      "s_axis_tdata[0] and s_axis_tdata[1] swapped"),
     ("chain_break", "ppht_walker", "scan chains", "breaks after",
@@ -165,6 +181,8 @@ EDITS = {
     "chain_break": break_chain,
     "wire_on_m7": wire_on_m7,
     "wide_plain_channel": widen_gap,
+    "sram_in_margin": sram_in_margin,
+    "walker_below_die": walker_below_die,
     "unreadable_line": misspell_row,
 }
 
