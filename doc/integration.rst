@@ -313,9 +313,12 @@ None of them is committed.
    * - Netlist
      - each level
      - flat timing, simulation and LVS
-   * - SPEF, one for each corner
+   * - SPEF, one for SS and one for FF
      - each level
      - flat timing
+   * - Clock arrival at the reference register, at SS, TT and FF
+     - each level
+     - the port budgets of the Liberty model
    * - SDC, one for each mode
      - each level, the partitions with their port budgets
      - the constraints that each level was signed off with
@@ -325,6 +328,16 @@ delays of other corners out of it. The constraints that the models were written 
 have no driving cell on the clock ports, because the writer counts that cell into every
 arc. The arcs therefore start at the ``clk`` and ``reg_clk`` pins as your tree drives
 them.
+
+The kit has one set of extraction rules, so the SS and FF parasitics are one extraction
+under two names, as in sign-off. The port budgets count from the clock arrival at a
+reference register inside the block, which a Liberty model cannot hold, so each model
+comes with a small table of that register's early and late arrival. The model writer
+leaves out exceptions given with ``-through`` or ``-to``, such as the setup false path to
+``scan_out``, so those arcs are pessimistic. The SDC files call ``at_mean_arrival`` from
+the sign-off command's SDC helpers to place the port budgets on the clock tree, so read
+them where that helper is installed, or replace the two calls with the arrivals of the
+table.
 
 Use the models as follows.
 
