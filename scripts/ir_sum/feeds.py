@@ -81,7 +81,7 @@ def run_solver(script, work, openroad):
     log = os.path.join(work, "solver.log")
     try:
         with open(log, "w") as output:
-            code = subprocess.call(openroad.split() + [derived], cwd=work, stdout=output, stderr=subprocess.STDOUT)
+            code = subprocess.call(openroad.split() + [os.path.abspath(derived)], cwd=work, stdout=output, stderr=subprocess.STDOUT)
     except OSError as error:
         raise CheckError("the solver could not start: %s" % error)
     with open(log) as handle:
