@@ -5,7 +5,7 @@ Keady-PPHT reaches the chip as one hard block, ``keady_ppht``, of 278.1 x 556.2 
 ASAP7. It holds four copies of the accumulator partition ``ppht_accum``, one walker
 partition ``ppht_walker`` and 78 SRAM macros, and it runs at 1.4 GHz. Every signal pin
 is on the south edge on M5, the supply pins are M7 straps over the whole outline, and
-the block routes on M1 to M7. You connect it to the edge detector and the DMA over two
+the block routes its signals on M2 to M7. You connect it to the edge detector and the DMA over two
 AXI4-Stream ports on ``clk``, and to the register bus over a four-phase port on
 ``reg_clk``. What the ports do is specified in *Keady-PPHT interface*, and the floorplan,
 clocking and partition budgets in *Keady-PPHT specification*.
@@ -85,7 +85,9 @@ Supply
 
 ``VDD`` and ``VSS`` are M7 straps, 0.544 um wide and 0.384 um apart, in pairs about 10
 um apart across the whole width and over the full height of the block. They are its
-supply pins, and the LEF abstract gives the place of each. They join the top's M6 straps
+supply pins, and the LEF abstract gives the place of each. The abstract also shows small
+M6 shapes of ``VDD`` and ``VSS`` where the top's M6 straps meet the west and east edges.
+They are ends of the block's own grid, so connect the supply on M7 only. They join the top's M6 straps
 and the M6 supply pins of each partition. Below them the top has M1 and M2 rails and M5
 and M6 straps on a 5.4 um pitch in the top region, in the gaps and in the north strip.
 The M6 to M7 vias are drawn at a cut pitch of 78 nm, because the default via array
@@ -108,18 +110,18 @@ straps from M8, which crosses them at right angles.
      - Run
    * - ``ppht_accum``, M6 pins to cells
      - 0.32 %
-     - accumulator sign-off, second run
+     - accumulator sign-off
    * - ``ppht_walker``, M6 pins to cells
      - 1.03 %
-     - walker sign-off, third run
+     - walker sign-off
    * - top, M7 straps to the top's cells
-     - 0.30 % on VDD, 0.34 % on VSS
+     - 0.30 % on VDD, 0.31 % on VSS
+     - ``make ir-sum``
+   * - top, M7 straps to the centre terminal of ``u_accum0``
+     - 0.93 % on VDD, 0.94 % on VSS
      - top sign-off
-   * - top, M7 straps to the centre of ``u_accum0``
-     - 3.97 % on VDD, 3.58 % on VSS
-     - top sign-off, open (see Status)
-   * - partition and top added
-     - 1.34 %
+   * - top at the worst partition feed via, plus the partition
+     - at most 1.17 % (``u_walker``, VDD)
      - ``make ir-sum``
 
 The top's sign-off run gives 470.9 mW for the testbench's workload, or about 0.67 A on
@@ -168,14 +170,13 @@ Both clocks enter on the south edge, near x = 68 um. Each pin drives one root bu
 beside it, and the clock's tree starts there. The ``clk`` tree feeds the top's registers
 and, as sinks at the insertion delay of their timing views, ``u_accum0`` and
 ``u_walker``. The clock passes up the stack from ``u_accum0`` to ``u_accum3`` through a
-feedthrough in each partition, of 44.4 to 44.8 ps at SS. The register port is the only
+feedthrough in each partition, of about 46 ps at SS. The register port is the only
 crossing between the clocks. It passes through two-stage synchronizers and is bounded
 inside the block, and the clocks need no phase relation at the boundary.
 
 Uncertainty is 21 ps for setup and 8 ps for hold on both clocks in both modes. In flat
-timing across the levels the top's registers were clocked on average 320.9 ps after the
-``clk`` pin at SS and 210.5 ps at FF (run record *Flat timing, clock skew and IR across
-the levels*, made on a top route before the sign-off run). The timing model carries the
+timing across the levels the top's registers were clocked on average 309.3 ps after the
+``clk`` pin at SS and 195.6 ps at FF (``make clock-report`` in the release 1.0 run). The timing model carries the
 insertion delay of each clock pin. Balance your tree to it, as the top's tree is balanced
 to its partitions' models, because the port budgets assume that the registers on your
 side are clocked with those of the block.
@@ -415,20 +416,20 @@ below rest on one or both and are estimates.
      - Rests on
      - Run
    * - Setup slack at SS
-     - accumulator +16.9 ps, walker +35.0 ps, top +37.4 ps
+     - accumulator +16.2 ps, walker +37.1 ps, top +26.3 ps
      - typical-only SRAM views, and at the top the partitions' models
      - sign-off runs
    * - Hold slack at FF
-     - accumulator +9.6 ps, walker +10.4 ps, top +8.3 ps
+     - accumulator +9.7 ps, walker +8.5 ps, top +9.4 ps
      - the same
      - sign-off runs
    * - Flat timing across the levels
-     - setup +33.0 ps at SS, hold +8.3 ps at FF
+     - setup +25.1 ps at SS, hold +9.3 ps at FF
      - typical-only SRAM views
      - ``make flat-timing``
    * - Static drop of the top
-     - 0.30 % (VDD) and 0.34 % (VSS) over its cells, 3.97 % at ``u_accum0``
-     - the partitions' abstracts, with each partition's power at its pin centres
+     - 0.94 % at ``u_accum0``'s centre terminal, at most 1.17 % with a partition's own drop
+     - the partitions' abstracts, with each partition's power at one terminal
      - top sign-off
    * - Workload power
      - 470.9 mW
@@ -442,9 +443,10 @@ your DRC and LVS.
 Status
 ------
 
-The block is not signed off. Only ``SIGNOFF PASS`` from a whole sign-off run counts,
-and the design is signed off once a clean rebuild gives it at every level and the
-checks across the levels pass. The RTL is frozen at commit ``2cc0304``.
+Release 1.0 is commit ``f5d4ef9``. Only ``SIGNOFF PASS`` from a whole sign-off run counts.
+A clean ``make signoff`` (empty build folder) gives it at every level, and the checks
+across the levels pass (run record *Release 1.0 sign-off*). The RTL is frozen at commit
+``2cc0304``.
 
 .. list-table::
    :header-rows: 1
@@ -453,30 +455,16 @@ checks across the levels pass. The RTL is frozen at commit ``2cc0304``.
      - Verdict
      - Run
    * - ``ppht_accum``
-     - ``SIGNOFF PASS``, 27 checks passed
-     - second whole run, on the layout of commit ``5d05762``, which commit
-       ``0df8995`` left unchanged (*Sign-off of the accumulator partition*)
+     - ``SIGNOFF PASS``, 30 checks passed
+     - release 1.0, clean ``make signoff``
    * - ``ppht_walker``
-     - ``SIGNOFF PASS``, 27 checks passed
-     - third whole run, on the layout of commit ``0df8995`` (*Sign-off of the walker
-       partition*)
+     - ``SIGNOFF PASS``, 30 checks passed
+     - release 1.0, clean ``make signoff``
    * - ``keady_ppht``
-     - ``SIGNOFF FAIL``, 26 checks passed, failed ``ir``, ``drc`` and ``levels``
-     - one whole run, on the routed top of commit ``0df8995`` (*Sign-off of the top*)
+     - ``SIGNOFF PASS``, 31 checks passed
+     - release 1.0, clean ``make signoff``
 
-Three items of the top's run are open.
-
-- ``ir`` is open as a tool item. The check puts each partition's whole power at the
-  centre of each of its 18 M6 supply pins, so the current crosses 4.3 um of one M6 strap
-  to the nearest M7 via, and that strap reads 3.97 % at the centre of ``u_accum0``.
-  Inside a partition the current enters each pin along its whole length from the
-  partition's own grid. ``make ir-sum`` stands in. It adds each partition's own drop to
-  the worst drop over the top's cells, and every sum stays under 3 %.
-- ``drc`` shows one V0.M1.AUX.3 marker at (74.64, 30.91) um in the top region, at a pin
-  of an OR2x2 where the router's M1 wire meets the cell's V0. It needs an ECO reroute of
-  that net, which has not been made.
-- ``levels`` read the walker's report from before its third run. Run alone afterwards,
-  it passes on both partitions' reports, and the top has not yet been run whole again.
-
-The ``ir`` and ``drc`` items are listed with their figures in ``signoff/pending``. The
-hand-off views of ``make views`` have not yet been written from a signed-off layout.
+``signoff/pending`` is empty. Still open are the ``signoff run --release`` runs, which
+have not been made, and the estimates above, which rest on the SRAMs' typical-only views
+and missing drawings. The hand-off views are written by ``make views`` from the
+release's layouts.

@@ -91,3 +91,33 @@ the outline. The GDS box and the LEF abstract overhung with them. Clipping only 
 rails at half width, and the router then reported 114 Rect Only and 6 Min Width markers on them. The
 core now stops one row (0.27 um) short of both edges, and the walker is placed on the south edge below
 the core. The top's GDS box now equals its outline, (0, 0) to (278.1, 556.2) um.
+
+Levels
+------
+
+The ``levels`` check of the top's earlier run read the walker's report from before the walker's
+third run. In the clean ``make signoff`` every level runs whole, the partitions first, on the same GDS
+and RTL, and the top's ``levels`` check passes on both partitions' reports (*Release 1.0 sign-off*).
+
+Clean rebuild
+-------------
+
+``make signoff`` now runs every level's whole sign-off and every check across the levels even after a
+failure, and prints one table of verdicts and times. From a clean checkout it gave SIGNOFF PASS at all
+three levels. The record of the run, with each level's report lines, the figures of ``make measure``
+and the times, is *Release 1.0 sign-off* (``runs/release_1.0.rst``).
+
+=============================  ================================  ================================
+Item                           Top's run of ``0df8995``          Release 1.0
+=============================  ================================  ================================
+Verdict                        SIGNOFF FAIL                      SIGNOFF PASS
+DRC markers judged             1 (V0.M1.AUX.3)                   0
+Static drop, ``ir`` check      3.97 %                            0.94 %
+``levels``                     walker's earlier FAIL read        2 of 2 items passed
+Setup slack, SS                +37.4 ps                          +26.3 ps
+Hold slack, FF                 +8.3 ps                           +9.4 ps
+Pending rows                   3                                 0
+=============================  ================================  ================================
+
+The top's setup slack fell by 11 ps with the M2 bottom routing layer and the new grid. Its worst path
+now runs from ``m_axis_tready`` to the output queue's count register.

@@ -38,6 +38,9 @@ ppht_accum, clean build   final        +15.2    0.0       +3.7      1        0  
 ppht_walker, clean build  final        +69.4    0.0       +9.6      1        0     18,705      63.0   11,177   :doc:`first_route`
 keady_ppht                final        +25.7    0.0       +11.8     0        0     142,170     92.0   10,531   :doc:`first_route`
 keady_ppht, clean build   final        +20.3    0.0       +12.3     0        0     142,188     92.0   10,645   :doc:`first_route`
+ppht_accum, release        final        +13.0    0.0       +3.2      1        0     16,300      65.0   34,131   :doc:`release_1.0`
+ppht_walker, release       final        +27.1    0.0       +7.1      3        0     18,738      63.0   11,407   :doc:`release_1.0`
+keady_ppht, release        final        +29.1    0.0       +10.3     1        0     142,174     92.0   10,540   :doc:`release_1.0`
 ========================  ===========  =======  ========  ========  =======  ====  ==========  =====  =======  ===============================
 
 The cell counts are placed standard cells, taps excluded. A dash marks a figure that was not kept for

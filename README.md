@@ -8,111 +8,184 @@ segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 for 1.4
 top, `keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker
 partition `ppht_walker`, and 78 SRAM macros.
 
-![Routed top level](runs/img/keady_ppht_final.png)
+<img src="runs/img/keady_ppht_final.png" width="160" alt="Routed top level" align="right">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and south-edge pin
-order are in [doc/interface.rst](doc/interface.rst), and the review table is
+order are in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
+[doc/integration.rst](doc/integration.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst). All four accumulator positions use one partition
 master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Every level is routed to GDS at full size from the committed files (`make final-all`, about
-four minutes on 8 threads), and a whole `signoff run` of each level has been made in both modes.
-The RTL is frozen at commit `2cc0304` (see [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The
-design is not signed off: both partitions give SIGNOFF PASS, and the top has two open items, listed
-with their figures in [signoff/pending](signoff/pending). The figures below come
-from the layouts of commit `0df8995` and the sign-off runs recorded in
-[runs/signoff.csv](runs/signoff.csv).
+Release 1.0 is commit `f5d4ef9`. A clean `make signoff` (empty `build/`, 8 layout threads) gives
+SIGNOFF PASS at all three levels, and all 15 of its steps pass (106 minutes in all). The run is recorded in
+[runs/release_1.0.rst](runs/release_1.0.rst), and its sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. The RTL is
+frozen at commit `2cc0304` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since.
+Every figure below comes from that run unless its row names another.
 
-| Level | Sign-off verdict | Record |
-|---|---|---|
-| `ppht_accum` | SIGNOFF PASS, 27 checks passed | [runs/signoff_ppht_accum.rst](runs/signoff_ppht_accum.rst) |
-| `ppht_walker` | SIGNOFF PASS, 27 checks passed | [runs/signoff_ppht_walker.rst](runs/signoff_ppht_walker.rst) |
-| `keady_ppht` | SIGNOFF FAIL on `ir` (a tool item), one DRC marker (V0.M1.AUX.3) and `levels`, which read the walker's earlier report and passes when run again alone; 26 checks passed | [runs/signoff_keady_ppht.rst](runs/signoff_keady_ppht.rst) |
-
-| Target | Specification | Measured | Run |
+| Level | Verdict | Checks | Run time |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack at sign-off: accumulator +16.9 ps, walker +35.0 ps, top +37.4 ps; flat across the levels +33.0 ps | sign-off runs, `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | hold slack at sign-off: accumulator +9.6 ps, walker +10.4 ps, top +8.3 ps; flat +8.3 ps at FF | sign-off runs, `make flat-timing` |
+| `ppht_accum` | SIGNOFF PASS | 30 passed, `record` held to runs/signoff.csv | 26 min |
+| `ppht_walker` | SIGNOFF PASS | 30 passed, `record` held to runs/signoff.csv | 18 min |
+| `keady_ppht` | SIGNOFF PASS | 31 passed, `levels` on both partitions' runs | 52 min |
+
+Closed in this release:
+
+- The top's DRC marker (V0.M1.AUX.3): the router was allowed on M1 and crossed a cell's pin over
+  its V0. Routing now starts at M2 at every level ([runs/closure.rst](runs/closure.rst)).
+- The top's static drop at the partitions: the M7 straps now stand on the partitions' centre
+  lines, and the top's `ir` check reads 0.94 % where it read 3.97 %.
+- The top's GDS and abstract no longer reach 9 nm past the outline.
+- Mutant survivors: the accumulator's peak-select survivor is caught by the new case `peak_ties`,
+  and its last survivor is equivalent. The walker's hold register is reached by its unit testbench
+  ([runs/mutants.rst](runs/mutants.rst)).
+- Hand-off views, their check, the integration notes and the bus plan.
+
+Open:
+
+- `signoff run --release` has not been run at any level, so release 1.0 has no release record yet,
+  and the two release-only faults (flat timing) were not planted by sign-off.
+- The SRAMs have only typical timing views and no layout, so figures on paths through them, their
+  power and their drop are estimates, and DRC and LVS take them at their LEF pins.
+- The broadcast, the peak returns and the scan chains run partly on M3 inside the accumulators,
+  off their planned M5, with slack to spare ([runs/bus_plan.rst](runs/bus_plan.rst)).
+- The walker's mutant check stays at 26 of 30 (87 %). Its hold-register mutants are caught only by
+  the walker's unit testbench, which sign-off does not run.
+
+## Targets
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack: accumulator +16.2 ps, walker +37.1 ps, top +26.3 ps; flat across the levels +25.1 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.7 ps, walker +8.5 ps, top +9.4 ps; flat +9.3 ps at FF | sign-off runs, `make flat-timing` |
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
-| Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes | sign-off run of the top |
-| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make check` |
-| Plain channels | at most 12 um | 2.0 um in the partitions | `make check` |
-| Routing layers | partitions M1 to M6, top M1 to M7 | no wire above M6 in a partition or above M7 at the top | sign-off `routing`, `make check` |
-| SLVT share | at most 35 % of cells | 18.7 % accumulator, 12.5 % walker, 5.3 % top, at the first routing | [runs/first_route.rst](runs/first_route.rst) |
-| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.32 %, walker 1.03 %, top 3.97 % at the partition centres (a tool item, see below), 0.34 % over its own cells; partition plus top at most 1.34 % | sign-off runs, `make ir-sum` |
-| Cycles per update (`bench_update_cycles`) | at most 8.0 | 8.00 on RTL and on the final netlists | sign-off `bench`, `gatesim` |
-| Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21, asserted after every frame of every run on RTL and on the final netlists | sign-off `bench`, `gatesim` |
-| Clock skew across the levels | not given | at most 46.9 ps at the return stations against a budget of 100 ps | `make clock-report` |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,126 + 11,407 + 10,563 placed cells at sign-off (129,306 over all levels as sign-off counts them) | sign-off runs |
+| Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
+| Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
+| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make measure` |
+| Plain channels | at most 12 um | 2.0 um in both partitions | `make measure` |
+| Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
+| SLVT share | at most 35 % of cells | 18.7 % accumulator, 9.1 % walker, 5.8 % top's own cells, 17.2 % of the design as instantiated | `make measure` |
+| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.32 %, walker 1.03 %, top 0.94 %; partition plus top at its worst feed via at most 1.17 % (`u_walker`, VDD) | sign-off runs, `make ir-sum` |
+| Cycles per vote or un-vote (`bench_update_cycles`) | at most 8.0 | 8.00 on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
+| Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21 in every run on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
+| Clock skew across the levels | not given | at most 48.0 ps at the return stations against a budget of 100 ps, 21.3 ps between the top and `u_accum0` | `make clock-report` |
+| Power | not given | 470.9 mW on the testbench's workload at TT | sign-off `power` of the top |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,131 + 11,407 + 10,540 placed cells (158,471 as instantiated) | sign-off runs |
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
 estimate, and no level is padded ([runs/first_synthesis.rst](runs/first_synthesis.rst)). The
 outline was derived again for 62 % starting utilization: 278.1 x 556.2 um.
 
-The top's `ir` check is open as a tool item. It puts each partition's whole power at the centre of
-each of the partition's M6 supply pins, so the current crosses a few microns of one M6 strap to the
-nearest M7 via, and that strap reads 3.97 % at `u_accum0`'s centre. Inside the partition the current
-enters each pin along its whole length from the partition's own grid. `make ir-sum` stands in: it
-adds each partition's own drop from its own sign-off run to the worst drop over the top's own cells
-in the top's run, and every sum stays under 3 %.
+## Latency and throughput
 
-The SRAMs have only typical timing views, so figures on paths through them are estimates, and the
-kit has no GDS for them, so their cells stay empty in the GDS and sign-off's DRC and LVS take them
-at their LEF pins.
+The testbench measures both figures after every frame and fails a run that misses either. The
+release run gave a launch-to-decision latency of 21 cycles (at most 25) and 8.00 cycles per vote
+or un-vote (at most 8) on the RTL (sign-off `bench`, 12 runs) and in every run of the final
+netlists from three random starts and from all ones (sign-off `gatesim`, 48 runs at each level).
+
+## Static drop across the levels
+
+Sign-off's `ir` check judges each level's drop alone. The top's check puts each partition's whole
+power at one terminal in the partition's centre, tied to the middle of every M6 supply pin, although
+inside the partition the current enters each pin along its whole length from the partition's own
+grid. `make ir-sum` adds the levels up where the current passes between them. For each partition
+instance and rail it takes the top's drop at the worst via between the top's M7 straps and the
+partition's M6 pins, found by solving the top's supply network again from its sign-off run. It adds
+the partition's own worst drop and holds each sum to 3 % of the supply (21 mV), and it holds the
+top's worst drop over its own cells to the top's 1.5 % share. See
+[scripts/ir_sum/README.rst](scripts/ir_sum/README.rst).
+
+| Instance | Rail | Top at worst feed via | Partition alone | Sum |
+|---|---|---|---|---|
+| `u_accum0` to `u_accum3` | VDD | 2.10 mV | 2.22 mV | 4.32 mV, 0.62 % |
+| `u_walker` | VDD | 0.97 mV | 7.21 mV | 8.18 mV, 1.17 % |
+| `u_accum0` to `u_accum3` | VSS | 2.09 mV | 2.18 mV | 4.27 mV, 0.61 % |
+| `u_walker` | VSS | 0.97 mV | 5.73 mV | 6.70 mV, 0.96 % |
+| top's own cells | VDD, VSS | 2.09 mV, 2.17 mV | | 0.30 %, 0.31 % of 1.5 % |
 
 ## Bus plan
 
-Every top-level bus with its width, the layers its wires take, its stations, the repeaters on
-its worst path and the partitions it passes through, with its worst slack from flat timing of
-the routed top linked with every routed partition and their extracted parasitics
-(`make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst)). All buses close with
-margin at both corners and in both modes.
+Every top-level bus with its width, the layer that the floorplan plans for its long run and the
+share of that run on it, the layers its wires take, its stations, the repeaters on its worst path,
+the partitions it passes through, and its worst slack from flat timing of the routed top linked
+with every routed partition and their extracted parasitics (`make flat-timing` in the release run).
+The long run counts every bit's route from register to register in the planned direction. A bus is
+marked off plan where more than a fifth of it lies elsewhere. Inside the accumulators the router
+took up to 42 % of the broadcast's run and up to 31 % of the peak returns' off M5, mostly onto M3,
+for the reason in
+[runs/bus_plan.rst](runs/bus_plan.rst). Every bus closes with margin at both corners and in both
+modes.
 
-| Bus | Hop | Bits | Layers (share of length) | Stations | Repeaters | Fed through | Worst setup at SS (ps) | Worst hold at FF (ps) |
-|---|---|---|---|---|---|---|---|---|
-| broadcast | top to u_accum0 | 21 | M5 30 %, M6 30 %, M3 20 %, M4 14 % | 1 (launch register) | 5 | none | 308.5 | 68.4 |
-| broadcast | top to u_accum1 | 21 | M3 41 %, M5 28 %, M6 26 % | 1 (launch register) | 7 | u_accum0 | 298.1 | 68.3 |
-| broadcast | top to u_accum2 | 21 | M3 49 %, M5 27 %, M6 20 % | 1 (launch register) | 9 | u_accum0, u_accum1 | 286.5 | 68.2 |
-| broadcast | top to u_accum3 | 21 | M3 54 %, M5 27 %, M6 16 % | 1 (launch register) | 11 | u_accum0, u_accum1, u_accum2 | 275.0 | 68.2 |
-| peak return | u_accum3 to u_accum2 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
-| peak return | u_accum2 to u_accum1 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.3 | 96.8 |
-| peak return | u_accum1 to u_accum0 | 51 | M5 84 %, M3 14 % | 1 a hop, 4 from u_accum3 | 5 | none | 319.4 | 96.9 |
-| peak return | u_accum0 to top | 68 | M5 53 %, M4 28 %, M2 8 %, M3 8 % | 1 a hop, 4 from u_accum3 | 4 | none | 375.2 | 61.3 |
-| pixel-map write | top to u_walker | 141 | M6 45 %, M5 20 %, M3 11 %, M4 10 %, M7 8 % | 1 | 7 | none | 173.3 | 79.3 |
-| pixel-map write | u_walker to top | 1 | M6 29 %, M5 25 %, M3 22 %, M4 18 %, M2 6 % | 1 | 5 | none | 71.4 | 81.2 |
-| pixel state | top to u_walker | 20 | M6 42 %, M5 20 %, M3 19 %, M4 10 %, M2 8 % | 1 each way | 6 | none | 256.3 | 85.4 |
-| pixel state | u_walker to top | 2 | M6 62 %, M3 27 %, M5 7 % | 1 each way | 3 | none | 399.7 | 71.4 |
-| walk | top to u_walker | 27 | M3 45 %, M5 20 %, M1 20 % | 1 each way | 5 | none | 235.9 | 101.5 |
-| walk | u_walker to top | 1 | M5 39 %, M6 37 %, M3 15 %, M4 7 % | 1 each way | 3 | none | 399.3 | 70.6 |
-| un-vote | u_walker to top | 19 | M6 66 %, M4 12 %, M5 11 %, M3 9 % | 1 each way | 3 | none | 167.8 | 63.4 |
-| un-vote | top to u_walker | 1 | M3 70 %, M6 20 %, M4 6 % | 1 each way | 5 | none | 322.6 | 100.8 |
-| segment | u_walker to top | 55 | M6 60 %, M5 16 %, M4 10 %, M7 8 %, M3 5 % | 1 each way | 6 | none | 141.6 | 89.0 |
-| segment | top to u_walker | 1 | M7 26 %, M3 25 %, M5 20 %, M6 15 %, M4 8 %, M2 5 % | 1 each way | 6 | none | 269.4 | 125.2 |
-| configuration | top to u_walker | 18 | M5 44 %, M6 30 %, M3 14 %, M7 5 % | 1 (shadow register) | 5 | none | 189.4 | 117.5 |
-| clock | u_accum0 to u_accum3 | 1 | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 44 to 45 a hop | skew 29 to 30 a hop |
+| Bus | Hop | Bits | Planned layer | On plan | Off plan | Layers (share of length) | Stations | Repeaters | Fed through | Setup SS (ps) | Hold FF (ps) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| broadcast | top to u_accum0 | 21 | M5 north-south | 58 % of 1119 um | yes | M6 40 %, M5 22 %, M4 18 %, M3 16 % | 1 (launch register) | 4 | none | 303.3 | 70.4 |
+| broadcast | top to u_accum1 | 21 | M5 north-south | 64 % of 3107 um | yes | M5 40 %, M6 24 %, M3 22 %, M4 11 % | 1 (launch register) | 6 | u_accum0 | 291.6 | 67.6 |
+| broadcast | top to u_accum2 | 21 | M5 north-south | 65 % of 5096 um | yes | M5 48 %, M3 25 %, M6 17 %, M4 8 % | 1 (launch register) | 8 | u_accum0, u_accum1 | 278.6 | 64.7 |
+| broadcast | top to u_accum3 | 21 | M5 north-south | 66 % of 7085 um | yes | M5 52 %, M3 27 %, M6 13 %, M4 7 % | 1 (launch register) | 10 | u_accum0, u_accum1, u_accum2 | 265.5 | 61.8 |
+| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 69 % of 4470 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.1 | 96.7 |
+| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 69 % of 4471 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.1 | 96.7 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 69 % of 4471 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.3 | 97.0 |
+| peak return | u_accum0 to top | 68 | M5 north-south | 79 % of 2327 um | yes | M5 61 %, M3 16 %, M4 12 %, M2 7 % | 1 a hop, 4 from u_accum3 | 4 | none | 375.6 | 58.9 |
+| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 95 % of 14421 um | no | M6 46 %, M5 30 %, M3 10 %, M4 9 % | 1 | 4 | none | 187.7 | 76.9 |
+| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 138 um | no | M4 28 %, M5 24 %, M3 21 %, M6 19 %, M2 8 % | 1 | 6 | none | 100.6 | 103.8 |
+| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 88 % of 1014 um | no | M5 39 %, M6 26 %, M3 21 %, M4 9 % | 1 each way | 4 | none | 282.3 | 79.3 |
+| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 99 % of 186 um | no | M6 48 %, M5 24 %, M3 19 %, M4 5 % | 1 each way | 2 | none | 425.1 | 69.7 |
+| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 83 % of 1086 um | no | M5 33 %, M3 24 %, M6 23 %, M4 11 %, M2 7 % | 1 each way | 5 | none | 249.7 | 89.2 |
+| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 96 % of 42 um | no | M5 46 %, M6 36 %, M4 8 %, M3 8 % | 1 each way | 3 | none | 391.6 | 76.1 |
+| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 89 % of 787 um | no | M6 34 %, M5 34 %, M3 14 %, M4 8 %, M2 5 % | 1 each way | 3 | none | 170.4 | 72.4 |
+| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 90 % of 38 um | no | M5 35 %, M6 32 %, M4 15 %, M3 13 %, M2 5 % | 1 each way | 5 | none | 315.5 | 93.3 |
+| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 89 % of 2586 um | no | M5 29 %, M7 23 %, M6 21 %, M3 16 %, M4 8 % | 1 each way | 4 | none | 135.3 | 99.1 |
+| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 93 % of 58 um | no | M6 31 %, M5 29 %, M7 22 %, M4 8 %, M3 8 % | 1 each way | 6 | none | 296.0 | 113.7 |
+| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 704 um | no | M3 33 %, M5 26 %, M6 18 %, M7 11 %, M4 6 % | 1 (shadow register) | 6 | none | 160.4 | 91.2 |
+| scan chains | top to u_accum1 | 2 | M5 north-south | 54 % of 596 um | yes | M5 44 %, M3 36 %, M4 12 % | none | 9 | u_accum0 | 7509.8 | 113.2 |
+| scan chains | top to u_accum2 | 2 | M5 north-south | 54 % of 786 um | yes | M5 46 %, M3 38 %, M6 7 % | none | 11 | u_accum0, u_accum1 | 7407.5 | 144.6 |
+| scan chains | top to u_accum3 | 2 | M5 north-south | 78 % of 975 um | yes | M5 68 %, M3 15 %, M6 8 % | none | 13 | u_accum0, u_accum1, u_accum2 | 7308.5 | 167.8 |
+| scan chains | u_accum1 to top | 2 | M5 north-south | 44 % of 650 um | yes | M3 43 %, M5 38 %, M6 7 %, M7 6 %, M4 5 % | none | 8 | u_accum0 | 7326.3 | 236.7 |
+| scan chains | u_accum2 to top | 2 | M5 north-south | 62 % of 839 um | yes | M5 55 %, M3 32 %, M4 6 % | none | 10 | u_accum1, u_accum0 | 7167.4 | 309.3 |
+| scan chains | u_accum3 to top | 2 | M5 north-south | 62 % of 1029 um | yes | M5 56 %, M3 29 %, M7 5 %, M6 5 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6981.5 | 391.9 |
+| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 44 to 46 a hop | skew 29 to 30 a hop |
+
+## Hand-off views
+
+`make views` (also run by `make signoff`) writes under `build/views/`, from the final databases:
+the top's GDS with both partition masters merged and each partition's GDS, a LEF abstract and
+Liberty timing models at SS, TT and FF of each level (one corner a session, from constraints
+without a driving cell on the clock ports), the final netlist, SPEF for SS and FF, and the SDC of
+both modes of each level. None of them is committed. `make check-views` reads the top's LEF and
+Liberty back in an empty wrapper and holds its pins, directions, layers, south-edge pin order and
+port arcs to the RTL, [doc/interface.rst](doc/interface.rst) and the port budgets.
+[doc/integration.rst](doc/integration.rst) says how to use them.
 
 ## Use
 
 You need the tools that `tools/` names (see [tools/README.rst](tools/README.rst) for their
-versions and which one runs each step), the open tools OpenROAD, Yosys, Verilator and KLayout
-with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/flow`), and the sign-off command `signoff`,
-which is the project's sign-off. Make `build/` a link to a folder under `/var/cache` if you want
-results to survive a fresh checkout.
+versions and which one runs each step), the open tools OpenROAD, Yosys, Verilator, KLayout and
+ngspice with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/flow`), and the sign-off command
+`signoff`, which is the project's sign-off. Make `build/` a link to a folder under `/var/cache` if
+you want results to survive a fresh checkout.
 
 | Command | What it does |
 |---|---|
 | `make model` | runs the reference model's self-test and regenerates `tests/cases/` |
 | `make unit` | runs the unit benches of the accumulator, the walker and the top |
-| `make bench` | runs the testbench through `signoff run --only lock,design,bench` |
+| `make bench` | runs the testbench through `signoff run --only lock,design,bench,coverage` |
 | `make final-all` | synthesizes, places and routes every level to GDS, with the partitions' views |
-| `make signoff` | builds every level, signs off each and runs the checks across the levels |
+| `make signoff` | builds every level, runs each level's whole sign-off and then every check across the levels, each even after an earlier failure, and prints one table of verdicts and run times (`build/signoff/summary/summary.rst`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make early` | runs `signoff run --early` on each placed level |
 | `make check` | holds the levels to the floorplan and scan targets, shifts every scan chain and looks for unknowns after reset |
 | `make equiv-all` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing`, `make clock-report`, `make ir-sum` | the checks across the levels |
+| `make views` | writes the hand-off views of every level under `build/views/` (see [scripts/views/README.rst](scripts/views/README.rst)) |
+| `make check-views` | reads the top's LEF and Liberty back and holds them to its ports, its south-edge pin order and its port budgets (see [scripts/check_views/README.rst](scripts/check_views/README.rst)) |
+| `make measure` | gathers utilization, plain channels, SLVT share, clock latency and skew and each bus's worst flat slack from the final layouts into `build/measure/measure.rst` |
 | `make ci` | the test command that CI runs |
 
-Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+Only `SIGNOFF PASS` from `signoff run` counts as signed off. Each sign-off configuration also lists
+faults of the project's own checks under `[[fault]]`: damaged placed DEFs for `make check` and
+`make scan-shift`, RTL patches for `make four-state`, damaged views for `make check-views`, a small
+set of reports for `make ir-sum`, and damaged parasitics for `make flat-timing`. Sign-off plants each
+in a copy of the project and its build, and the check must fail with the text that the entry gives.
+The two flat-timing faults take minutes, so they run only with `signoff run --release`.
