@@ -445,8 +445,9 @@ Status
 
 Release 1.0 is commit ``f5d4ef9``. Only ``SIGNOFF PASS`` from a whole sign-off run counts.
 A clean ``make signoff`` (empty build folder) gives it at every level, and the checks
-across the levels pass (run record *Release 1.0 sign-off*). The RTL is frozen at commit
-``2cc0304``.
+across the levels pass; ``signoff run --release`` then gave it at every level in the same
+checkout (run record *Release 1.0 sign-off*, sections *Release run* and *Runs with --release*).
+The RTL is frozen at commit ``2cc0304``.
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +457,15 @@ across the levels pass (run record *Release 1.0 sign-off*). The RTL is frozen at
      - Run
    * - ``ppht_accum``
      - ``SIGNOFF PASS``, 30 checks passed
-     - release 1.0, clean ``make signoff``
+     - release 1.0, clean ``make signoff`` and ``--release``
    * - ``ppht_walker``
      - ``SIGNOFF PASS``, 30 checks passed
-     - release 1.0, clean ``make signoff``
+     - release 1.0, clean ``make signoff`` and ``--release``
    * - ``keady_ppht``
      - ``SIGNOFF PASS``, 31 checks passed
-     - release 1.0, clean ``make signoff``
+     - release 1.0, clean ``make signoff`` and ``--release``
 
-``signoff/pending`` is empty. Still open are the ``signoff run --release`` runs, which
-have not been made, and the estimates above, which rest on the SRAMs' typical-only views
-and missing drawings. The hand-off views are written by ``make views`` from the
-release's layouts.
+``signoff/pending`` is empty. Still open are the estimates above, which rest on the SRAMs'
+typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
+(314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit
+has no LVS deck. The hand-off views are written by ``make views`` from the release's layouts.

@@ -2,8 +2,10 @@ Release 1.0 sign-off
 ====================
 
 Release 1.0 is signed off from a clean checkout with an empty ``build/``, by ``make signoff`` at the
-default 8 layout threads. The command builds every level from the committed files, runs each level's
-whole ``signoff run`` (``-j 4``), the partitions first, and then every check across the levels.
+default 8 layout threads, and then by ``signoff run signoff/NAME.toml --release`` at each level in
+the same checkout (section *Runs with --release*). ``make signoff`` builds every level from the committed
+files, runs each level's whole ``signoff run`` (``-j 4``), the partitions first, and then every
+check across the levels.
 
 Two clean runs were made. The first, at commit ``9d7d8b6`` with ``SIGNOFF_FLAGS=--record``, gave
 SIGNOFF PASS at every level and wrote ``runs/signoff.csv``, but the IR sum failed: its solver ran in
@@ -139,10 +141,56 @@ Its steps, as ``make signoff`` printed them::
 ``make signoff`` reported 15 of 15 steps passed in 102 min 13 s, and took 6346 s in all with the flow (exit 0). Its layouts are the
 same files as the first run's, byte for byte, so the figures above hold for both runs.
 
-Not run
--------
+Runs with --release
+-------------------
 
-``signoff run --release`` was not run at any level in this session, so the two release-only faults
-(flat timing with a resistive and with an unannotated wire) were not planted by sign-off. They were
-caught when run through a configuration of their own, and ``make flat-timing-faults`` catches similar
-damage.
+After the clean ``make signoff``, in the same checkout at commit ``f5d4ef9`` and on its build folder,
+``signoff run signoff/NAME.toml --release`` was run at each level, one at a time, the partitions
+first, so that the top's ``levels`` check read the partitions' release reports. A release run
+allows nothing on the pending list (which is empty) and also plants the faults marked
+``release = true``: at the top, the two flat-timing faults (a wire given a thousand times its
+resistance, and a routed wire left out of the parasitics). No file changed between the runs.
+
+::
+
+    SIGNOFF PASS ppht_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ppht_accum: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS keady_ppht: 31 passed; not applicable: frozen, antenna, rebuilt
+
+=============  ============  ======  ===========  ==============================================================
+Level          Verdict       Checks  Wall time    report.json
+=============  ============  ======  ===========  ==============================================================
+ppht_walker    SIGNOFF PASS  30      7 min 39 s   ``"verdict": "PASS"``, ``"release": true``, nothing not run
+ppht_accum     SIGNOFF PASS  30      9 min 26 s   ``"verdict": "PASS"``, ``"release": true``, nothing not run
+keady_ppht     SIGNOFF PASS  31      19 min 58 s  ``"verdict": "PASS"``, ``"release": true``, nothing not run
+=============  ============  ======  ===========  ==============================================================
+
+The release runs were started without ``-j``, so the command chose its own parallelism, where
+``make signoff`` passes ``-j 4``; this is why their wall times are shorter. Every figure equals the
+``make signoff`` run's: each ``record`` check passed with the same values (top: setup +26.29 ps,
+hold +9.45 ps, 470.92 mW).
+
+Excerpts of the top's release run::
+
+    PASS  drc          3 of 3 items passed, 1020 s
+            note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 172 s
+    PASS  record       18 of 18 items passed, 0 s
+
+    faults: flat_timing_resistive_wire    the command exited with 2 and printed 'MISS broadcast, top to u_accum0'
+    faults: flat_timing_unannotated_wire  the command exited with 2 and printed 'leaves out 1 routed nets'
+    levels: ppht_accum                    build/signoff/ppht_accum/report.json says PASS
+    levels: ppht_walker                   build/signoff/ppht_walker/report.json says PASS
+
+The partitions' release runs planted their two routine faults each (accumulator:
+``detached_scan_input``, ``moved_north_pin``; walker: ``unclocked_flop``, ``detached_scan_input``);
+they have no release-only fault. Their mutant checks gave the same figures as before: accumulator
+29 of 30 (all) and 20 of 20 (control), walker 26 of 30 and 16 of 20, top 27 of 30 and 18 of 20.
+
+What the release runs leave out, as their notes say: DRC runs on a sample of each die's windows
+(56 of 280, 65 of 324 and 314 of 1568); the SRAMs are black boxes at their LEF pins in DRC and LVS,
+and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting
+devices; their timing views are typical only, so paths through them, power and drop are estimates;
+the gate-level activity for power has no cell delays, so glitch power is left out.

@@ -19,17 +19,20 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 ## Status
 
 Release 1.0 is commit `f5d4ef9`. A clean `make signoff` (empty `build/`, 8 layout threads) gives
-SIGNOFF PASS at all three levels, and all 15 of its steps pass (106 minutes in all). The run is recorded in
-[runs/release_1.0.rst](runs/release_1.0.rst), and its sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. The RTL is
-frozen at commit `2cc0304` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since.
-Every figure below comes from that run unless its row names another.
+SIGNOFF PASS at all three levels, and all 15 of its steps pass (106 minutes in all). In the same
+checkout, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at each level, with the
+release-only faults planted. Both are recorded in [runs/release_1.0.rst](runs/release_1.0.rst),
+and the sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
+[signoff/pending](signoff/pending) is empty. The RTL is frozen at commit `2cc0304`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since. Every figure below comes from
+the clean `make signoff` at `f5d4ef9` unless its row names another; the release runs gave the same
+figures.
 
 | Level | Verdict | Checks | Run time |
 |---|---|---|---|
-| `ppht_accum` | SIGNOFF PASS | 30 passed, `record` held to runs/signoff.csv | 26 min |
-| `ppht_walker` | SIGNOFF PASS | 30 passed, `record` held to runs/signoff.csv | 18 min |
-| `keady_ppht` | SIGNOFF PASS | 31 passed, `levels` on both partitions' runs | 52 min |
+| `ppht_accum` | SIGNOFF PASS, and with `--release` | 30 passed, `record` held to runs/signoff.csv | 26 min (`--release`: 9 min) |
+| `ppht_walker` | SIGNOFF PASS, and with `--release` | 30 passed, `record` held to runs/signoff.csv | 18 min (`--release`: 8 min) |
+| `keady_ppht` | SIGNOFF PASS, and with `--release` | 31 passed, `levels` on both partitions' runs, 10 faults with `--release` | 52 min (`--release`: 20 min) |
 
 Closed in this release:
 
@@ -42,17 +45,20 @@ Closed in this release:
   and its last survivor is equivalent. The walker's hold register is reached by its unit testbench
   ([runs/mutants.rst](runs/mutants.rst)).
 - Hand-off views, their check, the integration notes and the bus plan.
+- The release record: `signoff run --release` at every level, with the two flat-timing faults
+  planted at the top.
 
 Open:
 
-- `signoff run --release` has not been run at any level, so release 1.0 has no release record yet,
-  and the two release-only faults (flat timing) were not planted by sign-off.
 - The SRAMs have only typical timing views and no layout, so figures on paths through them, their
   power and their drop are estimates, and DRC and LVS take them at their LEF pins.
 - The broadcast, the peak returns and the scan chains run partly on M3 inside the accumulators,
   off their planned M5, with slack to spare ([runs/bus_plan.rst](runs/bus_plan.rst)).
 - The walker's mutant check stays at 26 of 30 (87 %). Its hold-register mutants are caught only by
-  the walker's unit testbench, which sign-off does not run.
+  the walker's unit testbench, which sign-off does not run; sign-off's extra benches must share the
+  top of its testbench and do not count at a release.
+- DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
+  metal and vias to the cells' pins, since ASAP7 has no LVS deck.
 
 ## Targets
 
