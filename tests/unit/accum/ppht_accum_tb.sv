@@ -10,6 +10,7 @@ module ppht_accum_tb;
   localparam GROUPS = LANES / 4;
   localparam ALL_LANES = 4 * LANES;
   localparam CLEAR_SPACING = 260;
+  localparam TIE_VOTES = 132;
 
   localparam [1:0] OP_VOTE = 2'd0;
   localparam [1:0] OP_UNVOTE = 2'd1;
@@ -175,6 +176,8 @@ module ppht_accum_tb;
   reg ring_valid [0:3][0:63];
   reg [7:0] ring_count [0:3][0:63];
   reg [7:0] ring_angle [0:3][0:63];
+  integer model_best_count [0:3];
+  integer model_best_angle [0:3];
 
   integer edge_number = 0;
   integer check_errors = 0;
@@ -190,6 +193,8 @@ module ppht_accum_tb;
   integer floor_count = 0;
   integer lane_clock_pulses = 0;
   integer group_clock_pulses = 0;
+  integer tie_pairs = 0;
+  integer tie_peaks = 0;
   integer first_latency = -1;
   integer first_vote_edge = -1;
   reg checking = 1'b0;
@@ -382,6 +387,8 @@ module ppht_accum_tb;
           end
         end
         if (op == OP_VOTE) begin
+          model_best_count[model_part] = best_count;
+          model_best_angle[model_part] = best_angle;
           ring_valid[model_part][(launch_edge + LATENCY) % 64] = 1'b1;
           ring_count[model_part][(launch_edge + LATENCY) % 64] = best_count[7:0];
           ring_angle[model_part][(launch_edge + LATENCY) % 64] = best_angle[7:0];
@@ -532,6 +539,84 @@ module ppht_accum_tb;
     end
   endtask
 
+  // find a pixel that shares a bin with the center pixel (256,192) at
+  // angles first and first + 1 and at no other angle of the partition
+  task automatic find_tie_pixel(input integer part, input integer first, output integer found_x, output integer found_y);
+    integer distance;
+    integer side;
+    integer x;
+    integer y;
+    integer angle;
+    integer shared;
+    integer stray;
+    real theta;
+    begin
+      found_x = -1;
+      found_y = -1;
+      theta = (first + 0.5) * 3.141592653589793 / 256.0;
+      for (distance = 60; distance < 190 && found_x < 0; distance = distance + 1) begin
+        for (side = -1; side <= 1 && found_x < 0; side = side + 2) begin
+          x = round_nearest(256.0 - side * distance * $sin(theta));
+          y = round_nearest(192.0 + side * distance * $cos(theta));
+          if (x >= 0 && x < 512 && y >= 0 && y < 384) begin
+            shared = 0;
+            stray = 0;
+            for (angle = 64 * part; angle < 64 * part + 64; angle = angle + 1) begin
+              if (rho_bin(angle, x, y) == rho_bin(angle, 256, 192)) begin
+                if (angle == first || angle == first + 1)
+                  shared = shared + 1;
+                else
+                  stray = stray + 1;
+              end
+            end
+            if (shared == 2 && stray == 0) begin
+              found_x = x;
+              found_y = y;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Vote the center pixel and its partner in turn. After every second vote
+  // two adjacent angles of one lane then hold the same count, and every
+  // other angle of the partition holds half of it, so the peak must name
+  // the lower angle of the tie.
+  task automatic tied_lane_peaks(input integer part, input integer lane_index);
+    integer first;
+    integer tie_x;
+    integer tie_y;
+    integer vote;
+    integer ties;
+    begin
+      first = 64 * part + ANGLES * lane_index + lane_index % (ANGLES - 1);
+      find_tie_pixel(part, first, tie_x, tie_y);
+      if (tie_x < 0) begin
+        $display("ERROR tied peaks: no pixel shares a bin with (256,192) only at angles %0d and %0d", first, first + 1);
+        check_errors = check_errors + 1;
+      end else begin
+        clear_all();
+        ties = 0;
+        for (vote = 0; vote < TIE_VOTES; vote = vote + 1) begin
+          if (vote % 2 == 0) begin
+            broadcast(OP_VOTE, 256, 192, SPACING);
+          end else begin
+            broadcast(OP_VOTE, tie_x, tie_y, SPACING);
+            if (model_best_angle[part] == first && histogram[(first + 1) * 512 + rho_bin(first + 1, tie_x, tie_y)] == model_best_count[part])
+              ties = ties + 1;
+          end
+        end
+        if (ties != TIE_VOTES / 2) begin
+          $display("ERROR tied peaks: pixel (%0d,%0d) decides %0d of %0d ties at angles %0d and %0d", tie_x, tie_y, ties, TIE_VOTES / 2, first, first + 1);
+          check_errors = check_errors + 1;
+        end
+        tie_pairs = tie_pairs + 1;
+        tie_peaks = tie_peaks + ties;
+      end
+    end
+  endtask
+
   // reset the stack and launch a clear at the first legal edge
   task automatic reset_stack(input integer cycles);
     integer index;
@@ -558,6 +643,8 @@ module ppht_accum_tb;
 
   integer index;
   integer angle;
+  integer part_index;
+  integer lane_index;
   integer start_pulses;
   integer failures;
   integer seed;
@@ -679,6 +766,16 @@ module ppht_accum_tb;
     $display("clear after traffic");
     clear_all();
     compare_memories("clear after traffic");
+
+    // tie two angles in every lane, up past bit 7 of the count
+    $display("tied lane peaks, %0d votes per pixel pair", TIE_VOTES);
+    for (part_index = 0; part_index < 4; part_index = part_index + 1) begin
+      for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
+        tied_lane_peaks(part_index, lane_index);
+    end
+    idle(LATENCY + 4);
+    compare_memories("tied lane peaks");
+    $display("  %0d pixel pairs, %0d tied peaks decided", tie_pairs, tie_peaks);
 
     // reset in mid-traffic
     $display("reset in mid-traffic");

@@ -17,6 +17,8 @@ def edge_pixel(kind, x, y):
         return (y == 100 and 100 <= x <= 139) or (x, y) in ((10, 10), (500, 300))
     if kind == "dense":
         return y < 16 or (y == 16 and x < 8)
+    if kind == "band":
+        return y < 150
     return (x, y) in ((5, 0), (70, 1), (300, 7))
 
 
@@ -43,7 +45,8 @@ def main():
     beats.append((0, 0, 0xFFFF))
     beats += frame_beats("sparse", 100, 99, 5)
     beats += frame_beats("sparse", 3075, 3074, -1)
-    configs = [model.Config(threshold=args.threshold)] * 4
+    beats += frame_beats("band", 3072, 3071, -1)
+    configs = [model.Config(threshold=args.threshold)] * 5
     result = model.run_stream(beats, configs)
 
     # each frame opens with the clear, which the model does not list

@@ -21,6 +21,7 @@ module tb_top;
   localparam KIND_LINE = 0;
   localparam KIND_DENSE = 1;
   localparam KIND_SPARSE = 2;
+  localparam KIND_BAND = 3;
 
   reg clk = 1'b0;
   reg reg_clk = 1'b0;
@@ -298,6 +299,8 @@ module tb_top;
         edge_pixel = (y < 16) || (y == 16 && x < 8);
       if (kind == KIND_SPARSE)
         edge_pixel = (x == 5 && y == 0) || (x == 70 && y == 1) || (x == 300 && y == 7);
+      if (kind == KIND_BAND)
+        edge_pixel = (y < 150);
     end
   endfunction
 
@@ -482,6 +485,15 @@ module tb_top;
     check_frame(3, 0, 3'b100);
     reg_expect(A_DROPPED, 4);
     reg_expect(A_FRAMES, 4);
+
+    // EDGELS and OVERFLOW pass 65,535 here and carry into their upper halves.
+    $display("frame past 65,536 overflows");
+    frame_first = out_count;
+    send_frame(KIND_BAND, 3072, 3071, -1);
+    wait_frame_end;
+    check_frame(76800, 68608, 3'b001);
+    reg_expect(A_FRAMES, 5);
+    $display("  decisions checked %0d", latency_checked);
 
     if (trace_file != 0)
       $fclose(trace_file);

@@ -145,6 +145,10 @@ module ppht_walker_tb;
   integer held_followed;
   integer held_total;
 
+  // loader beats that waited behind a pixel-state request
+  integer beat_waits;
+  integer beat_waits_total;
+
   // issue order at the pixel map
   integer issue_last_cycle;
   integer issue_last_kind;
@@ -244,8 +248,23 @@ module ppht_walker_tb;
           end
         end
 
+        // send a target pixel-state operation as a loader beat is taken
+        if (inject_mode == 4 && !injected && !ps_req_valid && cycle >= ps_last_sample + 1
+            && pm_wr_valid === 1'b1 && pm_wr_ready === 1'b1) begin
+          for (t = 0; t < target_x.size(); t = t + 1) begin
+            if (!injected && !target_sent[t]) begin
+              target_sent[t] = 1;
+              injected = 1;
+              inject_x = target_x[t];
+              inject_y = target_y[t];
+              inject_op = target_op[t];
+              inject_hit = target_hit[t];
+            end
+          end
+        end
+
         // send a target pixel-state operation next to a clear of its word
-        if (inject_mode != 0 && !injected && !ps_req_valid && cycle >= ps_last_sample + 1) begin
+        if ((inject_mode == 1 || inject_mode == 2) && !injected && !ps_req_valid && cycle >= ps_last_sample + 1) begin
           word_addr = -1;
           if (inject_mode == 1 && dut.u_port.issue_walk === 1'b1 && dut.u_port.walk_req_clear === 1'b1)
             word_addr = dut.u_port.walk_req_addr;
@@ -277,6 +296,12 @@ module ppht_walker_tb;
           held_total = held_total + 1;
           if (dut.u_port.ps_valid_q === 1'b1)
             held_followed = held_followed + 1;
+        end
+
+        // count loader beats that arrive as a request takes the slot
+        if (dut.u_port.issue_ps === 1'b1 && dut.u_port.load_new === 1'b1) begin
+          beat_waits = beat_waits + 1;
+          beat_waits_total = beat_waits_total + 1;
         end
 
         // count pixel-state and clear issues two cycles apart on one word
@@ -577,6 +602,7 @@ module ppht_walker_tb;
   reg [159:0] record;
   reg [151:0] text;
   integer probes;
+  integer i;
 
   initial begin
     errors = 0;
@@ -602,6 +628,8 @@ module ppht_walker_tb;
     held_issued = 0;
     held_followed = 0;
     held_total = 0;
+    beat_waits = 0;
+    beat_waits_total = 0;
     issue_last_cycle = -10;
     issue_last_kind = 0;
     issue_last_addr = -1;
@@ -672,8 +700,18 @@ module ppht_walker_tb;
           index = index + 1;
         end
         OP_INJECT: begin
-          inject_mode = record[1:0];
-          if (inject_mode != 0) begin
+          inject_mode = record[2:0];
+          if (inject_mode == 0) begin
+            // send targets that met no beat or clear
+            ps_wait;
+            for (i = 0; i < target_x.size(); i = i + 1) begin
+              if (!target_sent[i]) begin
+                target_sent[i] = 1;
+                ps_send(target_op[i], target_x[i], target_y[i], 1, target_hit[i], 0);
+              end
+            end
+            ps_wait;
+          end else begin
             target_x.delete();
             target_y.delete();
             target_op.delete();
@@ -708,8 +746,14 @@ module ppht_walker_tb;
             fail("no request waited in the hold register");
           if (record[1] && held_followed == 0)
             fail("no request arrived as a held request issued");
+          if (record[2]) begin
+            $display("walker tb: %0d loader beats waited behind a pixel-state request", beat_waits);
+            if (beat_waits == 0)
+              fail("no loader beat waited behind a pixel-state request");
+          end
           held_issued = 0;
           held_followed = 0;
+          beat_waits = 0;
           index = index + 1;
         end
         OP_RESET: begin
@@ -735,6 +779,7 @@ module ppht_walker_tb;
     $display("walker tb: %0d pixel-state ops, %0d latencies checked, %0d of them longer than %0d cycles",
              ps_count, ps_latency_checked, ps_latency_delayed, PS_LATENCY);
     $display("walker tb: %0d requests issued from the hold register", held_total);
+    $display("walker tb: %0d loader beats waited behind a pixel-state request", beat_waits_total);
     if (errors == 0 && walks > 0)
       $display("PASS");
     else

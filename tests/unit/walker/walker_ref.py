@@ -522,6 +522,95 @@ def pairs(commands, rng):
     commands.emit(OP_EXPECT_HELD, 3)
 
 
+def tie_steps(angle, limit=520):
+    """Steps k > 0 whose nearest minor pixel lies exactly half-way."""
+    c, s = angle_constants(angle)
+    a, b = min(abs(c), abs(s)), max(abs(c), abs(s))
+    return [k for k in range(1, limit) if (2 * k * a + b) % (2 * b) == 0]
+
+
+def rounding_ties(commands):
+    # At a tie step the rule takes the pixel away from n0 on both sides of
+    # the start. The clear pass comes back from the minus end and must change
+    # to the forward rounding where it passes k = 0.
+    commands.section("rounding ties")
+    for angle, x, y in ((25, 300, 150), (103, 200, 190), (153, 320, 190), (231, 200, 150)):
+        tie = tie_steps(angle)[0]
+        assert tie == 71, (angle, tie)
+        line = Line(x, y, angle)
+        for k_low, k_high in ((-15, tie + 15), (-15, tie), (-tie - 15, 15)):
+            pixel_map = PixelMap()
+            draw_line(pixel_map, x, y, angle, k_low, k_high, value=2)
+            # mark the corridor at each tie step and one pixel beyond each side
+            for k in (tie, -tie):
+                if k_low <= k <= k_high:
+                    for d in (-2, -1, 1, 2):
+                        px, py = line.pixel(line.m0 + k, line.minor(k) + d)
+                        pixel_map.state[py][px] = 1
+            commands.load(pixel_map)
+            segment, _ = commands.walk(x, y, angle, 2, 10)
+            assert segment is not None and segment[5] == k_high - k_low + 1, segment
+
+
+def right_border(commands):
+    # The third corridor pixel of a major y line at x = 511 lies outside the
+    # image. Two pixels per step hold a clear back for a cycle, and the
+    # pixels at x = 448 share the line's words and must stay.
+    commands.section("right border")
+    pixel_map = PixelMap()
+    for py in range(100, 161):
+        pixel_map.state[py][510] = 2 if py % 2 else 1
+        pixel_map.state[py][511] = 2
+        pixel_map.state[py][448] = 2 if py % 3 else 1
+    commands.load(pixel_map)
+    segment, _ = commands.walk(511, 130, 0, 3, 5)
+    assert segment is not None and segment[5] == 61, segment
+    for py in range(100, 161):
+        commands.probe(448, py)
+
+
+def loads_beside_requests(commands, rng):
+    # Send each pixel-state request in the cycle in which a loader beat is
+    # taken, so that the request and the beat meet at the port. The targets
+    # lie in words that the load leaves alone, which keeps their answers
+    # independent of the order.
+    commands.section("load with requests")
+    pixel_map = PixelMap()
+    targets = []
+    target_words = set()
+    for _ in range(100):
+        px, py = rng.randrange(WIDTH), rng.randrange(HEIGHT)
+        if py * 8 + px // 64 in target_words:
+            continue
+        target_words.add(py * 8 + px // 64)
+        pixel_map.state[py][px] = rng.choice((1, 2))
+        targets.append((px, py, rng.randrange(2)))
+    commands.load(pixel_map)
+    commands.emit(OP_INJECT, 4)
+    for px, py, op in targets:
+        if op == 0:
+            result = commands.model.set_and_test(px, py)
+        else:
+            result = commands.model.restore_and_test(px, py)
+        commands.emit(OP_TARGET, px | (py << 9) | (op << 18) | (result << 19))
+    rewritten = commands.model.copy()
+    changed = []
+    while len(changed) < 300:
+        px, py = rng.randrange(WIDTH), rng.randrange(HEIGHT)
+        word = py * 8 + px // 64
+        if word in target_words or rewritten.state[py][px] != 0:
+            continue
+        rewritten.state[py][px] = rng.choice((1, 2))
+        changed.append((px, py))
+    commands.load(rewritten)
+    commands.emit(OP_INJECT, 0)
+    for px, py in changed:
+        commands.probe(px, py)
+    for px, py, _ in targets:
+        commands.probe(px, py)
+    commands.emit(OP_EXPECT_HELD, 4)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -535,6 +624,9 @@ def main():
     adjacent(commands, rng)
     random_walks(commands, rng, args.random_walks)
     pairs(commands, rng)
+    rounding_ties(commands)
+    right_border(commands)
+    loads_beside_requests(commands, rng)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     commands.write(args.out)
     print(f"walker_ref: {len(commands.records)} records, {commands.walks} walks, "
