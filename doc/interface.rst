@@ -450,8 +450,14 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer. Keep both
 clocks running while a reset is asserted and after it ends. A reset pulse of any length
-takes full effect, because the synchronizer holds its output low for two edges after
-the release.
+takes full effect in the domain that it resets, because the synchronizer holds its output
+low for two edges after the release.
+
+The ``reg_clk`` half of the register port drops a request that it has captured only once
+it has seen the ``clk`` domain's reset through a synchronizer of two ``reg_clk`` stages.
+Hold ``rst_n`` low for at least four ``reg_clk`` periods (16 ns) for the register port's
+outcome below. After a shorter ``rst_n`` pulse, a request that the port had captured may be
+performed once after the reset ends, without ``reg_ack``, as after ``reg_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +468,9 @@ the release.
    * - ``rst_n`` asserted
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The frame in progress and
        the beats in the output queue are lost.
-     - ``reg_ack`` falls at once. A request in flight is dropped, and any write it made
-       is undone by the reset. Registers and counters return to their reset values.
+     - ``reg_ack`` falls at once. With ``rst_n`` low for at least 16 ns, a request in
+       flight is dropped, and any write it made is undone by the reset. Registers and
+       counters return to their reset values.
    * - ``rst_n`` released
      - Counted from the first ``clk`` edge after ``rst_n`` rises as edge 1,
        ``s_axis_tready`` is low at edges 1 to 11 and high at edge 12, where the first

@@ -194,3 +194,40 @@ What the release runs leave out, as their notes say: DRC runs on a sample of eac
 and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without extracting
 devices; their timing views are typical only, so paths through them, power and drop are estimates;
 the gate-level activity for power has no cell delays, so glitch power is left out.
+
+Other draws after the release
+-----------------------------
+
+Sign-off's DRC and mutant checks judge a random draw: DRC a fifth of each die's 10 um windows, and
+30 mutants over all modules and 20 in control logic. After the release runs, both were run again
+on the release's layouts and RTL with other draws, by ``signoff run signoff/NAME.toml --only drc
+--seed N`` and ``--only mutants --seed 1``, each with its own ``--out``. These runs are no
+sign-off, and nothing in the release changed for them.
+
+DRC passed in every draw, with no marker in a judged rule:
+
+===========  =====================  ================  =================================
+Level        Seeds                  Windows a draw    Result of each draw
+===========  =====================  ================  =================================
+ppht_accum   1, 2, 3                56 of 280         PASS, 0 judged markers
+ppht_walker  1, 2, 3                65 of 324         PASS, 0 judged markers
+keady_ppht   1, 2                   314 of 1568       PASS, 0 judged markers
+===========  =====================  ================  =================================
+
+With the release run's own draw, that is four draws at each partition and three at the top. The
+draws overlap, and the windows that no draw reached were not listed. Each draw's count of markers
+in the stock rules differs (16,241 to 17,184 at the accumulator, 105,067 and 106,476 at the
+top), which shows that other windows were taken.
+
+The second draw of mutants (``--seed 1``) failed at the top, with 22 of 30 mutants over all
+modules caught (73 %, against 85 %) and 17 of 20 in control logic. The accumulator's draw passed
+with 26 of 30 and 18 of 20, and the walker's with 27 of 30 and 18 of 20. Each survivor was run
+against the unit testbenches, and five sections were added to them; *Mutants of the top-level
+testbench*, section Second draw, gives each outcome. Sign-off's own draw, which the release
+runs used, is unchanged.
+
+That review found that the register port's ``reg_clk`` half can miss an ``rst_n`` pulse shorter
+than about two ``reg_clk`` periods, so a captured request is then performed after the reset. The
+interface's section Resets now asks for ``rst_n`` low for at least 16 ns. The top-level
+testbench's reset with a write in flight holds ``rst_n`` low for three ``reg_clk`` periods or
+more, and passes.

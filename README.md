@@ -58,7 +58,18 @@ Open:
   the walker's unit testbench, which sign-off does not run; sign-off's extra benches must share the
   top of its testbench and do not count at a release.
 - DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
-  metal and vias to the cells' pins, since ASAP7 has no LVS deck.
+  metal and vias to the cells' pins, since ASAP7 has no LVS deck. Two and three other draws at the
+  top and the partitions passed after the release ([runs/release_1.0.rst](runs/release_1.0.rst)).
+- Another draw of mutants (`--seed 1`), run after the release, fails at the top: 22 of 30 (73 %)
+  against the specification's 85 %. The partitions' draws pass. Of the 22 survivors of the three
+  draws, 15 fail a unit testbench (5 of them only a section added after the release), 6 are
+  equivalent in function and 1 is not caught. The top-level testbench sees the accumulators only
+  through segments and counters, so it misses bin errors of a few parts in 4,096 of a bin
+  ([runs/mutants.rst](runs/mutants.rst), section Second draw).
+- Found by that review: the register port's `reg_clk` half can miss an `rst_n` pulse shorter than
+  about two `reg_clk` periods, and a request that it had captured is then performed after the
+  reset. The Keady-PPHT interface (section Resets) now asks for `rst_n` low for at least 16 ns.
+  The design is unchanged.
 
 ## Targets
 
