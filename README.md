@@ -26,7 +26,9 @@ and the sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
 [signoff/pending](signoff/pending) is empty. The RTL is frozen at commit `2cc0304`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since. Every figure below comes from
 the clean `make signoff` at `f5d4ef9` unless its row names another; the release runs gave the same
-figures.
+figures. The commits after `f5d4ef9` change only documents, run records, pictures and the unit
+testbenches; the RTL, the flow, the constraints, the top-level testbench and the sign-off
+configurations are those of the release.
 
 | Level | Verdict | Checks | Run time |
 |---|---|---|---|
