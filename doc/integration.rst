@@ -469,7 +469,11 @@ The RTL is frozen at commit ``2cc0304``.
      - ``SIGNOFF PASS``, 31 checks passed
      - release 1.0, clean ``make signoff`` and ``--release``
 
-``signoff/pending`` is empty. Still open are the estimates above, which rest on the SRAMs'
+``signoff/pending`` was empty for the release runs, and now lists the open items under keys of
+the project's own. Still open are the estimates above, which rest on the SRAMs'
 typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
 (314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit
-has no LVS deck. The hand-off views are written by ``make views`` from the release's layouts.
+has no LVS deck. Another draw of sign-off's mutant check, run after the release, fails at
+the top with 22 of 30 mutants caught (run record *Mutants of the top-level testbench*,
+section Second draw). The register port needs ``rst_n`` low for at least 16 ns (section
+Resets above). The hand-off views are written by ``make views`` from the release's layouts.
