@@ -23,12 +23,12 @@ SIGNOFF PASS at all three levels, and all 15 of its steps pass (106 minutes in a
 checkout, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at each level, with the
 release-only faults planted. Both are recorded in [runs/release_1.0.rst](runs/release_1.0.rst),
 and the sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
-[signoff/pending](signoff/pending) was empty for the release runs. It now lists, under keys of the
-project's own (`release:`), the open items below, none of which fails a sign-off check. The RTL is frozen at commit `2cc0304`
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since. Every figure below comes from
-the clean `make signoff` at `f5d4ef9` unless its row names another; the release runs gave the same
-figures. The commits after `f5d4ef9` change only documents, run records, pictures and the unit
-testbenches; the RTL, the flow, the constraints, the top-level testbench and the sign-off
+[signoff/pending](signoff/pending) was empty for the release runs. It now lists the open items
+below under keys of the project's own (`release:`), which no sign-off check matches. The RTL is
+frozen at commit `2cc0304` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since.
+Every figure below comes from the clean `make signoff` at `f5d4ef9` unless its row names another;
+the release runs gave the same figures. The commits after `f5d4ef9` change only documents, run
+records, pictures, the unit testbenches and `signoff/pending`; the RTL, the flow, the constraints, the top-level testbench and the sign-off
 configurations are those of the release.
 
 | Level | Verdict | Checks | Run time |
