@@ -59,9 +59,13 @@
   "bench": {
     "top": "keady_ppht_tb",
     "files": [
+      "tb/ppht_ram_mirror.sv",
       "tb/keady_ppht_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "PPHT_RAM_MIRROR"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -47,9 +47,13 @@
       "rtl/top/ppht_pool.v",
       "rtl/top/ppht_register_bridge.v",
       "rtl/top/ppht_register_file.v",
+      "tb/ppht_ram_mirror.sv",
       "tb/keady_ppht_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "PPHT_RAM_MIRROR"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1220,6 +1220,7 @@ def write_case(case, result, directory, trace_directory):
     write_lines(base + ".in.hex", comments + model.input_lines(case.beats))
     write_lines(base + ".cfg.hex", comments + model.config_lines(case.configs))
     write_lines(base + ".out.hex", comments + model.output_lines(result))
+    write_lines(base + ".hist.hex", comments + model.history_lines(result))
     if trace_directory:
         write_lines(os.path.join(trace_directory, case.name + ".trace"),
                     model.trace_lines(result, TIMING))
@@ -1229,6 +1230,8 @@ def write_case(case, result, directory, trace_directory):
     require(model.read_configs(base + ".cfg.hex") == case.configs, "config file does not read back")
     require(model.read_hex_words(base + ".out.hex")
             == model.parse_hex_lines(model.output_lines(result)), "output file does not read back")
+    require(model.read_hex_words(base + ".hist.hex")
+            == model.parse_hex_lines(model.history_lines(result)), "history file does not read back")
 
 
 def main(argv=None):
@@ -1252,6 +1255,8 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     if args.trace_dir:
         os.makedirs(args.trace_dir, exist_ok=True)
+    write_lines(os.path.join(args.out, "angle_table.hex"),
+                [HEADER, "// {C, S} of angles 0 to 255 as 16-bit two's complement"] + model.angle_table_lines())
     failures = 0
     for build, check in CASES:
         case = build()

@@ -428,6 +428,7 @@ class FrameResult:
     vote_cycles: int
     short_frame: bool
     long_frame: bool
+    pixel_map: object = None
 
     @property
     def counters(self):
@@ -564,7 +565,7 @@ def run_vote_phase(load, config, timing=None, mutation=NO_MUTATION):
         edge += 1
 
     return FrameResult(launches, pop_log, hits, segments, load.edgels, load.overflow,
-                       votes, unvotes, edge, False, False)
+                       votes, unvotes, edge, False, False, pixel_map)
 
 
 # output beats
@@ -695,6 +696,92 @@ def trace_lines(stream_result, timing=None):
     return lines
 
 
+# histogram and pixel-map history for the testbench's scoreboard
+
+HISTORY_HASH_START = 0xCBF29CE484222325
+HISTORY_HASH_FACTOR = 0x100000001B3
+HISTORY_MASK = (1 << 64) - 1
+HISTORY_FRAME = 0xF
+HISTORY_OPS = {VOTE: 1, UNVOTE: 2}
+
+
+def memory_words(accumulator):
+    # The 64 lane SRAM words of the specification's memory layout, in the order partition,
+    # SRAM within the partition, word address. Angle a is in partition a[7:6], SRAM a[5:2];
+    # bins 2w and 2w + 1 are in word w, at byte {bin[0], a[1:0]}.
+    words = [0] * (ANGLES // 4 * 256)
+    for angle in range(ANGLES):
+        row = accumulator.counts[angle]
+        base = (angle >> 2) * 256
+        shift = 8 * (angle & 3)
+        for bin_index in range(0, BINS, 2):
+            low = row[bin_index]
+            high = row[bin_index + 1]
+            if low or high:
+                words[base + (bin_index >> 1)] |= (low << shift) | (high << (shift + 32))
+    return words
+
+
+def histogram_hash(words):
+    value = HISTORY_HASH_START
+    for word in words:
+        value = (value * HISTORY_HASH_FACTOR + word) & HISTORY_MASK
+    return value
+
+
+def checkpoints(frame):
+    # After the clear, after the last broadcast before each hit's resume edge R, and after
+    # the frame's last broadcast
+    points = {0, len(frame.launches)}
+    for hit in frame.hits:
+        points.add(sum(1 for launch in frame.launches if launch.edge < hit.resume_edge))
+    return sorted(points)
+
+
+def pixel_map_words(pixel_map):
+    # Nonzero 128-bit words of the map: word 8y + x[8:6], pixel x[5:0] at bits [2i+1:2i]
+    words = {}
+    for index, value in enumerate(pixel_map.state):
+        if value:
+            y, x = divmod(index, WIDTH)
+            address = word_address(x, y)
+            words[address] = words.get(address, 0) | (value << (2 * (x & 63)))
+    return sorted(words.items())
+
+
+def history_lines(stream_result):
+    # One 144-bit word per line: the frame count, then for each frame a header
+    # {4'hF, 20'b0, broadcasts 24, checkpoints 24, pixel-map words 24, 48'b0}, its broadcasts
+    # {op 2, y 9, x 9} in launch order after the clear, its checkpoints {broadcasts done 16,
+    # histogram hash 64} and its nonzero pixel-map words at the frame's end {address 12, word 128}.
+    lines = [f"{len(stream_result.frames):036x}"]
+    for number, frame in enumerate(stream_result.frames, start=1):
+        points = checkpoints(frame)
+        map_words = pixel_map_words(frame.pixel_map)
+        header = (HISTORY_FRAME << 140 | len(frame.launches) << 96 | len(points) << 72
+                  | len(map_words) << 48)
+        lines.append(f"// frame {number}: broadcasts, checkpoints, pixel-map words")
+        lines.append(f"{header:036x}")
+        accumulator = Accumulator()
+        hashes = {0: histogram_hash(memory_words(accumulator))}
+        for done, launch in enumerate(frame.launches, start=1):
+            lines.append(f"{HISTORY_OPS[launch.op] << 18 | launch.y << 9 | launch.x:036x}")
+            if launch.op == VOTE:
+                accumulator.vote(launch.x, launch.y)
+            else:
+                accumulator.unvote(launch.x, launch.y)
+            if done in points:
+                hashes[done] = histogram_hash(memory_words(accumulator))
+        lines += [f"{done << 64 | hashes[done]:036x}" for done in points]
+        lines += [f"{address << 128 | word:036x}" for address, word in map_words]
+    return lines
+
+
+def angle_table_lines():
+    # {C, S} of each angle as 16-bit two's complement
+    return [f"{(c & 0xFFFF) << 16 | (s & 0xFFFF):08x}" for c, s in ANGLE_TABLE]
+
+
 def summary(name, stream_result):
     lines = []
     for number, frame in enumerate(stream_result.frames, start=1):
@@ -711,6 +798,7 @@ def main(argv=None):
     parser.add_argument("--check", action="store_true", help="compare with CASE.out.hex")
     parser.add_argument("--output", help="write the expected output beats and counters here")
     parser.add_argument("--trace", help="write the launched broadcasts here")
+    parser.add_argument("--history", help="write the broadcasts, histogram checkpoints and final pixel maps here")
     args = parser.parse_args(argv)
 
     beats = read_input(args.case + ".in.hex")
@@ -728,6 +816,9 @@ def main(argv=None):
     if args.output:
         with open(args.output, "w") as handle:
             handle.write("\n".join(output_lines(result)) + "\n")
+    if args.history:
+        with open(args.history, "w") as handle:
+            handle.write("\n".join(history_lines(result)) + "\n")
     if args.trace:
         with open(args.trace, "w") as handle:
             handle.write("\n".join(trace_lines(result, timing)) + "\n")
@@ -738,6 +829,10 @@ def main(argv=None):
             print(f"FAIL {args.case}.out.hex differs from the model")
             return 1
         print(f"PASS {args.case}.out.hex matches the model")
+        if read_hex_words(args.case + ".hist.hex") != parse_hex_lines(history_lines(result)):
+            print(f"FAIL {args.case}.hist.hex differs from the model")
+            return 1
+        print(f"PASS {args.case}.hist.hex matches the model")
     return 0
 
 

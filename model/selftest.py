@@ -321,6 +321,32 @@ def test_output_beats():
           "end-of-frame beat")
 
 
+def test_history_layout():
+    # The image centre falls in bin 256 at every angle: word 128 of each lane SRAM, low bin, so
+    # byte j of each word holds the count (specification, section Memory layout).
+    accumulator = model.Accumulator()
+    accumulator.vote(256, 192)
+    accumulator.vote(256, 192)
+    words = model.memory_words(accumulator)
+    expected = [0] * len(words)
+    for sram in range(64):
+        expected[sram * 256 + 128] = 0x02020202
+    equal(words, expected, "memory words after two votes at the centre")
+    # bin 257 at angle 0 (x = 258): the high half of word 128 in SRAM 0
+    accumulator = model.Accumulator()
+    accumulator.vote(258, 192)
+    equal(model.memory_words(accumulator)[128] & 0xFF000000FF, 1 << 32, "angle 0, bin 257")
+    equal(model.histogram_hash([0, 0]), (model.HISTORY_HASH_START * model.HISTORY_HASH_FACTOR ** 2)
+          & model.HISTORY_MASK, "hash of two empty words")
+    frame = vote_phase([(100 + i, 100) for i in range(10)], model.Config(10, 5, 3, 1))
+    points = model.checkpoints(frame)
+    equal(points[0], 0, "first checkpoint")
+    equal(points[-1], len(frame.launches), "last checkpoint")
+    equal(len(points), 2 + len(frame.hits) - (1 if points[-1] in
+          [sum(1 for la in frame.launches if la.edge < h.resume_edge) for h in frame.hits] else 0),
+          "one checkpoint for each hit's resume edge")
+
+
 TESTS = [
     test_angle_constants,
     test_angle_table_matches_rtl,
@@ -338,6 +364,7 @@ TESTS = [
     test_pool_overflow,
     test_saturation,
     test_output_beats,
+    test_history_layout,
 ]
 
 

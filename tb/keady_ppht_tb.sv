@@ -1,4 +1,11 @@
 // Keady-PPHT top-level testbench
+//
+// Besides the ports, the bench holds the accumulator histogram and the pixel map to the reference
+// model. The bench names no path inside the design: the simulation models of the lane and pixel-map
+// SRAMs (tb/macros) report their writes to the package ppht_ram_mirror (tb/ppht_ram_mirror.sv) when
+// PPHT_RAM_MIRROR is defined, which the bench's build defines. The model's history file
+// (CASE.hist.hex) gives each frame's broadcasts, a hash of the histogram at each checkpoint and the
+// pixel map at the frame's end.
 `timescale 1ns / 1ps
 
 module keady_ppht_tb;
@@ -202,6 +209,52 @@ module keady_ppht_tb;
   longint cycles_counted = 0;
   logic [31:0] last_counter [0:15];
 
+  // Histogram and pixel-map scoreboard. Each broadcast makes one write to every lane SRAM for
+  // each of its four slots (specification, section Read-modify-write schedule), so broadcast k of
+  // a frame has reached the SRAMs when every one of the 64 holds 4 k writes since the frame's clear.
+  localparam int HISTORY_WORDS = 40000;
+  localparam int ACCUM_SRAMS = 64;
+  localparam int MAP_WORDS = 3072;
+  // cycles from a frame's first beat to the base of its write counts, after its clear of 256 writes
+  localparam int CLEAR_WAIT = 600;
+  // cycles from an end-of-frame beat to the comparison of the pixel map
+  localparam int MAP_WAIT = 16;
+  // cycles from the next frame's first beat by which the last frame's broadcasts must have arrived
+  localparam int CLEAR_START = 6;
+  localparam int SB_IDLE = 0;
+  localparam int SB_CLEAR_WAIT = 1;
+  localparam int SB_TRACK = 2;
+  localparam int SB_DONE = 3;
+  localparam longint unsigned HASH_START = 64'hCBF29CE484222325;
+  localparam longint unsigned HASH_FACTOR = 64'h00000100000001B3;
+
+  logic [143:0] history_file [0:HISTORY_WORDS];
+  logic [31:0] angle_file [0:255];
+  int history_frame_at [0:MOST_FRAMES - 1];
+  bit angles_loaded = 1'b0;
+  bit mirror_ready = 1'b0;
+  int sram_key [0:ACCUM_SRAMS - 1];
+  logic [7:0] expected_counts [0:255][0:511];
+  logic [127:0] map_expected [0:MAP_WORDS - 1];
+  int unsigned sb_base [0:ACCUM_SRAMS - 1];
+  int sb_state = SB_IDLE;
+  int sb_frame = 0;
+  int sb_header = 0;
+  int sb_broadcasts = 0;
+  int sb_points = 0;
+  int sb_done = 0;
+  int sb_next_point = 0;
+  longint sb_due = 0;
+  bit sb_start_pending = 1'b0;
+  int sb_start_frame = 0;
+  longint sb_start_cycle = 0;
+  int map_frame = -1;
+  longint map_due = 0;
+  int checkpoints_compared = 0;
+  int broadcasts_compared = 0;
+  int maps_compared = 0;
+  int maps_skipped = 0;
+
   // draw random numbers and report
 
   function automatic int unsigned next_random(int stream);
@@ -312,6 +365,10 @@ module keady_ppht_tb;
     end
     output_count = int'(output_file[0]);
 
+    load_history(name);
+    if (stopping)
+      return;
+
     // classify input beats by the framing rules
     state = 0;
     position = 0;
@@ -399,8 +456,374 @@ module keady_ppht_tb;
         if ($isunknown(config_file[1 + 4 * frame + k]))
           fail($sformatf("case %s frame %0d: register value %0d missing in .cfg.hex", name, frame, k));
     end
+    if (int'(history_file[0]) != frame_count) begin
+      fail($sformatf("case %s: %0d frames in .hist.hex, %0d under the framing rules", name, int'(history_file[0]),
+                     frame_count));
+      finish_run();
+      return;
+    end
     note($sformatf("case %s: %0d input beats, %0d frames, %0d output beats, %0d beats to drop",
                    name, input_count, frame_count, output_count, case_drops));
+  endtask
+
+  // read the model's history of a case: broadcasts, checkpoints and final pixel maps of each frame
+  task automatic load_history(string name);
+    string path;
+    int position;
+    int frames;
+    logic [143:0] header;
+
+    if (!angles_loaded) begin
+      path = {case_dir, "/angle_table.hex"};
+      require_file(path);
+      if (stopping)
+        return;
+      for (int a = 0; a < 256; a++)
+        angle_file[a] = 'x;
+      $readmemh(path, angle_file);
+      for (int a = 0; a < 256; a++)
+        if ($isunknown(angle_file[a])) begin
+          fail($sformatf("%s: angle %0d is missing or unreadable", path, a));
+          finish_run();
+          return;
+        end
+      angles_loaded = 1'b1;
+    end
+
+    path = {case_dir, "/", name, ".hist.hex"};
+    require_file(path);
+    if (stopping)
+      return;
+    history_file[0] = '1;
+    $readmemh(path, history_file);
+    if ($isunknown(history_file[0]) || history_file[0] == 0 || history_file[0] > MOST_FRAMES) begin
+      fail($sformatf("%s does not start with a frame count from 1 to %0d", path, MOST_FRAMES));
+      finish_run();
+      return;
+    end
+    frames = int'(history_file[0]);
+    position = 1;
+    for (int frame = 0; frame < frames; frame++) begin
+      header = history_file[position];
+      if (position >= HISTORY_WORDS || $isunknown(header) || header[143:140] != 4'hF) begin
+        fail($sformatf("%s: frame %0d has no header at word %0d", path, frame, position));
+        finish_run();
+        return;
+      end
+      history_frame_at[frame] = position;
+      position += 1 + int'(header[119:96]) + int'(header[95:72]) + int'(header[71:48]);
+      if (position > HISTORY_WORDS || header[95:72] == 0) begin
+        fail($sformatf("%s: frame %0d does not fit the bench's %0d words or has no checkpoint", path, frame,
+                       HISTORY_WORDS));
+        finish_run();
+        return;
+      end
+      for (int i = history_frame_at[frame] + 1; i < position; i++)
+        if ($isunknown(history_file[i])) begin
+          fail($sformatf("%s: word %0d of frame %0d is missing or unreadable", path, i, frame));
+          finish_run();
+          return;
+        end
+    end
+  endtask
+
+  function automatic int history_broadcasts(int frame);
+    return int'(history_file[history_frame_at[frame]][119:96]);
+  endfunction
+
+  function automatic int history_points(int frame);
+    return int'(history_file[history_frame_at[frame]][95:72]);
+  endfunction
+
+  function automatic int history_map_words(int frame);
+    return int'(history_file[history_frame_at[frame]][71:48]);
+  endfunction
+
+  // find the 64 lane SRAMs and 12 pixel-map SRAMs among the models that reported to the mirror
+  task automatic resolve_mirror();
+    int found;
+    if (ppht_ram_mirror::unreadable != 0) begin
+      fail($sformatf("mirror: %0d SRAM models have paths that name no partition, lane or bank, such as %s",
+                     ppht_ram_mirror::unreadable, ppht_ram_mirror::unreadable_path));
+      finish_run();
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      found = 0;
+      for (int key = 64 * p; key < 64 * p + 64; key++) begin
+        if (ppht_ram_mirror::accum_attached[key] > 1)
+          fail($sformatf("mirror: key %0d is claimed by %0d SRAM models", key, ppht_ram_mirror::accum_attached[key]));
+        if (ppht_ram_mirror::accum_attached[key] == 1) begin
+          if (found < 16)
+            sram_key[16 * p + found] = key;
+          found++;
+        end
+      end
+      if (found != 16) begin
+        fail($sformatf("mirror: partition %0d reports %0d lane SRAMs, not 16; the bench needs PPHT_RAM_MIRROR", p,
+                       found));
+        finish_run();
+        return;
+      end
+    end
+    found = 0;
+    for (int bank = 0; bank < ppht_ram_mirror::MAP_KEYS; bank++)
+      if (ppht_ram_mirror::map_attached[bank] != (bank < 12 ? 1 : 0)) begin
+        fail($sformatf("mirror: pixel-map bank %0d reported %0d times", bank, ppht_ram_mirror::map_attached[bank]));
+        finish_run();
+        return;
+      end
+    mirror_ready = 1'b1;
+  endtask
+
+  function automatic int angle_bin(int angle, int x, int y);
+    int c;
+    int s;
+    c = int'(signed'(angle_file[angle][31:16]));
+    s = int'(signed'(angle_file[angle][15:0]));
+    return 256 + ((c * (x - 256) + s * (y - 192)) >>> 12);
+  endfunction
+
+  // the model's word at address w of SRAM s of partition p, under the memory layout
+  function automatic logic [63:0] expected_word(int p, int s, int w);
+    logic [63:0] word;
+    int angle;
+    angle = 64 * p + 4 * s;
+    for (int k = 0; k < 8; k++)
+      word[8 * k +: 8] = expected_counts[angle + (k & 3)][2 * w + (k >> 2)];
+    return word;
+  endfunction
+
+  function automatic logic [63:0] seen_word(int p, int s, int w);
+    return ppht_ram_mirror::accum_words[sram_key[16 * p + s]][w];
+  endfunction
+
+  function automatic int unsigned sram_writes(int sram);
+    return ppht_ram_mirror::accum_writes[sram_key[sram]] - sb_base[sram];
+  endfunction
+
+  // every histogram word against the model's, after broadcast `done` of frame sb_frame
+  task automatic compare_histogram(int done, logic [63:0] model_hash);
+    longint unsigned hash;
+    logic [63:0] expected;
+    logic [63:0] seen;
+    int differ;
+    string first;
+    hash = HASH_START;
+    differ = 0;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 16; s++)
+        for (int w = 0; w < 256; w++) begin
+          expected = expected_word(p, s, w);
+          hash = hash * HASH_FACTOR + expected;
+          seen = seen_word(p, s, w);
+          if (seen !== expected) begin
+            if (differ == 0)
+              first = $sformatf("partition %0d bank %0d word %0d holds %h, expected %h", p, s, w, seen, expected);
+            differ++;
+          end
+        end
+    if (hash != model_hash)
+      fail($sformatf("%s frame %0d: the bench's histogram after broadcast %0d hashes to %h, the model's to %h",
+                     case_name, sb_frame, done, hash, model_hash));
+    if (differ != 0)
+      fail($sformatf("%s frame %0d: histogram after broadcast %0d of %0d: %s (%0d of 16384 words differ)", case_name,
+                     sb_frame, done, sb_broadcasts, first, differ));
+    checkpoints_compared++;
+  endtask
+
+  // apply broadcast `done` to the bench's histogram and compare the 256 words that it wrote
+  task automatic take_broadcast(int done);
+    logic [143:0] entry;
+    int x;
+    int y;
+    int bin;
+    int count;
+    logic [63:0] expected;
+    logic [63:0] seen;
+    entry = history_file[sb_header + done];
+    x = int'(entry[8:0]);
+    y = int'(entry[17:9]);
+    for (int angle = 0; angle < 256; angle++) begin
+      bin = angle_bin(angle, x, y);
+      count = int'(expected_counts[angle][bin]);
+      if (entry[19:18] == 2'd1)
+        count = count == 255 ? 255 : count + 1;
+      else
+        count = count == 0 ? 0 : count - 1;
+      expected_counts[angle][bin] = 8'(count);
+    end
+    for (int angle = 0; angle < 256; angle++) begin
+      bin = angle_bin(angle, x, y);
+      expected = expected_word(angle / 64, (angle / 4) % 16, bin / 2);
+      seen = seen_word(angle / 64, (angle / 4) % 16, bin / 2);
+      if (seen !== expected) begin
+        fail($sformatf("%s frame %0d: broadcast %0d (%s of (%0d,%0d)) left partition %0d bank %0d word %0d at %h, expected %h",
+                       case_name, sb_frame, done, entry[19:18] == 2'd1 ? "vote" : "un-vote", x, y, angle / 64,
+                       (angle / 4) % 16, bin / 2, seen, expected));
+        break;
+      end
+    end
+    broadcasts_compared++;
+  endtask
+
+  task automatic sb_take_base();
+    if (!mirror_ready)
+      resolve_mirror();
+    if (stopping)
+      return;
+    for (int sram = 0; sram < ACCUM_SRAMS; sram++)
+      sb_base[sram] = ppht_ram_mirror::accum_writes[sram_key[sram]];
+    for (int angle = 0; angle < 256; angle++)
+      for (int bin = 0; bin < 512; bin++)
+        expected_counts[angle][bin] = 8'd0;
+    sb_header = history_frame_at[sb_frame];
+    sb_broadcasts = history_broadcasts(sb_frame);
+    sb_points = history_points(sb_frame);
+    sb_done = 0;
+    sb_next_point = 0;
+    sb_state = SB_TRACK;
+    sb_advance();
+  endtask
+
+  // take every broadcast that all 64 SRAMs have written
+  task automatic sb_advance();
+    int unsigned low;
+    int unsigned high;
+    int unsigned writes;
+    logic [143:0] point;
+    low = 32'hFFFFFFFF;
+    high = 0;
+    for (int sram = 0; sram < ACCUM_SRAMS; sram++) begin
+      writes = sram_writes(sram);
+      if (writes < low)
+        low = writes;
+      if (writes > high)
+        high = writes;
+    end
+    while (sb_state == SB_TRACK) begin
+      point = history_file[sb_header + 1 + sb_broadcasts + sb_next_point];
+      if (sb_next_point < sb_points && int'(point[79:64]) == sb_done) begin
+        compare_histogram(sb_done, point[63:0]);
+        sb_next_point++;
+      end else if (sb_done == sb_broadcasts) begin
+        if (sb_next_point != sb_points)
+          fail($sformatf("%s frame %0d: the history's checkpoint %0d lies beyond the last broadcast", case_name,
+                         sb_frame, sb_next_point));
+        sb_state = SB_DONE;
+      end else if (low >= 4 * (sb_done + 1)) begin
+        if (high > 4 * (sb_done + 1))
+          fail($sformatf("%s frame %0d: with broadcast %0d written, an SRAM holds %0d writes, expected %0d", case_name,
+                         sb_frame, sb_done + 1, high, 4 * (sb_done + 1)));
+        take_broadcast(sb_done + 1);
+        sb_done++;
+      end else begin
+        break;
+      end
+      if (stopping)
+        return;
+    end
+    if (sb_state == SB_DONE && high > 4 * sb_broadcasts) begin
+      fail($sformatf("%s frame %0d: an SRAM holds %0d writes after the frame's %0d broadcasts, expected %0d", case_name,
+                     sb_frame, high, sb_broadcasts, 4 * sb_broadcasts));
+      sb_state = SB_IDLE;
+    end
+  endtask
+
+  // the pixel map at the end of frame `frame`: listed words as the model gives them, all others empty
+  task automatic compare_pixel_map(int frame);
+    int at;
+    int address;
+    int differ;
+    logic [127:0] seen;
+    string first;
+    for (int w = 0; w < MAP_WORDS; w++)
+      map_expected[w] = 128'd0;
+    at = history_frame_at[frame] + 1 + history_broadcasts(frame) + history_points(frame);
+    for (int i = 0; i < history_map_words(frame); i++) begin
+      address = int'(history_file[at + i][139:128]);
+      map_expected[address] = history_file[at + i][127:0];
+    end
+    differ = 0;
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      seen = ppht_ram_mirror::map_words[w / 256][w % 256];
+      if (seen !== map_expected[w]) begin
+        if (differ == 0)
+          for (int i = 0; i < 64; i++)
+            if (seen[2 * i +: 2] !== map_expected[w][2 * i +: 2]) begin
+              first = $sformatf("pixel (%0d,%0d) in bank %0d word %0d is %0d, expected %0d", 64 * (w % 8) + i, w / 8,
+                                w / 256, w % 256, seen[2 * i +: 2], map_expected[w][2 * i +: 2]);
+              break;
+            end
+        differ++;
+      end
+    end
+    if (differ != 0)
+      fail($sformatf("%s frame %0d: pixel map at the frame's end: %s (%0d of %0d words differ)", case_name, frame, first,
+                     differ, MAP_WORDS));
+    maps_compared++;
+  endtask
+
+  // hooks from the ports
+  task automatic sb_frame_started(int frame);
+    if (map_frame >= 0) begin
+      note($sformatf("%s: pixel map of frame %0d not compared, since frame %0d started %0d cycles after its end", case_name,
+                     map_frame, frame, MAP_WAIT - int'(map_due - cycle)));
+      maps_skipped++;
+      map_frame = -1;
+    end
+    sb_start_pending = 1'b1;
+    sb_start_frame = frame;
+    sb_start_cycle = cycle;
+  endtask
+
+  task automatic sb_frame_ended(int frame);
+    map_frame = frame;
+    map_due = cycle + MAP_WAIT;
+  endtask
+
+  task automatic sb_reset();
+    sb_state = SB_IDLE;
+    sb_start_pending = 1'b0;
+    map_frame = -1;
+  endtask
+
+  always @(negedge clk) begin : scoreboard
+    if (checks_on && !stopping) begin
+      if (sb_state == SB_TRACK || sb_state == SB_DONE)
+        sb_advance();
+      if (sb_start_pending && sb_state == SB_TRACK && cycle >= sb_start_cycle + CLEAR_START) begin
+        fail($sformatf("%s frame %0d: %0d of %0d broadcasts had reached the SRAMs when frame %0d began", case_name,
+                       sb_frame, sb_done, sb_broadcasts, sb_start_frame));
+        sb_state = SB_IDLE;
+      end
+      if (sb_start_pending && sb_state != SB_TRACK) begin
+        sb_start_pending = 1'b0;
+        sb_state = SB_CLEAR_WAIT;
+        sb_frame = sb_start_frame;
+        sb_due = sb_start_cycle + CLEAR_WAIT;
+      end
+      if (sb_state == SB_CLEAR_WAIT && cycle >= sb_due)
+        sb_take_base();
+      if (map_frame >= 0 && cycle >= map_due) begin
+        if (sb_frame != map_frame || sb_state != SB_DONE)
+          fail($sformatf("%s frame %0d: %0d cycles after its end-of-frame beat, %0d of %0d broadcasts had reached the SRAMs",
+                         case_name, map_frame, MAP_WAIT, sb_done, sb_broadcasts));
+        compare_pixel_map(map_frame);
+        map_frame = -1;
+      end
+    end
+  end
+
+  // the run must not end inside a frame's scoreboard
+  task automatic sb_finish();
+    if (sb_state == SB_TRACK || sb_state == SB_CLEAR_WAIT || sb_start_pending || map_frame >= 0)
+      fail($sformatf("%s frame %0d: the run ended with the scoreboard in state %0d at broadcast %0d of %0d", case_name,
+                     sb_frame, sb_state, sb_done, sb_broadcasts));
+    note($sformatf("scoreboard: %0d checkpoints with all 16384 histogram words, %0d broadcasts with their words, %0d pixel maps compared, %0d not",
+                   checkpoints_compared, broadcasts_compared, maps_compared, maps_skipped));
+    if (checkpoints_compared == 0 && frames_since_reset > 0)
+      fail("scoreboard: frames ended, but no histogram was compared");
   endtask
 
   function automatic logic [31:0] expected_counter(int frame, int index);
@@ -452,6 +875,7 @@ module keady_ppht_tb;
         fail($sformatf("frame %0d started before the end-of-frame beat of frame %0d left", frames_started, frames_ended));
       if (frames_started < MOST_FRAMES)
         frame_start_cycle[frames_started] = cycle;
+      sb_frame_started(frames_started);
       note($sformatf("%s: frame %0d started (beat %0d)", case_name, frames_started, feed_next));
       frames_started++;
       frame_stalled = 1'b0;
@@ -520,6 +944,7 @@ module keady_ppht_tb;
         frame_end_cycle[frames_ended] = cycle;
         frame_end_beat[frames_ended] = seen[63:0];
       end
+      sb_frame_ended(frames_ended);
       note($sformatf("%s: frame %0d ended with %0d segments", case_name, frames_ended, seen[15:0]));
       frames_ended++;
       frames_since_reset++;
@@ -996,6 +1421,7 @@ module keady_ppht_tb;
   // Assert rst_n. The design forgets its frames, so frame 0 of the case is offered again at once.
   task automatic assert_rst_n();
     rst_n = 1'b0;
+    sb_reset();
     frames_since_reset = 0;
     dropped_since_reset = 0;
     begin_case();
@@ -1369,7 +1795,8 @@ module keady_ppht_tb;
       end
     endcase
 
-    wait_cycles(20);
+    wait_cycles(MAP_WAIT + 4);
+    sb_finish();
     finish_run();
   end
 

@@ -26,4 +26,13 @@ module fakeram_256x128 (
       rd_out <= {128{1'bx}};
     end
   end
+
+`ifdef PPHT_RAM_MIRROR
+  // report each write to the testbench's mirror (tb/ppht_ram_mirror.sv)
+  int mirror_key;
+  initial mirror_key = ppht_ram_mirror::attach_map($sformatf("%m"));
+  always @(posedge clk)
+    if (ce_in && we_in)
+      ppht_ram_mirror::map_write(mirror_key, addr_in, wd_in);
+`endif
 endmodule
