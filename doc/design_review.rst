@@ -7,7 +7,11 @@ step by step, recomputed its area, pin, timing, latency and IR budgets, and repo
 only faults that they could show with a failing case. Findings R1 to R10 come from that
 review. Findings S1 to S5 come from a second reading of the revised plan, again by
 reading and arithmetic with nothing run. Each fix is written into plan.rst, and a later
-change to the architecture is reviewed the same way and added here.
+change to the architecture is reviewed the same way and added here. Findings T1 to T7
+come from the review of release 1.1's change to the register port's reset crossing,
+worked from the requirements and the changed specification alone, with short and long
+``rst_n`` pulses at both clock phases, ``reg_rst_n`` alone, a reset during scan shift and
+a pulse during a read.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +110,52 @@ change to the architecture is reviewed the same way and added here.
      - A captured request completes in the ``clk`` half exactly once, without
        ``reg_ack``
      - reg_resets (seeds 7 and 8)
+   * - T1
+     - A request captured before a short ``rst_n`` pulse is still performed after the
+       reset, because the request level clears only at the next ``reg_clk`` edge
+     - serious
+     - The request level that crosses into ``clk`` is ANDed with the handshake reset, so
+       it falls as soon as that reset asserts
+     - reg_resets (seeds 7 and 8) of release 1.1, with ``rst_n`` pulses from one ``clk``
+       period to 16 ns
+   * - T2
+     - The specification named one ``reg_clk`` reset synchronizer where two act, and
+       "falls at once" had no edge to check
+     - minor
+     - ``reg_ack`` is gated by the ``reg_clk`` reset synchronizer, which both resets clear,
+       and is low at every ``reg_clk`` edge from the assertion
+     - the bench's ``reg_ack`` checks at every ``reg_clk`` sample
+   * - T3
+     - The edges to the first accepted request after each reset were miscounted, and a
+       request after ``reg_rst_n`` can wait past 8 cycles for a captured one
+     - moderate
+     - The reset table counts from the pins, and the wait of up to 10 cycles is stated
+     - reg_resets (seeds 7 and 8); the bench allows 200 cycles, so the bound itself is not
+       measured
+   * - T4
+     - "Captured" had no definition at the ports
+     - minor
+     - A request is captured at the first ``reg_clk`` edge at which ``reg_req`` is high
+       while the port accepts, and a reset within 714 ps before that edge leaves the
+       outcome unspecified
+     - reg_resets (seeds 7 and 8), with ``reg_rst_n`` clear of the capturing edge
+   * - T5
+     - A reset during scan shift has no effect, which the Resets section did not say
+     - minor
+     - The resets act only with ``scan_en`` at 0, and are applied after shifting
+     - not tested: the scan shift check shifts with both resets inactive
+   * - T6
+     - "A reset pulse of any length" had no lower bound
+     - minor
+     - Each reset is held low for at least one ``clk`` period (714 ps)
+     - reg_resets (seeds 7 and 8) of release 1.1, with 714 ps pulses
+   * - T7
+     - "Registers can be read and written during the reset hold" cannot happen after
+       ``rst_n``
+     - minor
+     - The port accepts its first request after the reset hold, and the sentence is gone
+     - reg_resets (seeds 7 and 8), which read in the first ``reg_clk`` cycle after
+       ``rst_n``
 
 The testbench's reset runs assert each reset alone in mid-traffic, ``rst_n`` at
 several offsets from the clock edge, a reset across a register request in flight, and an
@@ -206,3 +256,18 @@ S5
    ``reg_rst_n`` falls 1.5 ns into a THRESHOLD write, and the phase of the clocks
    decides whether the write lands correctly or writes zero. The request, address and
    data are now held in ``reg_clk`` registers that only the ``clk`` reset resets.
+
+T1
+   A write of THRESHOLD = 64 is captured at ``reg_clk`` edge 0. ``rst_n`` is low from
+   0.10 to 0.814 ns, so the ``clk`` half leaves reset at 2.49 ns while the request level
+   is still high until edge 4.0. The ``clk`` half performs the write after the reset, and
+   THRESHOLD reads 64 where 20 is specified. A pulse 150 ps later drops the write, so the
+   phase of the clocks decided the outcome. With the request level ANDed with the handshake
+   reset, it falls within the reset's path delay of the assertion, and the ``clk`` half
+   never sees it after leaving reset.
+
+T3
+   ``reg_rst_n`` cuts a captured write at 0.1 ns and a read is raised at 0.7 ns. The
+   write completes inside, its acknowledge is seen low at 24 ns, and only then is the read
+   captured. Its ``reg_ack`` comes at 36 ns, 8.8 cycles after ``reg_req`` rose.
+

@@ -211,11 +211,12 @@ synchronizer in the domain that they reset. Each may be asserted alone.
      - The port accepts the next request 2 ``reg_clk`` edges later.
 
 Keep both clocks running while a reset is asserted and after it ends. A pulse of any
-length takes full effect in the domain that it resets. Hold ``rst_n`` low for at least four
-``reg_clk`` periods (16 ns), because the register port's ``reg_clk`` half sees the ``clk``
-domain's reset through a two-stage synchronizer and drops a captured request only then.
-After a shorter ``rst_n`` pulse, such a request may be performed once after the reset,
-without ``reg_ack``. Drop ``reg_req`` during a ``reg_rst_n``, because a request
+length takes full effect in the domain that it resets. With release 1.0, hold ``rst_n`` low
+for at least four ``reg_clk`` periods (16 ns), because its register port's ``reg_clk`` half
+sees the ``clk`` domain's reset through a two-stage synchronizer and drops a captured
+request only then. After a shorter ``rst_n`` pulse, such a request may be performed once
+after the reset, without ``reg_ack``. Release 1.1 clears that half at once, so it needs no
+such length. Drop ``reg_req`` during a ``reg_rst_n``, because a request
 still high when the port leaves reset is performed a second time. Inside the block each
 reset reaches its synchronizers within 714 ps of the pin. In shift mode ``scan_en`` holds
 the synchronizer outputs inactive, so neither reset acts while ``scan_en`` is 1. The

@@ -449,15 +449,17 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer. Keep both
-clocks running while a reset is asserted and after it ends. A reset pulse of any length
-takes full effect in the domain that it resets, because the synchronizer holds its output
-low for two edges after the release.
+clocks running while a reset is asserted and after it ends, and hold each reset low for at
+least one ``clk`` period (714 ps). Such a pulse takes full effect in the domain that it
+resets, whatever its length, because the synchronizer holds its output low for two edges
+after the release. The resets act only with ``scan_en`` at 0 (section Scan).
 
-The ``reg_clk`` half of the register port drops a request that it has captured only once
-it has seen the ``clk`` domain's reset through a synchronizer of two ``reg_clk`` stages.
-Hold ``rst_n`` low for at least four ``reg_clk`` periods (16 ns) for the register port's
-outcome below. After a shorter ``rst_n`` pulse, a request that the port had captured may be
-performed once after the reset ends, without ``reg_ack``, as after ``reg_rst_n``.
+In release 1.1 the ``clk`` domain's reset clears the ``reg_clk`` half of the register port
+at once, so an ``rst_n`` pulse of any length drops a request that the port has captured.
+Release 1.0 saw that reset only through a synchronizer of two ``reg_clk`` stages. With
+release 1.0, hold ``rst_n`` low for at least four ``reg_clk`` periods (16 ns) for the
+register port's outcome below. After a shorter pulse, a request that the port had captured
+may be performed once after the reset ends, without ``reg_ack``, as after ``reg_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -468,16 +470,17 @@ performed once after the reset ends, without ``reg_ack``, as after ``reg_rst_n``
    * - ``rst_n`` asserted
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The frame in progress and
        the beats in the output queue are lost.
-     - ``reg_ack`` falls at once. With ``rst_n`` low for at least 16 ns, a request in
-       flight is dropped, and any write it made is undone by the reset. Registers and
-       counters return to their reset values.
+     - ``reg_ack`` falls at once. A request in flight is dropped (release 1.0: with
+       ``rst_n`` low for at least 16 ns), and any write it made is undone by the reset.
+       Registers and counters return to their reset values.
    * - ``rst_n`` released
      - Counted from the first ``clk`` edge after ``rst_n`` rises as edge 1,
        ``s_axis_tready`` is low at edges 1 to 11 and high at edge 12, where the first
        beat can be accepted with the block idle. The 11 edges are 2 edges of
        synchronizer delay, a reset hold of 8 cycles and 1 edge for the registered
        ``s_axis_tready``.
-     - The port accepts requests 2 ``reg_clk`` edges after both resets are released.
+     - The port accepts requests from the third or fourth ``reg_clk`` edge after
+       ``rst_n`` rises, which is after the reset hold.
    * - ``reg_rst_n`` asserted
      - not affected
      - ``reg_ack`` falls at once and stays low. A request that the port had captured is
@@ -485,15 +488,24 @@ performed once after the reset ends, without ``reg_ack``, as after ``reg_rst_n``
        ignored.
    * - ``reg_rst_n`` released
      - not affected
-     - The port accepts the next request 2 ``reg_clk`` edges later, once any captured
-       request has completed inside.
+     - The port accepts the next request from the third ``reg_clk`` edge after
+       ``reg_rst_n`` rises, once any captured request has completed inside.
+
+A request is captured at the first ``reg_clk`` edge at which ``reg_req`` is high while
+the port accepts requests. ``reg_ack`` is gated by the output of the ``reg_clk`` reset
+synchronizer, which either reset clears at once, so it is low at every ``reg_clk`` edge
+from the assertion of a reset until the port accepts requests again. A reset asserted
+within 714 ps before the edge that captures a request leaves that request's outcome
+unspecified.
 
 An access in the first cycle after a reset ends waits and is not lost. A beat presented
 then is accepted after the reset hold. A request raised then is performed, with
-``reg_ack``, once the port accepts requests. Registers can be read and written during
-the reset hold. If ``reg_req`` is still high when the port leaves reset, it is taken as
-a new request. After ``reg_rst_n`` alone, such a request is performed a second time, so
-drop ``reg_req`` during the reset.
+``reg_ack``, once the port accepts requests. After ``rst_n`` that is after the reset hold,
+so the first read of STATUS shows the block idle. After ``reg_rst_n`` with a captured
+request still completing inside, the next request waits for it and may take up to
+10 ``reg_clk`` cycles to its ``reg_ack``. If ``reg_req`` is still high when the port leaves
+reset, it is taken as a new request. After ``reg_rst_n`` alone, such a request is performed
+a second time, so drop ``reg_req`` during the reset.
 
 Requests that meet
 ------------------
@@ -547,7 +559,9 @@ Scan
 ----
 
 ``scan_en`` = 1 selects shift mode, in which all chains shift at 10 ns and the reset
-synchronizers hold their outputs inactive. Keep ``scan_en`` at 0 in functional mode.
+synchronizers hold their outputs inactive, so neither reset acts. Keep ``scan_en`` at 0 in
+functional mode, and apply ``rst_n`` with ``scan_en`` at 0 after shifting and before
+functional use.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and plan.rst lists the flops of
 each chain.
 

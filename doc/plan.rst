@@ -694,6 +694,22 @@ clear overwrite. ``rst_n`` also holds the ``reg_clk`` half of the register port 
 reset and clears its held request, so a request in flight is dropped and leaves no
 trace once the reset is over.
 
+That half takes the ``clk`` domain's reset through a reset synchronizer of its own in
+``reg_clk`` (``u_register_bridge.u_reset_sync``, a ``ppht_reset_sync``). The ``clk``
+domain's reset clears both of its stages at once, and its output is released two
+``reg_clk`` edges after that reset ends. The held request level and hold registers clear
+at the next ``reg_clk`` edge, which can come after a short pulse has ended, so the request
+level that crosses into ``clk`` is ANDed with the synchronizer's output and falls as soon
+as the reset asserts. The ``clk`` half therefore never takes a request captured before
+the reset, whatever the length and phase of the pulse, and the port accepts no new
+request until the ``clk`` half has left reset. In shift mode ``scan_en`` holds the
+synchronizer's output released, as for the other reset synchronizers.
+This is release 1.1. Release 1.0 took the ``clk`` domain's reset into ``reg_clk``
+through a two-stage synchronizer without a reset of its own (``ppht_sync2``). It could
+miss an ``rst_n`` pulse shorter than about two ``reg_clk`` periods, and a captured
+request was then performed after the reset, so release 1.0 needs ``rst_n`` low for at
+least 16 ns.
+
 Reset of the reg_clk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -702,7 +718,7 @@ reset while either reset is asserted. The ``clk`` domain, the frame in progress 
 register values carry on. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is
 asserted. The ``reg_clk`` half captures the write enable, address and data of a request
 into hold registers and raises an internal request level. The hold registers and that
-level are reset only by ``rst_n`` (synchronized into ``reg_clk``), so a request
+level are reset only by ``rst_n`` (through the reset synchronizer above), so a request
 captured before ``reg_rst_n`` is performed in the ``clk`` half exactly once, without a
 ``reg_ack``. A request that was not yet captured is ignored. Without this a
 ``reg_rst_n`` falling 1.5 ns into a THRESHOLD write would let the phase of the two
@@ -863,8 +879,9 @@ Crossings
 ~~~~~~~~~
 
 The register port is the only crossing between ``clk`` and ``reg_clk``. Its request and
-acknowledge levels cross through ``ppht_sync2``, and so does the synchronized ``clk``
-reset on its way into the ``reg_clk`` half. The held write enable, address and data,
+acknowledge levels cross through ``ppht_sync2``. The synchronized ``clk`` reset enters
+the ``reg_clk`` half at the asynchronous clears of a ``ppht_reset_sync`` (through a
+``ppht_sync2`` in release 1.0). The held write enable, address and data,
 and the read data, cross as qualified data. Each is stable while the level that
 qualifies it passes its two-stage synchronizer. Every crossing, in either direction, is
 bounded by a datapath-only maximum delay of one ``clk`` period (714 ps) and has no hold

@@ -1,0 +1,16 @@
+# Release 1.1: functional ECO of the register port's reset crossing on release 1.0's routed top
+
+ECO1 := keady_ppht_eco1
+ECO1_DIR := $(BUILD)/$(ECO1)
+ECO1_PATCHES := $(sort $(wildcard eco/1_reset_crossing/*.patch))
+ECO1_SOURCES := design.json scripts/eco/copy_design.py $(sort $(wildcard rtl/*/*.v tb/*.sv tb/*.f tb/*.sh tb/macros/*.v constraints/*.sdc))
+
+# patched copy of the RTL and testbench, with its design description
+$(ECO1_DIR)/src.stamp: $(ECO1_SOURCES) $(ECO1_PATCHES) FORCE
+	$(call refresh_stamp,$@,$(ECO1_SOURCES) $(ECO1_PATCHES),copy_design $(ECO1_PATCHES))
+
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.stamp
+	@python3 scripts/eco/copy_design.py --out $(ECO1_DIR) $(ECO1_PATCHES)
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_DIR)/design.json
