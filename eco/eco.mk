@@ -14,3 +14,9 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.stamp
 
 .PHONY: eco1-source
 eco1-source: $(ECO1_DIR)/design.json
+
+include eco/layout.mk
+
+# the project's own proofs of the ECO's netlists take the patched copy and the ECO's layout
+equiv-reference-keady_ppht_eco1: $(ECO1_DIR)/design.json
+equiv-keady_ppht_eco1 equiv-synth-keady_ppht_eco1: $(ECO1_DIR)/6_final.odb
