@@ -47,19 +47,28 @@ EQUIV_keady_ppht_VIEWS = $(EQUIV_NLDM)/fakeram7_2048x39.lib \
 EQUIV_keady_ppht_SCAN_KEPT := 0 1 2 3 4 5 6 7 8 9
 EQUIV_keady_ppht_GOLDEN_X := free
 
+# Release 1.1's ECO of the top: the patched copy's RTL against the ECO's netlists
+EQUIV_keady_ppht_eco1_TOP := keady_ppht
+EQUIV_keady_ppht_eco1_DESIGN = $(BUILD)/keady_ppht_eco1/design.json
+EQUIV_keady_ppht_eco1_CLOCKS := $(EQUIV_keady_ppht_CLOCKS)
+EQUIV_keady_ppht_eco1_VIEWS = $(EQUIV_keady_ppht_VIEWS)
+EQUIV_keady_ppht_eco1_SCAN_KEPT := $(EQUIV_keady_ppht_SCAN_KEPT)
+EQUIV_keady_ppht_eco1_GOLDEN_X := $(EQUIV_keady_ppht_GOLDEN_X)
+
+equiv_top = $(or $(EQUIV_$(1)_TOP),$(1))
 equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 equiv_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(1)/$(stage).odb))))
 
 # Split the scan port off a netlist
 # $(1) level, $(2) netlist, $(3) copy
 define equiv_split
-	@python3 tools/equiv/split_port.py $(2) $(3) --top $(1) --port $(EQUIV_SCAN_PORT) --keep $(EQUIV_$(1)_SCAN_KEPT)
+	@python3 tools/equiv/split_port.py $(2) $(3) --top $(call equiv_top,$(1)) --port $(EQUIV_SCAN_PORT) --keep $(EQUIV_$(1)_SCAN_KEPT)
 endef
 
 # Write a job and prove it
 # $(1) level, $(2) job name, $(3) netlist copy under in/
 define equiv_prove
-	@python3 tools/equiv/job.py --top $(1) --name $(2) --output $(EQUIV_ROOT)/$(1)/$(2).yaml \
+	@python3 tools/equiv/job.py --top $(call equiv_top,$(1)) --name $(2) --output $(EQUIV_ROOT)/$(1)/$(2).yaml \
 	    --golden in/reference.v in/reference_full.v.boxes --candidate $(3) in/reference_full.v.boxes \
 	    --lib $(EQUIV_CELL_LIBS) $(EQUIV_$(1)_VIEWS) --clock $(EQUIV_$(1)_CLOCKS) \
 	    --golden-x $(or $(EQUIV_$(1)_GOLDEN_X),free) \
@@ -74,7 +83,7 @@ define equiv_rules
 equiv-reference-$(1):
 	@echo "equiv: $(1) reference from $$(EQUIV_$(1)_DESIGN)"
 	@mkdir -p $$(EQUIV_ROOT)/$(1)/in
-	@$$(EQUIV_REFERENCE) --top $(1) $$(addprefix --lib ,$$(EQUIV_CELL_LIBS) $$(EQUIV_$(1)_VIEWS)) \
+	@$$(EQUIV_REFERENCE) --top $$(call equiv_top,$(1)) $$(addprefix --lib ,$$(EQUIV_CELL_LIBS) $$(EQUIV_$(1)_VIEWS)) \
 	    -o $$(EQUIV_ROOT)/$(1)/in/reference_full.v --findings $$(EQUIV_ROOT)/$(1)/in/reference.findings \
 	    $$(call equiv_files,$$(EQUIV_$(1)_DESIGN)) > $$(EQUIV_ROOT)/$(1)/reference.log 2>&1 \
 	    || { tail -20 $$(EQUIV_ROOT)/$(1)/reference.log; echo "equiv: $(1) reference failed"; exit 1; }
@@ -100,7 +109,7 @@ equiv-$(1): equiv-reference-$(1) $$(addsuffix -$(1),$$(EQUIV_AFTER))
 	$$(call equiv_prove,$(1),layout,in/layout.v)
 endef
 
-$(foreach level,ppht_accum ppht_walker keady_ppht,$(eval $(call equiv_rules,$(level))))
+$(foreach level,ppht_accum ppht_walker keady_ppht keady_ppht_eco1,$(eval $(call equiv_rules,$(level))))
 
 .PHONY: equiv-all equiv-synth-all
 equiv-all: equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht
