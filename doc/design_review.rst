@@ -124,7 +124,9 @@ a pulse during a read.
      - minor
      - ``reg_ack`` is gated by the ``reg_clk`` reset synchronizer, which both resets clear,
        and is low at every ``reg_clk`` edge from the assertion
-     - the bench's ``reg_ack`` checks at every ``reg_clk`` sample
+     - the bench's ``reg_ack`` checks: none at a sample after ``reg_rst_n`` asserts, none
+       three cycles into ``rst_n``, and in release 1.1 none within four edges after
+       ``rst_n`` rises
    * - T3
      - The edges to the first accepted request after each reset were miscounted, and a
        request after ``reg_rst_n`` can wait past 8 cycles for a captured one
