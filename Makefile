@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels measure measure-faults clean
-all: final-all
+all: final-all eco1-layout
 
 include tools/tools.mk
 include tools/sim.mk
@@ -39,7 +39,7 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults
+ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults eco1-bench
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks
 layout-checks: final-all

@@ -20,3 +20,8 @@ include eco/layout.mk
 # the project's own proofs of the ECO's netlists take the patched copy and the ECO's layout
 equiv-reference-keady_ppht_eco1: $(ECO1_DIR)/design.json
 equiv-keady_ppht_eco1 equiv-synth-keady_ppht_eco1: $(ECO1_DIR)/6_final.odb
+
+# the patched testbench on the patched RTL, through sign-off's function checks
+.PHONY: eco1-bench
+eco1-bench: $(ECO1_DIR)/design.json
+	signoff run signoff/$(ECO1).toml --only design,bench -j 4 --out $(BUILD)/signoff/$(ECO1)_bench
