@@ -25,3 +25,5 @@ equiv-keady_ppht_eco1 equiv-synth-keady_ppht_eco1: $(ECO1_DIR)/6_final.odb
 .PHONY: eco1-bench
 eco1-bench: $(ECO1_DIR)/design.json
 	signoff run signoff/$(ECO1).toml --only design,bench -j 4 --out $(BUILD)/signoff/$(ECO1)_bench
+include eco/checks.mk
+include eco/views.mk

@@ -35,6 +35,22 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # The register port ignores the two low address bits, so no arc starts or ends at them.
 UNREAD = {"reg_addr[0]", "reg_addr[1]"}
 
+# Commands that a handed-off SDC may call: those of SDC and the Tcl that it uses for its values
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "current_design", "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets",
+    "get_pins", "get_ports", "group_path", "set_case_analysis", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty", "set_data_check",
+    "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path", "set_fanout_load",
+    "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero",
+    "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow", "set_max_transition",
+    "set_min_delay", "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_port_fanout_number",
+    "set_propagated_clock", "set_sense", "set_timing_derate", "set_units", "set", "expr", "list",
+}
+# A command word at the start of a command or in a substitution; brackets after a name index a bus.
+COMMAND_WORD = re.compile(r"(?:^|[\s{(;\[])\[\s*([^\s\[\]{}]+)")
+
 # Arc roles that each direction of a budgeted port must have from its clock
 INPUT_ROLES = {"setup", "hold"}
 OUTPUT_ROLES = {"Reg Clk to Q"}
@@ -366,6 +382,43 @@ def print_groups(rows, corner, arrival):
             worst["allowed"], worst["setup"], min(row["hold"] for row in members), worst["port"]), flush=True)
 
 
+def sdc_faults(path):
+    """Calls in an SDC of commands that are neither SDC nor its Tcl, such as sign-off's helpers, and
+    budgets that count from a register rather than from a number."""
+    faults = []
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    name = os.path.basename(path)
+    for number, line in enumerate(text.split("\n"), 1):
+        for command in line.split(";"):
+            command = command.strip()
+            if not command or command.startswith("#"):
+                continue
+            words = [command.split()[0]] + COMMAND_WORD.findall(command)
+            for word in words:
+                if word not in SDC_COMMANDS:
+                    faults.append("SDC: %s line %d calls %s, which is neither an SDC command nor Tcl" % (name, number, word))
+            if "-reference_pin" in command:
+                faults.append("SDC: %s line %d counts a delay from a register, not from a number" % (name, number))
+    return faults
+
+
+def standalone_faults(views, corners, modes):
+    """Each mode's SDC at each corner must stand alone."""
+    folder = os.path.join(views, TOP)
+    faults = []
+    for corner in corners:
+        for mode in modes:
+            path = os.path.join(folder, "%s_%s.%s.sdc" % (TOP, corner, mode))
+            if not os.path.isfile(path):
+                faults.append("SDC: no %s" % path)
+    files = sorted(name for name in os.listdir(folder) if name.endswith(".sdc")) if os.path.isdir(folder) else []
+    for name in files:
+        faults += sdc_faults(os.path.join(folder, name))
+    say("SDC: %d files read for helpers and reference registers" % len(files))
+    return faults
+
+
 def write_table(path, rows):
     with open(path, "w") as handle:
         handle.write("port\tclock\tarc\tarc_ps\tallowed_ps\tsetup_margin_ps\thold_margin_ps\n")
@@ -382,6 +435,9 @@ def main():
     parser.add_argument("--interface", default=os.path.join("doc", "interface.rst"))
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--work", default=None, help="scratch folder, by default VIEWS/work/check")
+    parser.add_argument("--standalone-sdc", action="store_true",
+                        help="also require an SDC of each mode at each corner, none of which calls a helper")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes of the standalone SDC files")
     args = parser.parse_args()
     os.chdir(REPOSITORY)
     work = args.work or os.path.join(args.views, "work", "check")
@@ -393,6 +449,8 @@ def main():
         order = pin_order(args.interface)
         say("%d port bits in %s, %d pins in the order of %s" % (len(ports), args.rtl, len(order), args.interface))
         names = [name for name, _ in ports]
+        if args.standalone_sdc:
+            faults += standalone_faults(args.views, args.corners, args.modes)
         for name in sorted(set(names) - set(order)):
             faults.append("order: %s is a port of the RTL but not in the pin order table" % name)
         for name in sorted(set(order) - set(names)):
@@ -422,6 +480,8 @@ def main():
         return 1
     say("PASS: the top's LEF and Liberty at %s match the RTL, the pin order and the port budgets"
         % ", ".join(corner.upper() for corner in args.corners))
+    if args.standalone_sdc:
+        say("PASS: every SDC stands alone, with its clock arrivals as numbers")
     return 0
 
 

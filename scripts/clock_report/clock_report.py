@@ -71,6 +71,10 @@ def main():
     parser.add_argument("--parasitics", choices=["auto", "own", "signoff"], default="auto")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=FILE", help="take this SPEF for a level")
     parser.add_argument("--out", default=None, help="folder of the results, by default WORK/clock")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE", help="take this netlist for a level")
+    parser.add_argument("--def", dest="definitions", action="append", default=[], metavar="LEVEL=FILE",
+                        help="take this routed DEF for a level")
+    parser.add_argument("--constraints", default="constraints", help="folder of each level's functional SDC")
     args = parser.parse_args()
 
     work = args.work or os.path.join(args.build, "hier")
@@ -84,8 +88,13 @@ def main():
 
     try:
         spefs = dict(item.split("=", 1) for item in args.spef)
-        netlists = {level: levels.netlist(work, level) for level in levels.LEVELS}
-        layout = Layout({level: os.path.join(args.build, level, "6_final.def") for level in levels.LEVELS}, say)
+        netlists = dict(item.split("=", 1) for item in args.netlist)
+        for level in levels.LEVELS:
+            netlists.setdefault(level, levels.netlist(work, level))
+        definitions = {level: os.path.join(args.build, level, "6_final.def") for level in levels.LEVELS}
+        definitions.update(dict(item.split("=", 1) for item in args.definitions))
+        constraints = levels.constraints(args.constraints, ["func"], levels.LEVELS)
+        layout = Layout(definitions, say)
         covered = set()
         for corner in args.corners:
             chosen = {}
@@ -101,7 +110,7 @@ def main():
             for level in levels.LEVELS:
                 table = os.path.join(out, "%s_%s.tsv" % (level, corner))
                 environment = {"LEVEL": level, "CORNER": corner, "NETLIST": netlists[level], "PARASITICS": chosen[level],
-                               "OUT": table}
+                               "OUT": table, "CONSTRAINTS": constraints}
                 if level == TOP:
                     blocks = []
                     for block in sorted(set(PARTITIONS.values())):
@@ -135,7 +144,7 @@ def main():
 
             # the flat design
             table = os.path.join(out, "flat_%s.tsv" % corner)
-            environment = {"MODE": "func", "CORNER": corner, "OUT": table,
+            environment = {"MODE": "func", "CORNER": corner, "OUT": table, "CONSTRAINTS": constraints,
                            "NETLISTS": levels.tcl_dict(netlists.items()), "PARASITICS": levels.tcl_dict(chosen.items())}
             if os.path.exists(table):
                 os.remove(table)

@@ -23,7 +23,8 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_spef $::env(PARASITICS)
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+read_sdc $constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 set handle [open $::env(OUT) w]

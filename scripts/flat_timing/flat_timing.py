@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--def", dest="definitions", action="append", default=[], metavar="LEVEL=FILE",
                         help="take this routed DEF for a level's layers")
     parser.add_argument("--out", default=None, help="folder of the results, by default WORK/flat")
+    parser.add_argument("--constraints", default="constraints", help="folder of the top's SDC of each mode")
     args = parser.parse_args()
 
     work = args.work or os.path.join(args.build, "hier")
@@ -245,6 +246,7 @@ def main():
         for level in levels.LEVELS:
             netlists.setdefault(level, levels.netlist(work, level))
             say("%s netlist %s" % (level, netlists[level]))
+        constraints = levels.constraints(args.constraints, args.modes)
         layout = Layout(definitions)
         covered = set()
 
@@ -272,6 +274,7 @@ def main():
                     "OUT": table,
                     "NETLISTS": levels.tcl_dict(netlists.items()),
                     "PARASITICS": levels.tcl_dict(chosen.items()),
+                    "CONSTRAINTS": constraints,
                 }
                 say("timing %s mode at %s" % (mode, corner))
                 ok, seconds = levels.run_layout(SCRIPT, environment, os.path.join(out, "%s_%s.log" % (mode, corner)), say)

@@ -46,6 +46,15 @@ def netlist(work, level):
     return path
 
 
+def constraints(folder, modes, levels=(TOP,)):
+    """The folder of the SDC files that the sessions read, once each level has one for every mode."""
+    missing = [os.path.join(folder, "%s.%s.sdc" % (level, mode)) for level in levels for mode in modes
+               if not os.path.isfile(os.path.join(REPOSITORY, folder, "%s.%s.sdc" % (level, mode)))]
+    if missing:
+        raise CheckError("no constraints %s" % ", ".join(missing))
+    return folder
+
+
 def signoff_parasitics(build, work, level, corner):
     """The sign-off run's SPEF of a level at a corner, where that run was made on the current DEF.
 

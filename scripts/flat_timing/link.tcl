@@ -57,7 +57,8 @@ proc all_registers {args} {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/keady_ppht.$mode.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+read_sdc $constraints/keady_ppht.$mode.sdc
 rename all_registers {}
 rename all_registers_flat all_registers
 set_propagated_clock [all_clocks]
@@ -67,7 +68,7 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram]
 }
-puts "flat: read constraints/keady_ppht.$mode.sdc"
+puts "flat: read $constraints/keady_ppht.$mode.sdc"
 
 # Refuse a cell output with loads but no parasitics. Unloaded outputs (an adder's unused carry) need none,
 # and the top's ports are held to the DEF before the session.

@@ -32,6 +32,9 @@ def main():
     parser.add_argument("--replace", type=replacement, action="append", default=[],
                         help="ORIGINAL=COPY: simulate COPY in place of the design file ORIGINAL")
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "four_state"), help="scratch folder")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose files are simulated, with paths from the repository")
+    parser.add_argument("--macros", default="tb/macros", help="folder of the SRAM models")
     arguments = parser.parse_args()
     start_time = time.time()
 
@@ -42,7 +45,7 @@ def main():
         return 1
 
     # design files, with any replacement
-    with open(os.path.join(REPOSITORY, "design.json")) as handle:
+    with open(os.path.join(REPOSITORY, arguments.design)) as handle:
         design = json.load(handle)
     files = [os.path.join(REPOSITORY, path) for path in design["files"]]
     for original, copy in arguments.replace:
@@ -54,6 +57,8 @@ def main():
         files[files.index(original)] = os.path.abspath(copy)
         say("simulating %s in place of %s" % (copy, os.path.relpath(original, REPOSITORY)))
     missing = [path for path in files + [CLOCK_GATE_MODEL, BENCH] if not os.path.isfile(path)]
+    if not glob.glob(os.path.join(REPOSITORY, arguments.macros, "*.v")):
+        missing.append(os.path.join(arguments.macros, "*.v"))
     case = os.path.abspath(os.path.join(REPOSITORY, arguments.case))
     if not os.path.isfile(case + ".in.hex"):
         missing.append(case + ".in.hex")
@@ -66,11 +71,13 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     file_list = os.path.join(arguments.work, "files.f")
     with open(file_list, "w") as handle:
-        for path in sorted(glob.glob(os.path.join(REPOSITORY, "tb", "macros", "*.v"))):
+        for path in sorted(glob.glob(os.path.join(REPOSITORY, arguments.macros, "*.v"))):
             handle.write("-v %s\n" % path)
         handle.write("-v %s\n" % CLOCK_GATE_MODEL)
         for path in files + [BENCH]:
             handle.write(path + "\n")
+    if arguments.design != "design.json":
+        say("design files from %s" % arguments.design)
     say("%d design files, case %s" % (len(files), os.path.relpath(case, REPOSITORY)))
 
     # run, passing the bench its plusargs after the simulator's own words

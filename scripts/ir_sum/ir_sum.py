@@ -25,7 +25,7 @@ LIMIT_PCT = 3.0
 ITEM = re.compile(r"^([-\d.eE+]+) % \(at most ([\d.eE+]+)\), ([-\d.eE+]+) mV at (\S+)")
 
 
-def level_drops(run, build, level, check_def):
+def level_drops(run, definition, level, check_def):
     """Worst static drop of each rail in one level's sign-off run, with its share of the limit."""
     report = os.path.join(run, "report.json")
     if not os.path.isfile(report):
@@ -33,10 +33,11 @@ def level_drops(run, build, level, check_def):
     with open(report) as handle:
         data = json.load(handle)
     if check_def:
-        definition = os.path.join(build, level, "6_final.def")
         inputs = data.get("inputs", {})
         current = feeds.sha256(definition) if os.path.isfile(definition) else None
-        if not any(key.endswith("%s/6_final.def" % level) and value == current for key, value in inputs.items()):
+        # The report names the DEF from the repository, so its folder and name must match.
+        tail = "/".join(os.path.normpath(definition).split(os.sep)[-2:])
+        if not any(key.endswith(tail) and value == current for key, value in inputs.items()):
             raise CheckError("the sign-off report of %s was not made on its current %s" % (level, definition))
         # The report records the DEF's sum when the run ends, so the drop files must also be newer than the DEF.
         for rail in RAILS:
@@ -123,6 +124,8 @@ def main():
     parser.add_argument("--walker-run", help="folder of the walker's sign-off run, by default BUILD/signoff/ppht_walker")
     parser.add_argument("--work", help="folder for the solved network, by default BUILD/hier/ir_sum")
     parser.add_argument("--any-def", action="store_true", help="accept reports made on another DEF than the current one")
+    parser.add_argument("--def", dest="definitions", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the DEF that a level's report must have been made on, by default BUILD/LEVEL/6_final.def")
     parser.add_argument("--openroad", default="openroad -no_splash -no_init -threads 1 -exit")
     parser.add_argument("--spice", default="ngspice -b")
     args = parser.parse_args()
@@ -131,6 +134,12 @@ def main():
         "ppht_accum": args.accum_run or os.path.join(args.build, "signoff", "ppht_accum"),
         "ppht_walker": args.walker_run or os.path.join(args.build, "signoff", "ppht_walker"),
     }
+    definitions = {level: os.path.join(args.build, level, "6_final.def") for level in runs}
+    for item in args.definitions:
+        level, _, path = item.partition("=")
+        if level not in runs or not path:
+            parser.error("--def takes LEVEL=FILE with a level of %s" % ", ".join(runs))
+        definitions[level] = path
     work = args.work or os.path.join(args.build, "hier", "ir_sum")
     misses = []
     failures = []
@@ -141,7 +150,7 @@ def main():
     for level, run in runs.items():
         say("%s: sign-off run %s" % (level, run))
         try:
-            drops[level] = level_drops(run, args.build, level, not args.any_def)
+            drops[level] = level_drops(run, definitions[level], level, not args.any_def)
             for rail in RAILS:
                 drop = drops[level][rail]
                 say("%s alone: %s drop %.2f mV, %.3f %% of the supply, at most %.1f %%, at %s" % (
