@@ -54,6 +54,10 @@ EQUIV_keady_ppht_eco1_CLOCKS := $(EQUIV_keady_ppht_CLOCKS)
 EQUIV_keady_ppht_eco1_VIEWS = $(EQUIV_keady_ppht_VIEWS)
 EQUIV_keady_ppht_eco1_SCAN_KEPT := $(EQUIV_keady_ppht_SCAN_KEPT)
 EQUIV_keady_ppht_eco1_GOLDEN_X := $(EQUIV_keady_ppht_GOLDEN_X)
+# The ECO's layout keeps release 1.0's cell names around the patch, which the patched synthesis's hints do
+# not describe, and the proof against the RTL gave no answer in 600 s. Its layout is therefore proved
+# against the patched synthesis, which is itself proved against the RTL.
+EQUIV_keady_ppht_eco1_LAYOUT_GOLDEN := synth
 
 equiv_top = $(or $(EQUIV_$(1)_TOP),$(1))
 equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -66,10 +70,10 @@ define equiv_split
 endef
 
 # Write a job and prove it
-# $(1) level, $(2) job name, $(3) netlist copy under in/
+# $(1) level, $(2) job name, $(3) netlist copy under in/, $(4) golden netlist under in/ (the reference)
 define equiv_prove
 	@python3 tools/equiv/job.py --top $(call equiv_top,$(1)) --name $(2) --output $(EQUIV_ROOT)/$(1)/$(2).yaml \
-	    --golden in/reference.v in/reference_full.v.boxes --candidate $(3) in/reference_full.v.boxes \
+	    --golden $(or $(4),in/reference.v) in/reference_full.v.boxes --candidate $(3) in/reference_full.v.boxes \
 	    --lib $(EQUIV_CELL_LIBS) $(EQUIV_$(1)_VIEWS) --clock $(EQUIV_$(1)_CLOCKS) \
 	    --golden-x $(or $(EQUIV_$(1)_GOLDEN_X),free) \
 	    --hints $(EQUIV_BUILD)/$(1)/1_synth_stages --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
@@ -99,14 +103,15 @@ equiv-synth-$(1): equiv-reference-$(1)
 
 # the netlist of the newest layout database
 .PHONY: equiv-$(1)
-equiv-$(1): equiv-reference-$(1) $$(addsuffix -$(1),$$(EQUIV_AFTER))
+equiv-$(1): equiv-reference-$(1) $$(addsuffix -$(1),$$(EQUIV_AFTER)) \
+    $$(if $$(EQUIV_$(1)_LAYOUT_GOLDEN),equiv-synth-$(1))
 	@test -n "$$(call equiv_database,$(1))" || { echo "equiv: $(1) has no layout database"; exit 1; }
 	@echo "equiv: $(1) netlist of $$(call equiv_database,$(1))"
 	@DATABASE=$$(call equiv_database,$(1)) NETLIST=$$(EQUIV_ROOT)/$(1)/in/layout_full.v \
 	    $$(LAYOUT) tools/equiv/write_netlist.tcl > $$(EQUIV_ROOT)/$(1)/layout_netlist.log 2>&1 \
 	    || { tail -20 $$(EQUIV_ROOT)/$(1)/layout_netlist.log; echo "equiv: $(1) netlist failed"; exit 1; }
 	$$(call equiv_split,$(1),$$(EQUIV_ROOT)/$(1)/in/layout_full.v,$$(EQUIV_ROOT)/$(1)/in/layout.v)
-	$$(call equiv_prove,$(1),layout,in/layout.v)
+	$$(call equiv_prove,$(1),layout,in/layout.v,$$(if $$(EQUIV_$(1)_LAYOUT_GOLDEN),in/$$(EQUIV_$(1)_LAYOUT_GOLDEN).v))
 endef
 
 $(foreach level,ppht_accum ppht_walker keady_ppht keady_ppht_eco1,$(eval $(call equiv_rules,$(level))))
