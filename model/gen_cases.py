@@ -652,6 +652,69 @@ def check_walker(case):
     return frame
 
 
+# walker_ties: a walk through a rounding tie on its plus side
+
+# At angle 25 the nearest minor pixel of step k = 71 lies exactly half-way
+# between two pixels, and the rule takes the one away from the start. The
+# frame holds a band five pixels wide along the walk's own line at that
+# angle, so that every corridor pixel of a walk is set and a corridor moved
+# by one pixel at the tie clears another pixel. The first hit's walk runs
+# from its minus end through k = 71. Seed 1 was found with --search
+# walker_ties.
+TIE_ANGLE = 25
+TIE_STEP = 71
+TIE_START = (300, 40)
+TIE_LENGTH = 200
+TIE_WIDTH = 2
+TIE_SEED = 0x00000001
+
+
+def band_pixels(angle, x, y, length, width):
+    cos_term, sin_term = model.ANGLE_TABLE[angle]
+    major_is_x = abs(sin_term) >= abs(cos_term)
+    pixels = []
+    for px, py in angle_line(angle, x, y, length):
+        for offset in range(-width, width + 1):
+            pixels.append((px, py + offset) if major_is_x else (px + offset, py))
+    return pixels
+
+
+def ties_case(seed=TIE_SEED):
+    canvas = canvas_from(band_pixels(TIE_ANGLE, *TIE_START, TIE_LENGTH, TIE_WIDTH))
+    config = model.Config(threshold=30, min_length=16, max_gap=3, seed=seed)
+    return Case("walker_ties", frame_beats(canvas.words()), [config],
+                [f"A band of {2 * TIE_WIDTH + 1} pixels across, {TIE_LENGTH} rows long, along "
+                 f"the walk's line at angle {TIE_ANGLE} from ({TIE_START[0]},{TIE_START[1]})."])
+
+
+def ties_condition(case):
+    frame = first_frame(case)
+    if not frame.hits:
+        return None
+    hit = frame.hits[0]
+    result = hit.walk_result
+    if hit.launch.peak_angle != TIE_ANGLE or result.k_low >= 0 or result.k_high < TIE_STEP:
+        return None
+    if outputs(run(case, model.Mutation(inward_ties=True))) == outputs(run(case)):
+        return None
+    return frame, result
+
+
+def check_ties(case):
+    cos_term, sin_term = model.ANGLE_TABLE[TIE_ANGLE]
+    minor, major = sorted((abs(cos_term), abs(sin_term)))
+    require((2 * TIE_STEP * minor + major) % (2 * major) == 0, f"step {TIE_STEP} is no tie")
+    found = ties_condition(case)
+    require(found is not None, f"the first walk does not pass the tie at k = {TIE_STEP} from its "
+                               f"minus end, or a tie rounded toward the start on the plus side "
+                               f"leaves the output unchanged")
+    frame, result = found
+    case.notes.append(f"The first hit walks at angle {TIE_ANGLE} from k = {result.k_low} to "
+                      f"{result.k_high}. A clear pass that rounds the tie at k = {TIE_STEP} toward "
+                      f"the start changes the expected output.")
+    return frame
+
+
 # sensitive: every lane of every partition decides hits
 
 # Frame k holds one group of six pixels for every angle a with a % 8 == k.
@@ -932,19 +995,61 @@ def peak_selects(partition):
     return selects
 
 
+@dataclasses.dataclass(frozen=True)
+class LaneFault:
+    # A fault in one lane's peak register or its compare 'd_count > peak_count':
+    # kind "count" inverts bit `bit` of the new count in the compare, "tie" lets
+    # a tie take the later slot, "peak" holds bit `bit` of the lane peak at 0.
+    partition: int
+    lane: int
+    kind: str
+    bit: int = 0
+
+    def label(self):
+        what = {"count": f"bit {self.bit} of the new count inverted in the compare",
+                "tie": "a tie taken by the later slot",
+                "peak": f"bit {self.bit} of the lane peak stuck at 0"}[self.kind]
+        return f"partition {self.partition} lane {self.lane}, {what}"
+
+
+def lane_peak(counts, first, fault=None):
+    # Follow the lane's slots as ppht_accum_lane keeps its peak.
+    def held(value):
+        return value & ~(1 << fault.bit) if fault is not None and fault.kind == "peak" else value
+
+    peak_count = 0
+    peak_angle = first
+    for slot in range(64 // LANES):
+        count = counts[first + slot]
+        compared = count ^ (1 << fault.bit) if fault is not None and fault.kind == "count" else count
+        stored = held(peak_count)
+        if (slot == 0 or compared > stored
+                or (fault is not None and fault.kind == "tie" and compared == stored)):
+            peak_count = count
+            peak_angle = first + slot
+    return held(peak_count), peak_angle
+
+
 def tree_peak(counts, fault=None):
     # Follow the lanes, the group trees, the partition trees and the top's
-    # station. A fault is (select, side, bit, value) on one compared count.
+    # station. A select fault is (select, side, bit, value) on one compared
+    # count, with a fifth item True when the faulted count also leaves the
+    # select. A LaneFault acts in one lane.
     lane_angles = 64 // LANES
+    lane_fault = fault if isinstance(fault, LaneFault) else None
+    select_fault = None if lane_fault is not None else fault
 
     def select(lower, upper, place):
         lower_count, upper_count = lower[0], upper[0]
-        if fault is not None and fault[0] == place:
-            _, side, bit, value = fault
+        if select_fault is not None and select_fault[0] == place:
+            side, bit, value = select_fault[1:4]
             if side == "lower":
                 lower_count = lower_count | 1 << bit if value else lower_count & ~(1 << bit)
             else:
                 upper_count = upper_count | 1 << bit if value else upper_count & ~(1 << bit)
+            if len(select_fault) > 4 and select_fault[4]:
+                lower = (lower_count, lower[1])
+                upper = (upper_count, upper[1])
         return upper if upper_count > lower_count else lower
 
     def tree(inputs, partition, group):
@@ -963,11 +1068,9 @@ def tree_peak(counts, fault=None):
             lane_peaks = []
             for lane in range(4):
                 first = 64 * partition + lane_angles * (4 * group + lane)
-                peak = (counts[first], first)
-                for angle in range(first + 1, first + lane_angles):
-                    if counts[angle] > peak[0]:
-                        peak = (counts[angle], angle)
-                lane_peaks.append(peak)
+                faulty = (lane_fault is not None and lane_fault.partition == partition
+                          and lane_fault.lane == 4 * group + lane)
+                lane_peaks.append(lane_peak(counts, first, lane_fault if faulty else None))
             groups.append(tree(lane_peaks, partition, group))
         peak = tree(groups, partition, None)
         if best is None or peak[0] > best[0]:
@@ -1002,7 +1105,8 @@ def peak_tree(fault=None):
 class PeakFrame:
     # the lines of one frame, with the number of pixels in each bin at each angle
 
-    def __init__(self):
+    def __init__(self, count=PEAK_COUNT):
+        self.count = count
         self.pixels = []
         self.counts = [collections.Counter() for _ in range(model.ANGLES)]
         self.full = set()
@@ -1012,16 +1116,16 @@ class PeakFrame:
                    for x, y in pixels for other in self.pixels)
 
     def fits(self, pixels, shared):
-        # No bin may hold PEAK_COUNT pixels but a whole line at its shared
+        # No bin may hold the frame's count but a whole line at its shared
         # angles, so that a line hits only on its own last vote.
         own = {(angle, model.rho_bin(*pixels[0], angle)) for angle in shared}
         for angle in range(model.ANGLES):
             bins = collections.Counter(model.rho_bin(x, y, angle) for x, y in pixels)
             for bin_index, number in bins.items():
                 total = number + self.counts[angle][bin_index]
-                if total > PEAK_COUNT or (angle, bin_index) in self.full:
+                if total > self.count or (angle, bin_index) in self.full:
                     return False
-                if total == PEAK_COUNT and (angle, bin_index) not in own:
+                if total == self.count and (angle, bin_index) not in own:
                     return False
         return True
 
@@ -1106,6 +1210,391 @@ def check_peak_ties(case):
     return result.frames[0]
 
 
+# lane_ties: ties and steps of one between the slots of every lane
+
+# Frame p holds one line of LANE_TIE_COUNT pixels for every lane of partition
+# p, at that threshold. The line's pixels share one bin at two adjacent slots
+# of the lane and at no lower angle, so the lane must give the tie to the
+# lower slot. Frame 4 + p holds one line of LANE_STEP_COUNT pixels for every
+# lane of partition p, at that threshold. Its pixels share one bin at a slot
+# and at no lower angle, and all but one of them share a bin at the slot
+# below, so the hit needs an odd count that lies one above the lane's peak so
+# far. The seed of a step frame is chosen so that the pixel outside the lower
+# bin never votes last. A lane compare that reads bit 0 of the new count
+# inverted gives the tie to the later slot and loses the step, and an odd
+# count that loses bit 0 anywhere in the peak trees falls below the
+# threshold. Seed 1 was found with --search lane_ties.
+LANE_SEED = 0x00000001
+LANE_TIE_COUNT = 8
+LANE_STEP_COUNT = 9
+LANE_SPREAD = 12
+LANE_SEED_TRIES = 100
+
+
+def largest_bin(pixels, angle):
+    return max(collections.Counter(model.rho_bin(x, y, angle) for x, y in pixels).values())
+
+
+def lane_line(lower, count, step, random, frame):
+    # Draw a line for the slot at angle lower and the slot above it. Its pixels
+    # lie up to LANE_SPREAD pixels apart along the line, because near the axes
+    # the pixels of a short solid line share a bin over too many angles.
+    upper = lower + 1
+    for _ in range(PEAK_TRIES):
+        angle = (lower - 3 + random.below(8)) % model.ANGLES
+        start = (20 + random.below(model.WIDTH - 40), 20 + random.below(model.HEIGHT - 40))
+        spread = 1 + random.below(LANE_SPREAD)
+        pixels = angle_line(angle, *start, spread * (count - 1) + 1)[::spread]
+        if any(not (0 <= x < model.WIDTH and 0 <= y < model.HEIGHT) for x, y in pixels):
+            continue
+        if not shares(pixels, upper):
+            continue
+        if step:
+            if shares(pixels, lower) or largest_bin(pixels, lower) != count - 1:
+                continue
+        elif not shares(pixels, lower):
+            continue
+        lowest = next(angle for angle in range(model.ANGLES) if shares(pixels, angle))
+        if lowest != (upper if step else lower) or not frame.apart(pixels):
+            continue
+        shared = shared_angles(pixels)
+        if frame.fits(pixels, shared):
+            frame.add(pixels, shared)
+            return pixels
+    return None
+
+
+def lane_frame(partition, step):
+    return 4 * int(step) + partition
+
+
+def steps_hit(words, config):
+    # Every line must hit on a voting pixel whose bin at the slot below holds
+    # one vote less. A line's pixel outside that bin must not vote last.
+    frame = model.run_stream(frame_beats(words), [config], TIMING).frames[0]
+    if len(frame.hits) != LANES:
+        return False
+    hitting = {id(hit.launch) for hit in frame.hits}
+    accumulator = model.Accumulator()
+    for launch in frame.launches:
+        if launch.op == model.VOTE:
+            accumulator.vote(launch.x, launch.y)
+        else:
+            accumulator.unvote(launch.x, launch.y)
+        if id(launch) in hitting:
+            below = launch.peak_angle - 1
+            if launch.peak_angle % (64 // LANES) == 0:
+                return False
+            if accumulator.counts[below][model.rho_bin(launch.x, launch.y, below)] != config.threshold - 1:
+                return False
+    return True
+
+
+def lane_case(seed=LANE_SEED):
+    random = Random(seed)
+    lane_angles = 64 // LANES
+    beats = []
+    configs = []
+    for step, count in ((False, LANE_TIE_COUNT), (True, LANE_STEP_COUNT)):
+        for partition in range(4):
+            frame = PeakFrame(count)
+            for lane in range(LANES):
+                lower = 64 * partition + lane_angles * lane + (lane + int(step)) % (lane_angles - 1)
+                require(lane_line(lower, count, step, random, frame) is not None,
+                        f"no {'step' if step else 'tie'} line for partition {partition} lane {lane}")
+            words = canvas_from(frame.pixels).words()
+            for attempt in range(LANE_SEED_TRIES):
+                config = model.Config(threshold=count, min_length=1, max_gap=0,
+                                      seed=seed * 0x10001 + len(configs) + 0x100 * attempt)
+                if not step or steps_hit(words, config):
+                    break
+            else:
+                raise AssertionError(f"no seed lets every step of partition {partition} hit "
+                                     f"one above the slot below")
+            beats += frame_beats(words)
+            configs.append(config)
+    return Case("lane_ties", beats, configs,
+                [f"The first four frames hold a line of {LANE_TIE_COUNT} pixels for every lane of "
+                 f"partitions 0 to 3 in turn, whose pixels share one bin at two adjacent slots of the "
+                 f"lane and at no lower angle. The last four hold a line of {LANE_STEP_COUNT} pixels "
+                 f"for every lane of partitions 0 to 3 in turn, whose pixels share one bin at a slot "
+                 f"and at no lower angle, and all but one of them at the slot below.",
+                 "Each frame runs at the count of its lines as the threshold, minimum length 1 and "
+                 "maximum gap 0."])
+
+
+def lane_faults(partition):
+    # the faults of every lane, each with the frames that must show it
+    tie = lane_frame(partition, False)
+    step = lane_frame(partition, True)
+    faults = []
+    for lane in range(LANES):
+        faults.append((LaneFault(partition, lane, "count"), (tie, step)))
+        faults.append((LaneFault(partition, lane, "tie"), (tie,)))
+        faults.append((LaneFault(partition, lane, "peak"), (step,)))
+    return faults
+
+
+def wire_faults(partition):
+    # bit 0 stuck at 0 on either input of every select, in the compare and beyond
+    step = lane_frame(partition, True)
+    faults = []
+    for target in peak_selects(partition):
+        for side in ("lower", "upper"):
+            place = (target.partition, target.group, target.name)
+            faults.append(((place, side, 0, 0, True), (step,), f"{target.label()}, {side} input"))
+    return faults
+
+
+def lane_misses(case):
+    # list the lane and select faults that leave a frame that should show them unchanged
+    reference = [frame_alone(case, frame) for frame in range(len(case.configs))]
+    with peak_tree():
+        require([frame_alone(case, frame) for frame in range(len(case.configs))] == reference,
+                "the lanes and peak trees without a fault disagree with the model")
+    missed = []
+    for partition in range(4):
+        checks = [(fault, frames, fault.label()) for fault, frames in lane_faults(partition)]
+        checks += wire_faults(partition)
+        for fault, frames, label in checks:
+            with peak_tree(fault):
+                for frame in frames:
+                    if frame_alone(case, frame) == reference[frame]:
+                        missed.append(f"{label} in frame {frame}")
+    return missed
+
+
+def check_lane_ties(case):
+    missed = lane_misses(case)
+    if missed:
+        raise AssertionError(f"{len(missed)} lane or select faults leave the output unchanged, "
+                             f"first {missed[0]}")
+    result = run(case)
+    hits = [len(frame.hits) for frame in result.frames]
+    case.notes.append(f"Hits by frame: {' '.join(str(number) for number in hits)}. In every lane, "
+                      f"bit 0 of the new count inverted in the lane compare changes the expected "
+                      f"output of both of the lane's frames, a tie taken by the later slot changes "
+                      f"its tie frame and bit 0 of the lane peak stuck at 0 changes its step frame. "
+                      f"Bit 0 stuck at 0 on either input of any of the "
+                      f"{4 * len(peak_selects(0))} selects changes the step frame of its partition.")
+    return result.frames[0]
+
+
+# dense_counts: every count bit of every lane
+
+# A disc of edge pixels about the image centre, with a few pixels added on
+# its rim, lifts an even and an odd bin of every angle to DENSE_LEAST or
+# more. No bin reaches 255, so nothing hits at THRESHOLD 255 and every vote
+# stays in the histogram, where the testbench checks each count it writes.
+# The rest of the pool is filled with rim pixels, and its 8,192 votes keep a
+# launch window open for 65,536 cycles, so UPDATE_CYCLES carries into its
+# upper half.
+DENSE_RADIUS = 51
+DENSE_RIM = 56
+DENSE_LEAST = 128
+DENSE_SEED = 0x0000D15C
+DENSE_BYPASS_BITS = 0x7F7F7F7F7F7F7F7F
+
+
+def parity_tops(counts):
+    return {(angle, parity): max(counts[angle][parity::2])
+            for angle in range(model.ANGLES) for parity in (0, 1)}
+
+
+def dense_pixels():
+    def distance(pixel):
+        return (pixel[0] - 256) ** 2 + (pixel[1] - 192) ** 2
+
+    near = [(x, y) for y in range(192 - DENSE_RIM, 193 + DENSE_RIM)
+            for x in range(256 - DENSE_RIM, 257 + DENSE_RIM)]
+    pixels = [pixel for pixel in near if distance(pixel) <= DENSE_RADIUS ** 2]
+    rim = [pixel for pixel in near if DENSE_RADIUS ** 2 < distance(pixel) <= DENSE_RIM ** 2]
+    accumulator = model.Accumulator()
+    for pixel in pixels:
+        accumulator.vote(*pixel)
+
+    # add the rim pixel that lifts the most short bins, until none is short
+    while len(pixels) < model.POOL_SIZE:
+        tops = parity_tops(accumulator.counts)
+        short = {key: top for key, top in tops.items() if top < DENSE_LEAST}
+        if not short or not rim:
+            break
+
+        def gain(pixel):
+            return sum(1 for angle, bin_index in enumerate(accumulator.bins(*pixel))
+                       if short.get((angle, bin_index & 1)) == accumulator.counts[angle][bin_index])
+
+        best = max(rim, key=gain)
+        rim.remove(best)
+        pixels.append(best)
+        accumulator.vote(*best)
+
+    # fill the pool with the nearest rim pixels
+    rim.sort(key=lambda pixel: (distance(pixel), pixel[1], pixel[0]))
+    return pixels + rim[:model.POOL_SIZE - len(pixels)]
+
+
+def dense_case():
+    config = model.Config(threshold=255, min_length=16, max_gap=3, seed=DENSE_SEED)
+    return Case("dense_counts", frame_beats(canvas_from(dense_pixels()).words()), [config],
+                [f"A disc of radius {DENSE_RADIUS} about the image centre with pixels added on its "
+                 f"rim, at threshold 255."])
+
+
+def bypass_bits(frame):
+    # Replay the broadcasts slot by slot and collect, for each lane, the bits
+    # that a bypassed slot takes from the write data register as 1 and as 0.
+    # The word holds bins 2w and 2w + 1 of the SRAM's four angles.
+    # Slot j + 1 takes it when it addresses the word of slot j in the same
+    # SRAM, and slot 0 does so from the last slot of a broadcast launched
+    # SPACING before it.
+    lane_angles = 64 // LANES
+    full = (1 << 64) - 1
+    counts = [bytearray(model.BINS) for _ in range(model.ANGLES)]
+    ones = [0] * (4 * LANES)
+    zeros = [0] * (4 * LANES)
+    accumulator = model.Accumulator()
+    previous_edge = None
+    previous_bins = None
+    for launch in frame.launches:
+        bins = accumulator.bins(launch.x, launch.y)
+        follows = previous_edge is not None and launch.edge - previous_edge == TIMING.spacing
+        for lane in range(4 * LANES):
+            first = lane * lane_angles
+            done = ones[lane] == full and zeros[lane] == full
+            for angle in range(first, first + lane_angles):
+                bin_index = bins[angle]
+                if done:
+                    prior = None
+                elif angle > first:
+                    prior = (angle - 1, bins[angle - 1])
+                elif follows:
+                    prior = (first + lane_angles - 1, previous_bins[first + lane_angles - 1])
+                else:
+                    prior = None
+                if (prior is not None and prior[0] >> 2 == angle >> 2
+                        and prior[1] >> 1 == bin_index >> 1):
+                    base = angle & ~3
+                    word = 0
+                    for byte in range(8):
+                        word |= counts[base + (byte & 3)][(bin_index & ~1) + (byte >> 2)] << (8 * byte)
+                    ones[lane] |= word
+                    zeros[lane] |= ~word & full
+                row = counts[angle]
+                if launch.op == model.VOTE:
+                    row[bin_index] = min(row[bin_index] + 1, model.COUNT_MAX)
+                else:
+                    row[bin_index] = max(row[bin_index] - 1, 0)
+        previous_edge = launch.edge
+        previous_bins = bins
+    return ones, zeros
+
+
+def check_dense(case):
+    frame = first_frame(case)
+    require(not frame.hits and frame.overflow == 0, "the dense frame hits or overflows the pool")
+    require(frame.votes * TIMING.spacing > 0xFFFF, "the launch windows do not pass 65,535 cycles")
+    accumulator = model.Accumulator()
+    for launch in frame.launches:
+        accumulator.vote(launch.x, launch.y)
+    tops = parity_tops(accumulator.counts)
+    short = [key for key, top in tops.items() if top < DENSE_LEAST]
+    require(not short, f"{len(short)} angle and bin parities stay below {DENSE_LEAST}, "
+                       f"first {short[:1]}")
+    require(max(tops.values()) < model.COUNT_MAX, "a bin reaches 255")
+    ones, zeros = bypass_bits(frame)
+    missing = [lane for lane in range(4 * LANES)
+               if ~ones[lane] & DENSE_BYPASS_BITS or ~zeros[lane] & DENSE_BYPASS_BITS]
+    require(not missing, f"{len(missing)} lanes never see some bit 0 to 6 of a count as 1 and "
+                         f"as 0 on the bypass, first lane {missing[:1]}")
+    high = sum(1 for lane in range(4 * LANES) for byte in range(8) if ones[lane] >> (8 * byte + 7) & 1)
+    case.notes.append(f"{frame.edgels} edgels. The highest even and the highest odd bin of every "
+                      f"angle hold {min(tops.values())} to {max(tops.values())} at the frame's "
+                      f"end. In every lane, bits 0 to 6 of each count in the SRAM word pass the "
+                      f"bypass as 1 and as 0, and bit 7 passes it as 1 in {high} of the "
+                      f"{32 * LANES} counts of the lanes' words.")
+    return frame
+
+
+# high_peaks: lane peaks of 128 in every lane of u_accum0
+
+# One line of HIGH_COUNT pixels for each lane of partition 0, whose pixels
+# share one bin at one angle of the lane, at threshold HIGH_COUNT. The lines
+# fan out from the vertical to the diagonal, about HIGH_SPACING pixels apart,
+# so that no walk clears another line's pixels. No segment is long enough to
+# be emitted, which leaves the votes in the histogram and keeps the frame
+# short. The accumulator's own mutant check draws its faults in u_accum0.
+HIGH_COUNT = 128
+HIGH_SPACING = 26
+HIGH_SEED = 0x00000128
+
+
+def high_line(angle, x):
+    # start the line where its pixels share one bin at its angle
+    for offset in range(16):
+        pixels = angle_line(angle, x + offset // 4, 192 - HIGH_COUNT // 2 + offset % 4, HIGH_COUNT)
+        if shares(pixels, angle):
+            return pixels
+    return None
+
+
+def high_case():
+    pixels = []
+    for lane in range(LANES):
+        angle = (64 // LANES) * lane + lane % 4
+        line = high_line(angle, 40 + HIGH_SPACING * lane * 16 // LANES)
+        require(line is not None, f"no line of {HIGH_COUNT} pixels in one bin at angle {angle}")
+        pixels += line
+    config = model.Config(threshold=HIGH_COUNT, min_length=1023, max_gap=0, seed=HIGH_SEED)
+    return Case("high_peaks", frame_beats(canvas_from(pixels).words()), [config],
+                [f"One line of {HIGH_COUNT} pixels for each lane of partition 0, whose pixels share "
+                 f"one bin at an angle of the lane, at threshold {HIGH_COUNT}, minimum length 1023 "
+                 f"and maximum gap 0."])
+
+
+def check_high_peaks(case):
+    frame = first_frame(case)
+    reference = frame_alone(case, 0)
+    with peak_tree():
+        require(frame_alone(case, 0) == reference, "the lanes without a fault disagree with the model")
+    lanes = {hit.launch.peak_angle // (64 // LANES) for hit in frame.hits}
+    require(lanes == set(range(LANES)) and len(frame.hits) == LANES,
+            "the lanes of partition 0 do not each decide one hit")
+    for lane in range(LANES):
+        with peak_tree(LaneFault(0, lane, "peak", 7)):
+            require(frame_alone(case, 0) != reference,
+                    f"bit 7 of the peak of partition 0 lane {lane} stuck at 0 leaves the output unchanged")
+    counts = sorted({hit.launch.peak_count for hit in frame.hits})
+    case.notes.append(f"Each lane of partition 0 decides one hit, at counts {counts[0]} to "
+                      f"{counts[-1]}. Bit 7 of any one lane peak stuck at 0 changes the expected "
+                      f"output.")
+    return frame
+
+
+# overflow_carry: EDGELS and OVERFLOW past 16 bits
+
+# Rows 0 to 149 are all edge pixels, 76,800 edgels of which 68,608 overflow
+# the pool, so both counters carry into their upper halves.
+CARRY_ROWS = 150
+
+
+def carry_case():
+    words = [(1 << 64) - 1 if word < CARRY_ROWS * model.BEATS_PER_ROW else 0
+             for word in range(model.FRAME_BEATS)]
+    config = model.Config(threshold=10, min_length=16, max_gap=3, seed=0x0000CA77)
+    return Case("overflow_carry", frame_beats(words), [config],
+                [f"Rows 0 to {CARRY_ROWS - 1} are all edge pixels."])
+
+
+def check_carry(case):
+    frame = first_frame(case)
+    require(frame.edgels > 0xFFFF and frame.overflow > 0xFFFF,
+            f"EDGELS {frame.edgels} and OVERFLOW {frame.overflow} do not both pass 65,535")
+    case.notes.append(f"EDGELS {frame.edgels} and OVERFLOW {frame.overflow} both carry into "
+                      f"their upper halves.")
+    return frame
+
+
 CASES = [
     (workload_case, check_workload),
     (r1_case, check_r1),
@@ -1121,7 +1610,12 @@ CASES = [
     (small_case, check_small),
     (sensitive_case, check_sensitive),
     (walker_case, check_walker),
+    (ties_case, check_ties),
     (peak_case, check_peak_ties),
+    (lane_case, check_lane_ties),
+    (dense_case, check_dense),
+    (high_case, check_high_peaks),
+    (carry_case, check_carry),
 ]
 
 
@@ -1184,6 +1678,24 @@ def search_walker():
     return None
 
 
+def search_ties():
+    for seed in range(1, 50):
+        if ties_condition(ties_case(seed)):
+            return f"TIE_SEED = {seed:#010x}"
+    return None
+
+
+def search_lane_ties():
+    for seed in range(1, 50):
+        try:
+            case = lane_case(seed)
+        except AssertionError:
+            continue
+        if not lane_misses(case):
+            return f"LANE_SEED = {seed:#010x}"
+    return None
+
+
 def search_peak_ties():
     for seed in range(1, 50):
         try:
@@ -1204,6 +1716,8 @@ SEARCHES = {
     "sensitive": search_sensitive,
     "walker_paths": search_walker,
     "peak_ties": search_peak_ties,
+    "walker_ties": search_ties,
+    "lane_ties": search_lane_ties,
 }
 
 

@@ -69,6 +69,9 @@ class Mutation:
     saturate_high: bool = True
     saturate_low: bool = True
     return_step: bool = True
+    # Round a tie toward the start on the plus side of the clear pass as well,
+    # as a walker does whose step count stays negative after the minus end.
+    inward_ties: bool = False
 
 
 NO_MUTATION = Mutation()
@@ -230,7 +233,7 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
-def walk(pixel_map, x, y, angle, max_gap, min_length):
+def walk(pixel_map, x, y, angle, max_gap, min_length, mutation=NO_MUTATION):
     cos_term, sin_term = ANGLE_TABLE[angle]
 
     # choose major and minor axes of the direction (-S, C)
@@ -248,8 +251,8 @@ def walk(pixel_map, x, y, angle, max_gap, min_length):
         major_limit, minor_limit = HEIGHT, WIDTH
     slope_sign = -sign(cos_term) * sign(sin_term)
 
-    def minor_at(k):
-        offset = (2 * abs(k) * minor_span + major_span) // (2 * major_span)
+    def minor_at(k, inward=False):
+        offset = (2 * abs(k) * minor_span + major_span - int(inward)) // (2 * major_span)
         return minor0 + slope_sign * sign(k) * offset
 
     def to_xy(major, minor):
@@ -285,11 +288,12 @@ def walk(pixel_map, x, y, angle, max_gap, min_length):
     k_low = ends[-1]
     k_high = ends[1]
     length = k_high - k_low + 1
+    inward = mutation.inward_ties and k_low < 0
 
     segment = None
     if length >= min_length:
         x0, y0 = to_xy(major0 + k_low, minor_at(k_low))
-        x1, y1 = to_xy(major0 + k_high, minor_at(k_high))
+        x1, y1 = to_xy(major0 + k_high, minor_at(k_high, inward and k_high > 0))
         segment = Segment(x0, y0, x1, y1, angle, length)
 
     # clear the corridor in a second pass
@@ -297,7 +301,7 @@ def walk(pixel_map, x, y, angle, max_gap, min_length):
     unvotes = []
     for k in range(k_low, k_high + 1):
         major = major0 + k
-        minor = minor_at(k)
+        minor = minor_at(k, inward and k > 0)
         for d in (-1, 0, 1):
             value = state_at(major, minor + d)
             if value == EMPTY:
@@ -511,8 +515,8 @@ def run_vote_phase(load, config, timing=None, mutation=NO_MUTATION):
             # are estimates and only move the un-vote edges, never their order.
             if (hit_phase == "drain" and edge > hit.decision_edge
                     and not pops_in_progress and not ready_votes):
-                result = walk(pixel_map, hit.launch.x, hit.launch.y,
-                              hit.launch.peak_angle, config.max_gap, config.min_length)
+                result = walk(pixel_map, hit.launch.x, hit.launch.y, hit.launch.peak_angle,
+                              config.max_gap, config.min_length, mutation)
                 hit.walk_result = result
                 hit.walk_edge = edge
                 passes = result.first_pass_steps + result.length

@@ -262,6 +262,31 @@ def test_walk_gap_and_slope():
     equal((result.k_low, result.k_high, result.first_pass_steps), (0, 0, 0), "corner walk")
 
 
+def tie_band(first, last):
+    # a band five pixels across along the walk's line at angle 25 from (300, 100)
+    cos_term, sin_term = model.ANGLE_TABLE[25]
+    pixel_map = model.PixelMap()
+    for k in range(first, last + 1):
+        x = 300 - model.sign(k) * ((2 * abs(k) * sin_term + cos_term) // (2 * cos_term))
+        for offset in range(-2, 3):
+            pixel_map.set(x + offset, 100 + k, model.PENDING)
+    return pixel_map, 300 - (2 * 71 * sin_term + cos_term) // (2 * cos_term)
+
+
+def test_inward_ties():
+    # At angle 25 step 71 is a tie. Rounded toward the start, the clear pass
+    # moves that step's corridor by one pixel, and only after a minus end.
+    for first, moved in ((-20, True), (0, False)):
+        cleared = []
+        for mutation in (model.NO_MUTATION, model.Mutation(inward_ties=True)):
+            pixel_map, tie_x = tie_band(first, 100)
+            result = model.walk(pixel_map, 300, 100, 25, 0, 1, mutation)
+            equal((result.k_low, result.k_high), (first, 100), "band walk span")
+            cleared.append(set(result.cleared))
+        expected = {(tie_x - 1, 171), (tie_x + 2, 171)} if moved else set()
+        equal(cleared[0] ^ cleared[1], expected, f"corridor moved by the tie from k = {first}")
+
+
 # loader and malformed frames
 
 def beats_of(words, last=None, tlast=True):
@@ -360,6 +385,7 @@ TESTS = [
     test_next_edgel_on_line,
     test_corridor_walk,
     test_walk_gap_and_slope,
+    test_inward_ties,
     test_loader_frames,
     test_pool_overflow,
     test_saturation,

@@ -1619,7 +1619,7 @@ module keady_ppht_tb;
     expect_register(ADDR_SEED, SEED_RESET, "SEED reset value");
     expect_register(ADDR_FRAMES, 32'd0, "FRAMES after reset");
     expect_register(ADDR_DROPPED, 32'd0, "DROPPED after reset");
-
+    check_register_bits();
     threshold = 32'(random_range(STREAM_MAIN, 1, 255));
     write_register(ADDR_THRESHOLD, threshold);
     write_register(ADDR_MIN_LENGTH, 32'(random_range(STREAM_MAIN, 0, 1023)));
@@ -1697,6 +1697,23 @@ module keady_ppht_tb;
     $display("FIGURE cycles %0d", cycles_counted);
   endtask
 
+  // Set and clear every bit of the RW registers. This stands apart from check_register_map, so that the lines up to
+  // run_register_resets stay where eco/1_reset_crossing/tb.patch expects them.
+  task automatic check_register_bits();
+    logic [31:0] patterns [0:3];
+    patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hAAAAAAAA, 32'h55555555};
+    foreach (patterns[k]) begin
+      write_register(ADDR_SEED, patterns[k]);
+      write_register(ADDR_THRESHOLD, patterns[k]);
+      write_register(ADDR_MIN_LENGTH, patterns[k]);
+      write_register(ADDR_MAX_GAP, patterns[k]);
+      expect_register(ADDR_SEED, patterns[k], "SEED read-back");
+      expect_register(ADDR_THRESHOLD, patterns[k] & 32'h000000FF, "THRESHOLD read-back");
+      expect_register(ADDR_MIN_LENGTH, patterns[k] & 32'h000003FF, "MIN_LENGTH read-back");
+      expect_register(ADDR_MAX_GAP, patterns[k] & 32'h000000FF, "MAX_GAP read-back");
+    end
+  endtask
+
   initial begin : timeout
     #1;
     #(timeout_us * 1000.0);
@@ -1743,7 +1760,7 @@ module keady_ppht_tb;
         print_figures(1'b1);
       end
       "directed": begin
-        string names [0:6];
+        string names [0:7];
         names[0] = "r1_next_on_line";
         names[1] = "r2_ten_edgels";
         names[2] = "r9_corners";
@@ -1751,9 +1768,10 @@ module keady_ppht_tb;
         names[4] = "c3_discarded_hit";
         names[5] = "c4_corridor";
         names[6] = "walker_paths";
+        names[7] = "walker_ties";
         ready_mode = READY_MOSTLY;
         feed_gap_percent = 10;
-        for (int k = 0; k < 7; k++)
+        for (int k = 0; k < 8; k++)
           play_case(names[k], 1'b0, 1'b0);
         print_figures(1'b0);
       end
@@ -1774,10 +1792,24 @@ module keady_ppht_tb;
         chatter_on = 1'b0;
         print_figures(1'b0);
       end
+      "overflow": begin
+        ready_mode = READY_MOSTLY;
+        play_case("overflow", 1'b0, 1'b0);
+        play_case("overflow_carry", 1'b0, 1'b0);
+        print_figures(1'b0);
+      end
+      "saturate": begin
+        ready_mode = READY_MOSTLY;
+        play_case("saturate", 1'b0, 1'b0);
+        play_case("dense_counts", 1'b0, 1'b0);
+        play_case("high_peaks", 1'b0, 1'b0);
+        print_figures(1'b0);
+      end
       "sensitive": begin
         ready_mode = READY_MOSTLY;
         play_case("sensitive", 1'b0, 1'b0);
         play_case("peak_ties", 1'b0, 1'b0);
+        play_case("lane_ties", 1'b0, 1'b0);
         print_figures(1'b0);
       end
       "resets": begin
