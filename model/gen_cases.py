@@ -1595,6 +1595,97 @@ def check_carry(case):
     return frame
 
 
+# walker ports and the partition tree at the top
+
+STALE_SEED = 2
+STALE_SEEDS = range(1, 200)
+
+
+def stale_case(seed):
+    # Frame 2 repeats row 100 of frame 1 with a gap, inside words that frame 1's walk read last.
+    first = Canvas()
+    first.line(0, 100, 127, 100)
+    for x in range(64, 128, 2):
+        first.point(x, 99)
+        first.point(x, 101)
+    second = Canvas()
+    second.line(0, 100, 80, 100)
+    second.line(95, 100, 127, 100)
+    configs = [model.Config(threshold=20, min_length=1, max_gap=3, seed=1),
+               model.Config(threshold=20, min_length=1, max_gap=3, seed=seed)]
+    return Case("stale_window", frame_beats(first.words()) + frame_beats(second.words()), configs,
+                ["Frame 1 walks row 100 from x = 0 to 127 last through the words of rows 99 to 101 "
+                 "at x = 64 to 127. Frame 2 holds the same row with x = 81 to 94 empty, and its first "
+                 "hit lies inside those words, so a walk that took frame 1's copies of them would cross "
+                 "the gap."])
+
+
+def stale_condition(result):
+    first, second = result.frames
+    return (len(first.segments) == 1 and second.hits and 64 <= second.hits[0].launch.x <= 76
+            and second.hits[0].launch.peak_angle == 128 and second.segments
+            and second.segments[0].x1 == 80)
+
+
+def stale_search():
+    for seed in STALE_SEEDS:
+        if stale_condition(run(stale_case(seed))):
+            return seed
+    return None
+
+
+def check_stale(case):
+    result = run(case)
+    require(stale_condition(result), "frame 2's first hit is not at x = 64 to 76 on row 100, or its "
+            "segment does not end at x = 80")
+    return result.frames[1]
+
+
+BOTTOM_ANGLE = 120
+BOTTOM_STEPS = 150
+BOTTOM_TAIL = 20
+
+
+def bottom_case():
+    # A line drawn by the walk's own rule meets row 383, and row 383 goes on beyond it.
+    canvas = canvas_from(angle_line(BOTTOM_ANGLE, 50, 383, BOTTOM_STEPS))
+    canvas.line(50 - BOTTOM_TAIL, 383, 49, 383)
+    config = model.Config(threshold=30, min_length=1, max_gap=3, seed=1)
+    return Case("bottom_row", frame_beats(canvas.words()), [config],
+                [f"A line at angle {BOTTOM_ANGLE} from (50,383) and row 383 from x = {50 - BOTTOM_TAIL}. "
+                 "The walk's line pixel leaves the image below row 383 while the corridor's upper "
+                 "pixel still finds edge pixels on row 383."])
+
+
+def check_bottom(case):
+    frame = first_frame(case)
+    require(len(frame.segments) == 1, "the frame has no single segment")
+    segment = frame.segments[0]
+    require(max(segment.y0, segment.y1) == model.HEIGHT - 1 and min(segment.x0, segment.x1) > 50 - BOTTOM_TAIL,
+            "the segment does not end on row 383 short of the row's start")
+    return frame
+
+
+ODD_ANGLE = 40
+ODD_SPACING = 30
+
+
+def odd_case():
+    # Five pixels on one line at an angle of groups 2 and 3 of partition 0, at an odd threshold
+    pixels = angle_line(ODD_ANGLE, 100, 150, 4 * ODD_SPACING + 1)[::ODD_SPACING]
+    config = model.Config(threshold=5, min_length=1, max_gap=200, seed=1)
+    return Case("odd_threshold", frame_beats(canvas_from(pixels).words()), [config],
+                [f"Five pixels {ODD_SPACING} steps apart on a line at angle {ODD_ANGLE}, at threshold 5, "
+                 "so that the hit is decided on an odd count in the partition's upper groups."])
+
+
+def check_odd(case):
+    frame = first_frame(case)
+    require(len(frame.hits) == 1 and frame.hits[0].launch.peak_count == 5
+            and frame.hits[0].launch.peak_angle == ODD_ANGLE, "the hit is not decided at count 5 and angle 40")
+    return frame
+
+
 CASES = [
     (workload_case, check_workload),
     (r1_case, check_r1),
@@ -1616,6 +1707,9 @@ CASES = [
     (dense_case, check_dense),
     (high_case, check_high_peaks),
     (carry_case, check_carry),
+    (lambda: stale_case(STALE_SEED), check_stale),
+    (bottom_case, check_bottom),
+    (odd_case, check_odd),
 ]
 
 
@@ -1718,6 +1812,7 @@ SEARCHES = {
     "peak_ties": search_peak_ties,
     "walker_ties": search_ties,
     "lane_ties": search_lane_ties,
+    "stale_window": stale_search,
 }
 
 

@@ -1760,7 +1760,7 @@ module keady_ppht_tb;
         print_figures(1'b1);
       end
       "directed": begin
-        string names [0:7];
+        string names [0:10];
         names[0] = "r1_next_on_line";
         names[1] = "r2_ten_edgels";
         names[2] = "r9_corners";
@@ -1769,9 +1769,12 @@ module keady_ppht_tb;
         names[5] = "c4_corridor";
         names[6] = "walker_paths";
         names[7] = "walker_ties";
+        names[8] = "stale_window";
+        names[9] = "bottom_row";
+        names[10] = "odd_threshold";
         ready_mode = READY_MOSTLY;
         feed_gap_percent = 10;
-        for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 11; k++)
           play_case(names[k], 1'b0, 1'b0);
         print_figures(1'b0);
       end
