@@ -47,8 +47,8 @@ layout-checks: final-all
 	signoff run signoff/ppht_walker.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_ppht_walker
 	signoff run signoff/keady_ppht.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_keady_ppht
 
-# Sign off every level, the partitions first, then run every check across the levels, each whether or not
-# an earlier one failed, and list the verdicts
+# Sign off every level, the partitions first, then run every check across the levels, then build, sign off
+# and check release 1.1's ECO, each step whether or not an earlier one failed, and list the verdicts
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the level runs.
 signoff: final-all
 	@BUILD=$(BUILD) MAKE='$(MAKE)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' bash scripts/signoff_all.sh
