@@ -60,8 +60,8 @@ signoff-levels:
 
 # Write the hand-off views of every level under build/views
 .PHONY: views check-views
-views: $(VIEWS_FILES)
-	@echo "views: written to $(VIEWS)"
+views: $(VIEWS_FILES) views-eco1
+	@echo "views: written to $(VIEWS), and release 1.1's top to $(VIEWS_ECO1)"
 
 # Read the top's views back and hold them to its ports, pin order and port budgets
 check-views: $(VIEWS_CHECK_INPUTS)
