@@ -110,3 +110,12 @@ eco1-check: $(ECO1_DIR)/6_final.v $(ECO1_DIR)/1_synth.v
 	    $(addprefix --lef ,$(ECO1_LEFS)) $(addprefix --skip ,$(ECO1_SKIP)) --work $(ECO1_DIR)/check_netlist
 	@$(SCAN_SHIFT_RUN) python3 scripts/scan_shift/scan_shift.py --build $(BUILD) --stage 6_final \
 	    --netlist keady_ppht=$(ECO1_DIR)/6_final.v --work $(ECO1_DIR)/scan_shift keady_ppht
+
+# picture of the changed cells for the run record
+runs/img/$(ECO1)_cells.png: $(ECO1_DIR)/6_final.def flow/keady_ppht_eco1/picture.tcl
+	@BUILD=$(BUILD) IMAGE=$@ $(PICTURE) flow/keady_ppht_eco1/picture.tcl > $(ECO1_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/picture.log; exit 1; }
+	@grep -h "^picture:" $(ECO1_DIR)/picture.log
+
+.PHONY: picture-eco1
+picture-eco1: runs/img/$(ECO1)_cells.png
