@@ -15,6 +15,22 @@ keady_ppht,setup_slack_ns,0.02629
 keady_ppht,synth_cells,9025
 keady_ppht,timed_endpoints,9934
 keady_ppht,wire_length_um,95026.5
+keady_ppht_eco1,bench_cycles,39549
+keady_ppht_eco1,bench_decision_latency,21
+keady_ppht_eco1,bench_update_cycles,8
+keady_ppht_eco1,cell_area_um2,1579.93
+keady_ppht_eco1,core_area_um2,154529
+keady_ppht_eco1,die_area_um2,154679
+keady_ppht_eco1,excepted_endpoints,540
+keady_ppht_eco1,exceptions,32
+keady_ppht_eco1,hold_slack_ns,0.009454
+keady_ppht_eco1,max_delays_ns,0.714
+keady_ppht_eco1,period_ns,0.714
+keady_ppht_eco1,power_mw,470.923
+keady_ppht_eco1,setup_slack_ns,0.027846
+keady_ppht_eco1,synth_cells,9151
+keady_ppht_eco1,timed_endpoints,9931
+keady_ppht_eco1,wire_length_um,95056.1
 ppht_accum,bench_cycles,39549
 ppht_accum,bench_decision_latency,21
 ppht_accum,bench_update_cycles,8
