@@ -358,6 +358,18 @@ together with yours, read the netlists with the SPEF of the corner and the SDC o
 mode, which keeps the SRAM derates, as the flat timing across the levels does. You need
 the partitions' views only to rebuild or change the top.
 
+Release 1.1 changes only the top, so ``make views-eco1`` writes the top's views from the
+ECO's database into ``build/views_eco1/keady_ppht/``, and the partitions' views of
+release 1.0 still apply. Its SDC files stand alone: there is one for each mode and
+corner (``keady_ppht_ss.func.sdc`` and so on), and each gives the early and late clock
+arrivals at the reference registers as numbers, taken from the ECO's layout, so you need
+no sign-off installation to read them. The numbers are derived as the views' README
+(``scripts/views/README.rst``) describes. The output budgets read this way are 26 to
+43 ps stricter than sign-off's own constraints, because a plain number cannot share the
+clock path that the timer removes against a reference register. ``make check-views-eco1``
+holds these views to the ports, pin order and port budgets, and fails an SDC that calls
+a helper.
+
 Scan
 ----
 
@@ -448,33 +460,40 @@ your DRC and LVS.
 Status
 ------
 
-Release 1.0 is commit ``f5d4ef9``. Only ``SIGNOFF PASS`` from a whole sign-off run counts.
-A clean ``make signoff`` (empty build folder) gives it at every level, and the checks
-across the levels pass; ``signoff run --release`` then gave it at every level in the same
-checkout (run record *Release 1.0 sign-off*, sections *Release run* and *Runs with --release*).
-The RTL is frozen at commit ``2cc0304``.
+Release 1.1 is commit ``e1affa3``, release 1.0 with one functional ECO of the register port's
+reset crossing on its routed top. Release 1.0 is commit ``f5d4ef9``. Only ``SIGNOFF PASS``
+from a whole sign-off run counts. A clean ``make signoff`` (empty build folder) at ``e1affa3``
+gives it at every level of release 1.0 and at the ECO, and the checks across the levels pass
+on both (run record *Release 1.1 sign-off*). ``signoff run
+--release`` then gave it for the ECO in the same checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Verdict
      - Run
    * - ``ppht_accum``
-     - ``SIGNOFF PASS``, 30 checks passed
-     - release 1.0, clean ``make signoff`` and ``--release``
+     - 1.0 and 1.1
+     - ``SIGNOFF PASS``, 29 checks passed
+     - clean ``make signoff`` at ``e1affa3``
    * - ``ppht_walker``
-     - ``SIGNOFF PASS``, 30 checks passed
-     - release 1.0, clean ``make signoff`` and ``--release``
+     - 1.0 and 1.1
+     - ``SIGNOFF PASS``, 29 checks passed
+     - clean ``make signoff`` at ``e1affa3``
    * - ``keady_ppht``
-     - ``SIGNOFF PASS``, 31 checks passed
-     - release 1.0, clean ``make signoff`` and ``--release``
+     - 1.0
+     - ``SIGNOFF PASS``, 30 checks passed
+     - clean ``make signoff`` at ``e1affa3``, and ``--release`` at ``f5d4ef9``
+   * - ``keady_ppht_eco1``
+     - 1.1
+     - ``SIGNOFF PASS``, 30 checks passed
+     - clean ``make signoff`` at ``e1affa3``
 
-``signoff/pending`` was empty for the release runs, and now lists the open items under keys of
-the project's own. Still open are the estimates above, which rest on the SRAMs'
+Use release 1.1's top views (``build/views_eco1/keady_ppht/``) with release 1.0's partition
+views. Release 1.1 needs no minimum length of ``rst_n`` beyond one ``clk`` period; release 1.0
+needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
 typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
 (314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit
-has no LVS deck. Another draw of sign-off's mutant check, run after the release, fails at
-the top with 22 of 30 mutants caught (run record *Mutants of the top-level testbench*,
-section Second draw). The register port needs ``rst_n`` low for at least 16 ns (section
-Resets above). The hand-off views are written by ``make views`` from the release's layouts.
+has no LVS deck.

@@ -18,38 +18,62 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Release 1.0 is commit `f5d4ef9`. A clean `make signoff` (empty `build/`, 8 layout threads) gives
-SIGNOFF PASS at all three levels, and all 15 of its steps pass (106 minutes in all). In the same
-checkout, `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at each level, with the
-release-only faults planted. Both are recorded in [runs/release_1.0.rst](runs/release_1.0.rst),
-and the sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
-[signoff/pending](signoff/pending) was empty for the release runs. It now lists the open items
-below under keys of the project's own (`release:`), which no sign-off check matches. The RTL is
-frozen at commit `2cc0304` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); no RTL changed since.
-Every figure below comes from the clean `make signoff` at `f5d4ef9` unless its row names another;
-the release runs gave the same figures. The commits after `f5d4ef9` change only documents, run
-records, pictures, the unit testbenches and `signoff/pending`; the RTL, the flow, the constraints, the top-level testbench and the sign-off
-configurations are those of the release.
+Release 1.1 is commit `e1affa3`. It is release 1.0 with one functional ECO of the register port's
+reset crossing, made as on a hardened design: the patches in [eco/1_reset_crossing](eco/1_reset_crossing)
+are applied to a copy of the RTL, constraints and testbench, and a scripted stage brings release
+1.0's routed top to the patched synthesis ([runs/release_1.1.rst](runs/release_1.1.rst)). The
+partitions are release 1.0's. No file of release 1.0's RTL, constraints or flow changed, so `make`
+still rebuilds release 1.0 (commit `f5d4ef9`, [runs/release_1.0.rst](runs/release_1.0.rst)), and the
+same clean `make signoff` then builds and signs off the ECO.
 
-| Level | Verdict | Checks | Run time |
-|---|---|---|---|
-| `ppht_accum` | SIGNOFF PASS, and with `--release` | 30 passed, `record` held to runs/signoff.csv | 26 min (`--release`: 9 min) |
-| `ppht_walker` | SIGNOFF PASS, and with `--release` | 30 passed, `record` held to runs/signoff.csv | 18 min (`--release`: 8 min) |
-| `keady_ppht` | SIGNOFF PASS, and with `--release` | 31 passed, `levels` on both partitions' runs, 10 faults with `--release` | 52 min (`--release`: 20 min) |
+A clean checkout of `e1affa3` with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--record` (8
+layout threads): SIGNOFF PASS at all four levels, and all 25 of its steps passed in 109 min 45 s
+after an 8-minute build. The record of the three levels of release 1.0 in
+[runs/signoff.csv](runs/signoff.csv) did not change, and the ECO's figures were added from that run.
+In the same checkout, `signoff run signoff/keady_ppht_eco1.toml --release` then gave SIGNOFF PASS
+(31 checks, 12 min). Every figure below comes from the clean `make signoff` at `e1affa3` unless its
+row names another; its release 1.0 levels gave the same figures as release 1.0's own runs at
+`f5d4ef9`. The commits after `e1affa3` change only documents, run records (the ECO's rows of
+`runs/signoff.csv` among them), a picture and its script, and the `views` and CI targets (`make
+views` also writes release 1.1's views, which `make signoff` already wrote, and CI installs
+`patch`).
 
-Closed in this release:
+| Level | Release | Verdict | Checks | Run time |
+|---|---|---|---|---|
+| `ppht_accum` | 1.0 and 1.1 | SIGNOFF PASS | 29 passed, mutants 30 of 30 and 20 of 20 | 18 min |
+| `ppht_walker` | 1.0 and 1.1 | SIGNOFF PASS | 29 passed, mutants 26 of 30 and 18 of 20 | 13 min |
+| `keady_ppht` | 1.0 | SIGNOFF PASS | 30 passed, `levels` on both partitions' runs, mutants 27 of 30 and 18 of 20 | 33 min |
+| `keady_ppht_eco1` | 1.1 | SIGNOFF PASS | 30 passed, `frozen` against release 1.0's top, `levels`, mutants 27 of 30 and 18 of 20 | 32 min |
 
-- The top's DRC marker (V0.M1.AUX.3): the router was allowed on M1 and crossed a cell's pin over
-  its V0. Routing now starts at M2 at every level ([runs/closure.rst](runs/closure.rst)).
-- The top's static drop at the partitions: the M7 straps now stand on the partitions' centre
-  lines, and the top's `ir` check reads 0.94 % where it read 3.97 %.
-- The top's GDS and abstract no longer reach 9 nm past the outline.
-- Mutant survivors: the accumulator's peak-select survivor is caught by the new case `peak_ties`,
-  and its last survivor is equivalent. The walker's hold register is reached by its unit testbench
-  ([runs/mutants.rst](runs/mutants.rst)).
-- Hand-off views, their check, the integration notes and the bus plan.
-- The release record: `signoff run --release` at every level, with the two flat-timing faults
-  planted at the top.
+What changed from release 1.0, and why:
+
+- The register port's `reg_clk` half took the `clk` domain's reset through a two-stage synchronizer
+  without a reset of its own, so an `rst_n` pulse shorter than about two `reg_clk` periods could
+  leave a captured request to be performed after the reset; release 1.0 asks the chip to hold
+  `rst_n` low for 16 ns. In release 1.1 that half's handshake reset is a `ppht_reset_sync` that the
+  `clk` domain's reset clears at once and that is released through two `reg_clk` edges, with the
+  scan-mode hold of the other reset synchronizers, and the request level that crosses into `clk` is
+  ANDed with it. The AND came from the review of the change, whose seven findings are in
+  [doc/design_review.rst](doc/design_review.rst) (T1 to T7) with their fixes in the specification.
+  The ECO adds 6 cells and removes 3 at the top, moves none and reroutes 17 nets. The failing case,
+  `rst_n` pulses from one `clk` period to 16 ns across a captured write, fails on release 1.0's RTL
+  and netlists and passes on release 1.1's.
+- The top-level testbench compares every word of the 64 accumulator SRAMs with the reference model
+  after each broadcast's writes, at each hit's resume edge and at each frame's end, and the pixel map
+  at each frame's end, on the RTL and on the final netlists. The SRAM models report their writes to a
+  package, since sign-off does not let the bench name paths inside the design. Eight new cases play
+  inside the existing runs. Sign-off's mutant check passes at every level with its own draw and with
+  `--seed 1` and `--seed 2`, and every survivor has a better test or a written outcome
+  ([runs/mutants.rst](runs/mutants.rst), sections Histogram scoreboard and Draws with the new cases).
+  The twelve runs take 19.5 s in Verilator, against 10.8 s with release 1.0's testbench on the
+  same machine, and sign-off's bench, coverage and gate-level checks at the top took 131 s, 124 s
+  and 178 s alone (`--only`, `-j 4`). Release 1.0's layouts and layout figures are unchanged.
+
+Closed since release 1.0:
+
+- The top's second mutant draw (`--seed 1`), which caught 22 of 30, now catches 26 of 30.
+- The register port's reset crossing, in release 1.1 ([doc/interface.rst](doc/interface.rst),
+  section Resets, says which release behaves which way).
 
 Open:
 
@@ -57,22 +81,19 @@ Open:
   power and their drop are estimates, and DRC and LVS take them at their LEF pins.
 - The broadcast, the peak returns and the scan chains run partly on M3 inside the accumulators,
   off their planned M5, with slack to spare ([runs/bus_plan.rst](runs/bus_plan.rst)).
-- The walker's mutant check stays at 26 of 30 (87 %). Its hold-register mutants are caught only by
-  the walker's unit testbench, which sign-off does not run; sign-off's extra benches must share the
-  top of its testbench and do not count at a release.
+- The walker's hold register and the meeting of loader and walker leave survivors in every mutant
+  draw of the walker. The specification says that the top never uses them, so no stimulus that it
+  allows at the top reaches them, and only the walker's unit testbench drives them. One real walker
+  fault (the right border, `--seed 1` mutant 11) has no top-level frame yet.
 - DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
-  metal and vias to the cells' pins, since ASAP7 has no LVS deck. Two and three other draws at the
-  top and the partitions passed after the release ([runs/release_1.0.rst](runs/release_1.0.rst)).
-- Another draw of mutants (`--seed 1`), run after the release, fails at the top: 22 of 30 (73 %)
-  against the specification's 85 %. The partitions' draws pass. Of the 22 survivors of the three
-  draws, 15 fail a unit testbench (5 of them only a section added after the release), 6 are
-  equivalent in function and 1 is not caught. The top-level testbench sees the accumulators only
-  through segments and counters, so it misses bin errors of a few parts in 4,096 of a bin
-  ([runs/mutants.rst](runs/mutants.rst), section Second draw).
-- Found by that review: the register port's `reg_clk` half can miss an `rst_n` pulse shorter than
-  about two `reg_clk` periods, and a request that it had captured is then performed after the
-  reset. The Keady-PPHT interface (section Resets) now asks for `rst_n` low for at least 16 ns.
-  The design is unchanged.
+  metal and vias to the cells' pins, since ASAP7 has no LVS deck.
+- Findings T3 to T7 of the review changed only the specification. The 10-cycle wait after
+  `reg_rst_n` (T3) is not measured by the testbench, and no test applies a reset during scan shift
+  (T5). A reset asserted within 714 ps before the edge that captures a request leaves its outcome
+  unspecified (T4).
+- The ECO's configuration plants no fault of its own, so sign-off's `faults` check is not
+  applicable to it. The project's checks that it runs on the ECO were each seen to fail on a damaged
+  input when they were written.
 
 ## Targets
 
@@ -83,7 +104,10 @@ Open:
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
-| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make measure` |
+| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make eco1-source`, `make eco1-layout` | applies the patches of release 1.1 to a copy under `build/keady_ppht_eco1/`, and builds the ECO on release 1.0's routed top (see [runs/release_1.1.rst](runs/release_1.1.rst)) |
+| `make eco1-bench` | runs release 1.1's testbench on its RTL through `signoff run --only design,bench` |
+| `make eco1-check`, `four-state-eco1`, `equiv-keady_ppht_eco1`, `flat-timing-eco1`, `clock-report-eco1`, `ir-sum-eco1`, `views-eco1`, `check-views-eco1` | the checks across the levels and the views on release 1.1's ECO |
+| `make measure` |
 | Plain channels | at most 12 um | 2.0 um in both partitions | `make measure` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
 | SLVT share | at most 35 % of cells | 18.7 % accumulator, 9.1 % walker, 5.8 % top's own cells, 17.2 % of the design as instantiated | `make measure` |
@@ -93,6 +117,11 @@ Open:
 | Clock skew across the levels | not given | at most 48.0 ps at the return stations against a budget of 100 ps, 21.3 ps between the top and `u_accum0` | `make clock-report` |
 | Power | not given | 470.9 mW on the testbench's workload at TT | sign-off `power` of the top |
 | Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,131 + 11,407 + 10,540 placed cells (158,471 as instantiated) | sign-off runs |
+
+Release 1.1's top (`keady_ppht_eco1`, same run) gives setup slack +27.8 ps at SS and hold slack
++9.5 ps at FF, flat timing +27.2 ps and +9.3 ps, 10,543 placed cells, 470.9 mW and 0.94 % static
+drop, and the same clock skews and IR sums as release 1.0 ([runs/release_1.1.rst](runs/release_1.1.rst)).
+Every other target above holds for both releases.
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
