@@ -41,6 +41,7 @@ keady_ppht, clean build   final        +20.3    0.0       +12.3     0        0  
 ppht_accum, release        final        +13.0    0.0       +3.2      1        0     16,300      65.0   34,131   :doc:`release_1.0`
 ppht_walker, release       final        +27.1    0.0       +7.1      3        0     18,738      63.0   11,407   :doc:`release_1.0`
 keady_ppht, release        final        +29.1    0.0       +10.3     1        0     142,174     92.0   10,540   :doc:`release_1.0`
+keady_ppht_eco1, release   ECO          +29.1    0.0       +10.3     --       0     142,174     92.0   10,543   :doc:`release_1.1`
 ========================  ===========  =======  ========  ========  =======  ====  ==========  =====  =======  ===============================
 
 The cell counts are placed standard cells, taps excluded. A dash marks a figure that was not kept for
@@ -51,4 +52,5 @@ builds, which accounts for the change in its cell count as well as part of the c
 The routed runs' cell counts include the clock tree, the hold buffers and the port buffers, but not the
 taps and fillers. The top's utilization is that of every cell, macro and partition over the whole die.
 The clean builds were made with ``make final-all`` from the committed files, and sign-off's figures for
-them are in :doc:`first_route`.
+them are in :doc:`first_route`. The ECO row is release 1.1's functional ECO on release 1.0's routed
+top (``make eco1-layout``), whose incremental global route reports no overflow figure of its own.
