@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels measure measure-faults clean
-all: final-all eco1-layout
+all: final-all
 
 include tools/tools.mk
 include tools/sim.mk
@@ -14,7 +14,6 @@ include tools/equiv.mk
 include tools/hier.mk
 include model/model.mk
 include flow/views.mk
-include eco/eco.mk
 
 # Run the unit testbenches
 unit:
@@ -39,7 +38,7 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults eco1-bench
+ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks
 layout-checks: final-all
@@ -47,8 +46,8 @@ layout-checks: final-all
 	signoff run signoff/ppht_walker.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_ppht_walker
 	signoff run signoff/keady_ppht.toml --only macros,grid,routing,slack -j 4 --out $(BUILD)/signoff/layout_keady_ppht
 
-# Sign off every level, the partitions first, then run every check across the levels, then build, sign off
-# and check release 1.1's ECO, each step whether or not an earlier one failed, and list the verdicts
+# Sign off every level, the partitions first, then run every check across the levels, each step whether
+# or not an earlier one failed, and list the verdicts
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the level runs.
 signoff: final-all
 	@BUILD=$(BUILD) MAKE='$(MAKE)' SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' bash scripts/signoff_all.sh
@@ -60,8 +59,8 @@ signoff-levels:
 
 # Write the hand-off views of every level under build/views
 .PHONY: views check-views
-views: $(VIEWS_FILES) views-eco1
-	@echo "views: written to $(VIEWS), and release 1.1's top to $(VIEWS_ECO1)"
+views: $(VIEWS_FILES)
+	@echo "views: written to $(VIEWS)"
 
 # Read the top's views back and hold them to its ports, pin order and port budgets
 check-views: $(VIEWS_CHECK_INPUTS)

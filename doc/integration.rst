@@ -358,7 +358,7 @@ together with yours, read the netlists with the SPEF of the corner and the SDC o
 mode, which keeps the SRAM derates, as the flat timing across the levels does. You need
 the partitions' views only to rebuild or change the top.
 
-Release 1.1 changes only the top, so ``make views-eco1`` writes the top's views from the
+Release 1.1 (commit ``e1affa3``) changes only the top, so there ``make views-eco1`` writes the top's views from the
 ECO's database into ``build/views_eco1/keady_ppht/``, and the partitions' views of
 release 1.0 still apply. Its SDC files stand alone: there is one for each mode and
 corner (``keady_ppht_ss.func.sdc`` and so on), and each gives the early and late clock

@@ -30,15 +30,6 @@ for target in views check-views; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# Release 1.1: the ECO on release 1.0's routed top, its sign-off, which reads the partitions' runs above,
-# and the checks across the levels on its layout. The IR sum reads the ECO's sign-off run.
-steps+=("eco1-layout|$make_command --no-print-directory BUILD=$build eco1-layout")
-steps+=("keady_ppht_eco1|$signoff_command run signoff/keady_ppht_eco1.toml -j 4 $signoff_flags")
-for target in eco1-check four-state-eco1 equiv-keady_ppht_eco1 flat-timing-eco1 clock-report-eco1 ir-sum-eco1 \
-        views-eco1 check-views-eco1; do
-    steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
-done
-
 # The measurement reads the flat timing and the clock report, so it comes last.
 steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
 

@@ -66,7 +66,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# power from the testbench's sustained workload
 [power]
+workload = "test=workload"
 macro_mw.fakeram7_2048x39 = 3.0
 
 [[goal]]

@@ -22,7 +22,9 @@ ir_drop_pct = 1.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# power from the testbench's sustained workload
 [power]
+workload = "test=workload"
 macro_mw.fakeram_256x64 = 1.5
 
 # Outline from 62 % starting utilization: 278.1 x 93 um

@@ -83,6 +83,7 @@ module keady_ppht (
     .reg_clk(reg_clk),
     .reg_reset_n(reg_reset_n),
     .clk_reset_n(clk_reset_n),
+    .test_mode(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

@@ -18,25 +18,26 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Release 1.1 is commit `e1affa3`. It is release 1.0 with one functional ECO of the register port's
-reset crossing, made as on a hardened design: the patches in [eco/1_reset_crossing](eco/1_reset_crossing)
-are applied to a copy of the RTL, constraints and testbench, and a scripted stage brings release
-1.0's routed top to the patched synthesis ([runs/release_1.1.rst](runs/release_1.1.rst)). The
-partitions are release 1.0's. No file of release 1.0's RTL, constraints or flow changed, so `make`
-still rebuilds release 1.0 (commit `f5d4ef9`, [runs/release_1.0.rst](runs/release_1.0.rst)), and the
-same clean `make signoff` then builds and signs off the ECO.
+HEAD is work toward release 1.2, power recovery on the testbench's workload, and is not a release
+until this section names its commit. It starts from release 1.1 taken into the mainline: the three
+patches of [eco/1_reset_crossing](eco/1_reset_crossing) are applied to `rtl/`, `constraints/` and
+`tb/`, and the ECO's own build (its make targets, its flow stage and its sign-off configuration) is
+retired. The patches and [runs/release_1.1.rst](runs/release_1.1.rst) stay as the record. `tb/` and
+`tests/cases/` are the specification's, held fixed while power is recovered, and sign-off's `lock`
+check compares them.
 
-A clean checkout of `e1affa3` with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--record` (8
-layout threads): SIGNOFF PASS at all four levels, and all 25 of its steps passed in 109 min 45 s
-after an 8-minute build. The record of the three levels of release 1.0 in
-[runs/signoff.csv](runs/signoff.csv) did not change, and the ECO's figures were added from that run.
-In the same checkout, `signoff run signoff/keady_ppht_eco1.toml --release` then gave SIGNOFF PASS
-(31 checks, 12 min). Every figure below comes from the clean `make signoff` at `e1affa3` unless its
-row names another; its release 1.0 levels gave the same figures as release 1.0's own runs at
-`f5d4ef9`. The commits after `e1affa3` change only documents, run records (the ECO's rows of
-`runs/signoff.csv` among them), a picture and its script, and the `views` and CI targets (`make
-views` also writes release 1.1's views, which `make signoff` already wrote, and CI installs
-`patch`).
+Releases 1.0 and 1.1 are rebuilt by checking out their commits and running `make signoff`:
+
+- Release 1.0 is commit `f5d4ef9` ([runs/release_1.0.rst](runs/release_1.0.rst)).
+- Release 1.1 is commit `e1affa3` ([runs/release_1.1.rst](runs/release_1.1.rst)): release 1.0 with
+  one functional ECO of the register port's reset crossing, built by the same `make signoff` on
+  release 1.0's routed top.
+
+The figures in this section and under Targets are those of release 1.1, from a clean checkout of
+`e1affa3` with an empty `build/` that ran `make signoff SIGNOFF_FLAGS=--record` (8 layout threads):
+SIGNOFF PASS at all four levels, and all 25 of its steps passed in 109 min 45 s after an 8-minute
+build. In the same checkout, `signoff run signoff/keady_ppht_eco1.toml --release` then gave SIGNOFF
+PASS (31 checks, 12 min).
 
 | Level | Release | Verdict | Checks | Run time |
 |---|---|---|---|---|
@@ -91,9 +92,6 @@ Open:
   `reg_rst_n` (T3) is not measured by the testbench, and no test applies a reset during scan shift
   (T5). A reset asserted within 714 ps before the edge that captures a request leaves its outcome
   unspecified (T4).
-- The ECO's configuration plants no fault of its own, so sign-off's `faults` check is not
-  applicable to it. The project's checks that it runs on the ECO were each seen to fail on a damaged
-  input when they were written.
 
 ## Targets
 
@@ -104,10 +102,7 @@ Open:
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
-| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make eco1-source`, `make eco1-layout` | applies the patches of release 1.1 to a copy under `build/keady_ppht_eco1/`, and builds the ECO on release 1.0's routed top (see [runs/release_1.1.rst](runs/release_1.1.rst)) |
-| `make eco1-bench` | runs release 1.1's testbench on its RTL through `signoff run --only design,bench` |
-| `make eco1-check`, `four-state-eco1`, `equiv-keady_ppht_eco1`, `flat-timing-eco1`, `clock-report-eco1`, `ir-sum-eco1`, `views-eco1`, `check-views-eco1` | the checks across the levels and the views on release 1.1's ECO |
-| `make measure` |
+| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make measure` |
 | Plain channels | at most 12 um | 2.0 um in both partitions | `make measure` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
 | SLVT share | at most 35 % of cells | 18.7 % accumulator, 9.1 % walker, 5.8 % top's own cells, 17.2 % of the design as instantiated | `make measure` |
