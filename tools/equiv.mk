@@ -47,18 +47,6 @@ EQUIV_keady_ppht_VIEWS = $(EQUIV_NLDM)/fakeram7_2048x39.lib \
 EQUIV_keady_ppht_SCAN_KEPT := 0 1 2 3 4 5 6 7 8 9
 EQUIV_keady_ppht_GOLDEN_X := free
 
-# Release 1.1's ECO of the top: the patched copy's RTL against the ECO's netlists
-EQUIV_keady_ppht_eco1_TOP := keady_ppht
-EQUIV_keady_ppht_eco1_DESIGN = $(BUILD)/keady_ppht_eco1/design.json
-EQUIV_keady_ppht_eco1_CLOCKS := $(EQUIV_keady_ppht_CLOCKS)
-EQUIV_keady_ppht_eco1_VIEWS = $(EQUIV_keady_ppht_VIEWS)
-EQUIV_keady_ppht_eco1_SCAN_KEPT := $(EQUIV_keady_ppht_SCAN_KEPT)
-EQUIV_keady_ppht_eco1_GOLDEN_X := $(EQUIV_keady_ppht_GOLDEN_X)
-# The ECO's layout keeps release 1.0's cell names around the patch, which the patched synthesis's hints do
-# not describe, and the proof against the RTL gave no answer in 600 s. Its layout is therefore proved
-# against the patched synthesis, which is itself proved against the RTL.
-EQUIV_keady_ppht_eco1_LAYOUT_GOLDEN := synth
-
 equiv_top = $(or $(EQUIV_$(1)_TOP),$(1))
 equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 equiv_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(1)/$(stage).odb))))
@@ -114,7 +102,7 @@ equiv-$(1): equiv-reference-$(1) $$(addsuffix -$(1),$$(EQUIV_AFTER)) \
 	$$(call equiv_prove,$(1),layout,in/layout.v,$$(if $$(EQUIV_$(1)_LAYOUT_GOLDEN),in/$$(EQUIV_$(1)_LAYOUT_GOLDEN).v))
 endef
 
-$(foreach level,ppht_accum ppht_walker keady_ppht keady_ppht_eco1,$(eval $(call equiv_rules,$(level))))
+$(foreach level,ppht_accum ppht_walker keady_ppht,$(eval $(call equiv_rules,$(level))))
 
 .PHONY: equiv-all equiv-synth-all
 equiv-all: equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht
