@@ -145,7 +145,8 @@ a pulse during a read.
      - A reset during scan shift has no effect, which the Resets section did not say
      - minor
      - The resets act only with ``scan_en`` at 0, and are applied after shifting
-     - not tested: the scan shift check shifts with both resets inactive
+     - ``make scan-shift``, reset during shift: both resets low for 8 shift cycles, every
+       chain bit kept
    * - T6
      - "A reset pulse of any length" had no lower bound
      - minor

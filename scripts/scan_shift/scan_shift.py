@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import random
 import re
 import subprocess
 import sys
@@ -24,6 +25,7 @@ MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_2048x39"]
 LEVELS = ["ppht_accum", "ppht_walker", "keady_ppht"]
 BLOCKS = {"keady_ppht": ["ppht_accum", "ppht_walker"]}
 HELD_HIGH = ["rst_n", "reg_rst_n", "scan_en"]
+RESETS = ["rst_n", "reg_rst_n"]
 SHIFT_CLOCKS = ["clk", "reg_clk"]
 
 # Scan flop output delay in the simulation copy of a netlist, in ns
@@ -416,10 +418,14 @@ def check_models(cells):
         raise CheckError("no cell model for %s" % ", ".join(missing))
 
 
-def write_bench(path, top, chains, cycles):
+def write_bench(path, top, chains, shift_cycles, reset_start, reset_cycles, cycles):
     count = len(chains)
+    resets = [port for port in RESETS if port in top.directions]
     lines = ["// Scan shift bench for %s" % top.name, "`timescale 1ns/1ps", "module scan_shift_tb;", ""]
-    lines += ["  localparam CHAINS = %d;" % count, "  localparam CYCLES = %d;" % cycles, ""]
+    lines += ["  localparam CHAINS = %d;" % count, "  localparam SHIFT_CYCLES = %d;" % shift_cycles,
+              "  localparam RESET_START = %d;" % reset_start,
+              "  localparam RESET_END = %d;" % (reset_start + reset_cycles),
+              "  localparam CYCLES = %d;" % cycles, ""]
     lines += ["  reg clk = 1'b0;", "  always #5 clk = ~clk;", ""]
 
     # ports of the level
@@ -444,7 +450,10 @@ def write_bench(path, top, chains, cycles):
     lines += ["  integer length [0:CHAINS-1];", "  reg invert [0:CHAINS-1];", "  reg [31:0] lfsr [0:CHAINS-1];",
               "  reg history [0:CHAINS*CYCLES-1];", "  integer compared [0:CHAINS-1];",
               "  integer errors [0:CHAINS-1];", "  integer unknown [0:CHAINS-1];",
-              "  integer first_error [0:CHAINS-1];", "  integer cycle;", "  integer chain;", ""]
+              "  integer first_error [0:CHAINS-1];", "  integer reset_compared [0:CHAINS-1];",
+              "  integer reset_errors [0:CHAINS-1];", "  integer held [0:CHAINS-1];",
+              "  integer held_errors [0:CHAINS-1];", "  integer first_reset_error [0:CHAINS-1];",
+              "  integer cycle;", "  integer chain;", ""]
 
     lines += ["  // Take the next pattern bit of a chain",
               "  function next_bit;", "    input integer index;", "    begin",
@@ -452,17 +461,34 @@ def write_bench(path, top, chains, cycles):
               "      lfsr[index] = (lfsr[index] >> 1) ^ (lfsr[index][0] ? 32'h80200003 : 32'h0);",
               "      history[index * CYCLES + cycle] = next_bit;", "    end", "  endfunction", ""]
 
+    # A bit is held across the reset when it was inside the chain at any edge with the resets low.
     lines += ["  // Compare a chain output with the bit shifted in length cycles earlier",
-              "  task compare;", "    input integer index;", "    input value;", "    reg expected;", "    begin",
+              "  task compare;", "    input integer index;", "    input value;", "    reg expected;", "    reg wrong;",
+              "    begin",
               "      if (cycle >= length[index]) begin",
               "        expected = history[index * CYCLES + cycle - length[index]] ^ invert[index];",
-              "        compared[index] = compared[index] + 1;",
-              "        if (value === 1'bx || value === 1'bz)",
-              "          unknown[index] = unknown[index] + 1;",
-              "        if (value !== expected) begin",
-              "          if (errors[index] == 0)",
-              "            first_error[index] = cycle;",
-              "          errors[index] = errors[index] + 1;",
+              "        wrong = value !== expected;",
+              "        if (cycle < SHIFT_CYCLES) begin",
+              "          compared[index] = compared[index] + 1;",
+              "          if (value === 1'bx || value === 1'bz)",
+              "            unknown[index] = unknown[index] + 1;",
+              "          if (wrong) begin",
+              "            if (errors[index] == 0)",
+              "              first_error[index] = cycle;",
+              "            errors[index] = errors[index] + 1;",
+              "          end",
+              "        end else begin",
+              "          reset_compared[index] = reset_compared[index] + 1;",
+              "          if (wrong) begin",
+              "            if (reset_errors[index] == 0)",
+              "              first_reset_error[index] = cycle;",
+              "            reset_errors[index] = reset_errors[index] + 1;",
+              "          end",
+              "          if (cycle >= RESET_START && cycle - length[index] < RESET_END) begin",
+              "            held[index] = held[index] + 1;",
+              "            if (wrong)",
+              "              held_errors[index] = held_errors[index] + 1;",
+              "          end",
               "        end",
               "      end", "    end", "  endtask", ""]
 
@@ -473,11 +499,21 @@ def write_bench(path, top, chains, cycles):
         lines.append("    lfsr[%d] = 32'h%08x;" % (index, (0x1F2E3D4C + 0x9E3779B1 * (index + 1)) & 0xFFFFFFFF or 1))
     lines += ["    for (chain = 0; chain < CHAINS; chain = chain + 1) begin",
               "      compared[chain] = 0;", "      errors[chain] = 0;", "      unknown[chain] = 0;",
-              "      first_error[chain] = -1;", "    end", ""]
+              "      first_error[chain] = -1;", "      reset_compared[chain] = 0;", "      reset_errors[chain] = 0;",
+              "      held[chain] = 0;", "      held_errors[chain] = 0;", "      first_reset_error[chain] = -1;",
+              "    end", ""]
 
     # Drive 2 ns after each rising edge and sample 1 ns before the next, so that a chain of length
     # zero shows the bit being driven and a chain of length n the bit driven n cycles earlier.
     lines += ["    @(posedge clk);", "    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin", "      #2;"]
+
+    # assert and release the resets with the scan inputs, scan_en staying high
+    lines += ["      if (cycle == RESET_START) begin"]
+    lines += ["        %s = 1'b0;" % port for port in resets]
+    lines += ['        $display("scan_shift: %s low at cycle %%0d", cycle);' % " and ".join(resets), "      end",
+              "      if (cycle == RESET_END) begin"]
+    lines += ["        %s = 1'b1;" % port for port in resets]
+    lines += ['        $display("scan_shift: %s high at cycle %%0d", cycle);' % " and ".join(resets), "      end"]
     for index, chain in enumerate(chains):
         lines.append("      %s = next_bit(%d);" % (chain["start"], index))
     lines.append("      #7;")
@@ -489,6 +525,10 @@ def write_bench(path, top, chains, cycles):
     lines += ["    for (chain = 0; chain < CHAINS; chain = chain + 1)",
               '      $display("scan_shift: result %0d compared %0d errors %0d unknown %0d first %0d",',
               "               chain, compared[chain], errors[chain], unknown[chain], first_error[chain]);",
+              "    for (chain = 0; chain < CHAINS; chain = chain + 1)",
+              '      $display("scan_shift: reset result %0d compared %0d errors %0d held %0d wrong %0d first %0d",',
+              "               chain, reset_compared[chain], reset_errors[chain], held[chain], held_errors[chain],",
+              "               first_reset_error[chain]);",
               '    $display("scan_shift: bench done");', "    $finish;", "  end", "endmodule"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -501,6 +541,8 @@ def simulate(work, top_name, file_list):
     environment = dict(os.environ, FILE_LIST=file_list, TOP="scan_shift_tb")
     log_path = os.path.join(work, "simulation.log")
     results = {}
+    reset_results = {}
+    reset_edges = []
     done = False
     with open(log_path, "w") as log:
         process = subprocess.Popen(["bash", "-c", command], cwd=work, env=environment, stdout=subprocess.PIPE,
@@ -510,6 +552,14 @@ def simulate(work, top_name, file_list):
             match = re.match(r"^scan_shift: result (\d+) compared (\d+) errors (\d+) unknown (\d+) first (-?\d+)", line)
             if match:
                 results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+                continue
+            match = re.match(r"^scan_shift: reset result (\d+) compared (\d+) errors (\d+) held (\d+) wrong (\d+) "
+                             r"first (-?\d+)", line)
+            if match:
+                reset_results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            elif re.match(r"^scan_shift: \S.* (low|high) at cycle \d+", line):
+                reset_edges.append(line.strip())
+                print("  " + line.strip(), flush=True)
             elif line.startswith("scan_shift: bench done"):
                 done = True
             elif line.startswith("scan_shift: cycle"):
@@ -520,7 +570,7 @@ def simulate(work, top_name, file_list):
             tail = handle.readlines()[-15:]
         sys.stdout.write("".join("  | " + line for line in tail))
         raise CheckError("the simulation of %s failed (exit %d), see %s" % (top_name, code, log_path))
-    return results
+    return results, reset_results, reset_edges
 
 
 # Whole check of one level
@@ -588,10 +638,20 @@ def check_level(level, arguments):
             cells |= module_cells
             files.append(target)
         check_models(cells)
+        resets = [port for port in RESETS if port in top.directions]
+        if not resets:
+            raise CheckError("%s has no reset port" % level)
         margin = arguments.margin
-        cycles = max(chain["length"] for chain in traced) + margin
+        longest = max(chain["length"] for chain in traced)
+        shift_cycles = longest + margin
+
+        # Start the reset phase with every chain full of known bits, and shift on until every bit that was
+        # inside a chain with the resets low has left it.
+        reset_start = shift_cycles + random.Random(arguments.seed).randint(1, longest + 1)
+        reset_end = reset_start + arguments.reset_cycles
+        cycles = reset_end + longest + margin
         bench = os.path.join(work, "scan_shift_tb.v")
-        write_bench(bench, top, traced, cycles)
+        write_bench(bench, top, traced, shift_cycles, reset_start, arguments.reset_cycles, cycles)
         file_list = os.path.join(work, "files.f")
         with open(file_list, "w") as handle:
             for name in CELL_MODELS:
@@ -600,8 +660,12 @@ def check_level(level, arguments):
                 handle.write("-v %s\n" % path)
             for path in files + [bench]:
                 handle.write(path + "\n")
-        say("%s: shifting %d chains for %d cycles (%d of margin)" % (level, len(traced), cycles, margin))
-        results = simulate(work, level, file_list)
+        say("%s: shifting %d chains for %d cycles (%d of margin), then with %s low for %d cycles from cycle %d "
+            "(seed %d), %d cycles in all" % (level, len(traced), shift_cycles, margin, " and ".join(resets),
+                                             arguments.reset_cycles, reset_start, arguments.seed, cycles))
+        results, reset_results, reset_edges = simulate(work, level, file_list)
+        if len(reset_edges) != 2:
+            failures.append("the bench did not assert and release %s" % " and ".join(resets))
         for index, chain in enumerate(traced):
             result = results.get(index)
             if result is None:
@@ -610,12 +674,28 @@ def check_level(level, arguments):
                 continue
             compared, errors, unknown, first = result
             chain.update(compared=compared, errors=errors, unknown=unknown, first=first)
-            if compared == cycles - chain["length"] and compared >= margin and errors == 0:
+            if compared == shift_cycles - chain["length"] and compared >= margin and errors == 0:
                 chain["status"] = "PASS"
             else:
                 chain["status"] = "FAIL"
                 failures.append("chain %s: %d of %d bits wrong, %d unknown, the first at cycle %d"
                                 % (chain["start"], errors, compared, unknown, first))
+
+            # score the reset phase
+            result = reset_results.get(index)
+            if result is None:
+                chain["reset_status"] = "FAIL"
+                failures.append("chain %s has no result for the reset phase" % chain["start"])
+                continue
+            compared, errors, held, wrong, first = result
+            chain.update(reset_compared=compared, reset_errors=errors, held=held, held_errors=wrong)
+            if (compared == cycles - shift_cycles and held == chain["length"] + arguments.reset_cycles
+                    and errors == 0 and len(reset_edges) == 2):
+                chain["reset_status"] = "PASS"
+            else:
+                chain["reset_status"] = "FAIL"
+                failures.append("chain %s: %d of %d bits wrong in the reset phase, %d of %d held across the reset, "
+                                "the first at cycle %d" % (chain["start"], errors, compared, wrong, held, first))
 
     # report
     say("%s: results" % level)
@@ -628,12 +708,26 @@ def check_level(level, arguments):
             chain.get("errors", "-"), chain["status"]))
     chained = sum(chain["length"] or 0 for chain in chains)
     print("  %d of %d scan flops on the chains, %d flops without scan" % (chained, len(scan_flops), len(other_flops)))
+
+    # report the reset phase
+    say("%s: results with the resets low during shift" % level)
+    print("  %-16s %-18s %7s %11s %9s %7s  %s" % ("scan input", "scan output", "held", "held wrong", "compared",
+                                                  "errors", "result"))
+    for chain in chains:
+        print("  %-16s %-18s %7s %11s %9s %7s  %s" % (
+            chain["start"], chain["finish"], chain.get("held", "-"), chain.get("held_errors", "-"),
+            chain.get("reset_compared", "-"), chain.get("reset_errors", "-"), chain.get("reset_status", "FAIL")))
+
     for failure in failures:
         say("%s: %s" % (level, failure))
+    shift_passed = not unchained and all(chain["status"] == "PASS" for chain in chains)
+    reset_passed = all(chain.get("reset_status") == "PASS" for chain in chains)
+    say("%s: shift with the resets inactive %s" % (level, "PASS" if shift_passed else "FAIL"))
+    say("%s: reset during shift %s" % (level, "PASS" if reset_passed else "FAIL"))
     seconds = time.time() - start_time
-    verdict = "FAIL" if failures else "PASS"
+    verdict = "FAIL" if failures or not shift_passed or not reset_passed else "PASS"
     say("%s: %s in %.0f s" % (level, verdict, seconds))
-    return not failures
+    return verdict == "PASS"
 
 
 def netlist_option(text):
@@ -652,9 +746,15 @@ def main():
     parser.add_argument("--netlist", type=netlist_option, action="append", default=[],
                         help="MODULE=FILE: use this netlist instead of writing one")
     parser.add_argument("--margin", type=int, default=128, help="cycles shifted beyond the longest chain")
-    parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "scan_shift"), help="scratch folder")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the cycle at which the resets assert")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="cycles with the resets low during shift")
+    parser.add_argument("--work", help="scratch folder (build/scan_shift by default)")
     arguments = parser.parse_args()
     arguments.netlist = dict(arguments.netlist)
+    if arguments.reset_cycles < 1:
+        parser.error("--reset-cycles must be at least 1")
+    if arguments.work is None:
+        arguments.work = os.path.join(arguments.build, "scan_shift")
 
     passed = True
     for level in arguments.levels:

@@ -84,16 +84,51 @@ def crossed_feedthrough(text):
         "ends at scan_out[3], not scan_out[2]"
 
 
+# Gate the SE and D pins of one flop with a reset port, as if the flop's synchronous reset came after its scan
+# multiplexer. The flop then clears whenever the reset is low, in shift too, and keeps every chain intact
+# while the reset is high.
+def reset_over_scan(text, reset, clock):
+    found = [flop for flop in flops(text) if clock in flop[1]["CLK"] and flop[1]["D"] and "'" not in flop[1]["D"]]
+    if not found:
+        raise RuntimeError("no flop on %s with a D net" % clock)
+    flop = found[len(found) // 2]
+    wires = []
+    gates = []
+    for pin in ("SE", "D"):
+        match, pins = [item for item in flops(text) if item[0].group(2) == flop[0].group(2)][0]
+        wire = "scan_shift_fault_%s" % pin.lower()
+        net = pins[pin] + " " if pins[pin].startswith("\\") else pins[pin]
+        text = reconnect(text, (match, pins), pin, wire)
+        wires.append(" wire %s;\n" % wire)
+        gates.append(" AND2x2_ASAP7_75t_R scan_shift_fault_%s_gate (.A(%s), .B(%s), .Y(%s));\n"
+                     % (pin.lower(), net, reset, wire))
+    header = re.search(r"^module\s[^;]*;\n", text, flags=re.M)
+    end = text.rindex("endmodule")
+    text = text[:header.end()] + "".join(wires) + text[header.end():end] + "".join(gates) + text[end:]
+    return text, "held across the reset"
+
+
+def walker_reset_over_scan(text):
+    return reset_over_scan(text, "rst_n", "clk")
+
+
+def top_reset_over_scan(text):
+    return reset_over_scan(text, "reg_rst_n", "reg_clk")
+
+
+# The last field is set where the shift with the resets inactive must still pass and only the reset phase fail.
 CASES = [
-    ("ppht_walker", "si_reconnected", si_reconnected),
-    ("ppht_walker", "se_tied_low", se_tied_low),
-    ("ppht_walker", "stuck_flop", stuck_flop),
-    ("keady_ppht", "crossed_feedthrough", crossed_feedthrough),
+    ("ppht_walker", "si_reconnected", si_reconnected, False),
+    ("ppht_walker", "se_tied_low", se_tied_low, False),
+    ("ppht_walker", "stuck_flop", stuck_flop, False),
+    ("keady_ppht", "crossed_feedthrough", crossed_feedthrough, False),
+    ("ppht_walker", "reset_over_scan", walker_reset_over_scan, True),
+    ("keady_ppht", "reg_reset_over_scan", top_reset_over_scan, True),
 ]
 
 
 def main():
-    work = os.path.join(REPOSITORY, "build", "scan_shift", "faults")
+    work = os.path.join(REPOSITORY, os.environ.get("BUILD", "build"), "scan_shift", "faults")
     if os.path.isdir(work):
         shutil.rmtree(work)
 
@@ -112,7 +147,7 @@ def main():
             originals[level] = handle.read()
 
     missed = 0
-    for level, name, damage in CASES:
+    for level, name, damage, shift_passes in CASES:
         damaged, reason = damage(originals[level])
         if damaged == originals[level]:
             raise RuntimeError("%s changed nothing" % name)
@@ -121,6 +156,9 @@ def main():
             handle.write(damaged)
         code, output = run_check(level, os.path.join(work, name), path)
         lines = [line.strip() for line in output.splitlines() if reason in line]
+        if shift_passes and not ("shift with the resets inactive PASS" in output
+                                 and "reset during shift FAIL" in output):
+            lines = []
         if code != 0 and "scan_shift: FAIL" in output and lines:
             say("%s %s: failed as it must (%s)" % (level, name, lines[0]))
         else:
