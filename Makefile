@@ -38,7 +38,8 @@ check: place-all
 	$(MAKE) scan-shift four-state
 
 # Continuous integration
-ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults
+ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults \
+    check-views-sdc-faults compare-pins compare-pins-faults
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks
 layout-checks: final-all
@@ -62,9 +63,15 @@ signoff-levels:
 views: $(VIEWS_FILES)
 	@echo "views: written to $(VIEWS)"
 
-# Read the top's views back and hold them to its ports, pin order and port budgets
-check-views: $(VIEWS_CHECK_INPUTS)
-	@$(VIEWS_CHECK_RUN) python3 scripts/check_views/check_views.py --views $(VIEWS)
+# Read the top's views back and hold them to its ports, pin order and port budgets, and its SDC files
+# to stand alone
+check-views: $(VIEWS_CHECK_INPUTS) $(VIEWS_TOP_SDC)
+	@$(VIEWS_CHECK_RUN) python3 scripts/check_views/check_views.py --views $(VIEWS) $(VIEWS_CHECK_WORDS)
+
+# Hold every level's LEF to the outline, pins and pin order of release 1.1
+.PHONY: compare-pins
+compare-pins: $(PINS_LEFS)
+	@python3 scripts/check_views/compare_pins.py --tables $(PINS_REFERENCE) $(PINS_LEFS)
 
 # Table of the measured figures of the final layouts and the checks across the levels
 measure:

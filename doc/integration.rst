@@ -325,9 +325,12 @@ None of them is committed.
    * - Clock arrival at the reference register, at SS, TT and FF
      - each level
      - the port budgets of the Liberty model
+   * - SDC, one for each mode and corner
+     - the top
+     - timing around and inside the block, with the clock arrivals as numbers
    * - SDC, one for each mode
-     - each level, the partitions with their port budgets
-     - the constraints that each level was signed off with
+     - each partition, with its port budgets
+     - the constraints that each partition was signed off with
 
 Each Liberty file was written in a session with only its corner loaded, which keeps the
 delays of other corners out of it. The constraints that the models were written from
@@ -340,10 +343,7 @@ under two names, as in sign-off. The port budgets count from the clock arrival a
 reference register inside the block, which a Liberty model cannot hold, so each model
 comes with a small table of that register's early and late arrival. The model writer
 leaves out exceptions given with ``-through`` or ``-to``, such as the setup false path to
-``scan_out``, so those arcs are pessimistic. The SDC files call ``at_mean_arrival`` from
-the sign-off command's SDC helpers to place the port budgets on the clock tree, so read
-them where that helper is installed, or replace the two calls with the arrivals of the
-table.
+``scan_out``, so those arcs are pessimistic.
 
 Use the models as follows.
 
@@ -355,20 +355,21 @@ Use the models as follows.
 
 A model holds only the arcs to and from the pins. To time the paths inside the block
 together with yours, read the netlists with the SPEF of the corner and the SDC of the
-mode, which keeps the SRAM derates, as the flat timing across the levels does. You need
-the partitions' views only to rebuild or change the top.
+mode and corner, which keeps the SRAM derates, as the flat timing across the levels
+does. You need the partitions' views only to rebuild or change the top.
 
-Release 1.1 (commit ``e1affa3``) changes only the top, so there ``make views-eco1`` writes the top's views from the
-ECO's database into ``build/views_eco1/keady_ppht/``, and the partitions' views of
-release 1.0 still apply. Its SDC files stand alone: there is one for each mode and
-corner (``keady_ppht_ss.func.sdc`` and so on), and each gives the early and late clock
-arrivals at the reference registers as numbers, taken from the ECO's layout, so you need
-no sign-off installation to read them. The numbers are derived as the views' README
-(``scripts/views/README.rst``) describes. The output budgets read this way are 26 to
-43 ps stricter than sign-off's own constraints, because a plain number cannot share the
-clock path that the timer removes against a reference register. ``make check-views-eco1``
-holds these views to the ports, pin order and port budgets, and fails an SDC that calls
-a helper.
+The top's SDC files stand alone. There is one for each mode and corner
+(``keady_ppht_ss.func.sdc`` and so on), and each gives the early and late clock arrivals
+at the reference registers as numbers, taken from the routed top, so you need no sign-off
+installation to read them. Read each file in a session that has its corner alone loaded.
+The numbers are derived as *Hand-off views*, section The top's constraints, describes. The
+output budgets read this way are 26 to 43 ps stricter than sign-off's own constraints,
+because a plain number cannot share the clock path that the timer removes against a
+reference register. The partitions' SDC files call ``at_mean_arrival`` from the sign-off
+command's SDC helpers to place their port budgets on the clock tree, so read them where
+that helper is installed. ``make check-views`` holds the top's views to the ports, pin
+order and port budgets, and fails an SDC file that calls a helper. ``make compare-pins``
+holds every level's LEF to the outline, pins and pin order of release 1.1.
 
 Scan
 ----

@@ -25,8 +25,8 @@ for target in scan-shift four-state equiv-ppht_accum equiv-ppht_walker equiv-kea
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# Hand-off views of every level and their check
-for target in views check-views; do
+# Hand-off views of every level, their check and the comparison of each level's pins with release 1.1
+for target in views check-views compare-pins; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 

@@ -197,10 +197,13 @@ modes.
 `make views` (also run by `make signoff`) writes under `build/views/`, from the final databases:
 the top's GDS with both partition masters merged and each partition's GDS, a LEF abstract and
 Liberty timing models at SS, TT and FF of each level (one corner a session, from constraints
-without a driving cell on the clock ports), the final netlist, SPEF for SS and FF, and the SDC of
-both modes of each level. None of them is committed. `make check-views` reads the top's LEF and
-Liberty back in an empty wrapper and holds its pins, directions, layers, south-edge pin order and
-port arcs to the RTL, [doc/interface.rst](doc/interface.rst) and the port budgets.
+without a driving cell on the clock ports), the final netlist, SPEF for SS and FF, the partitions'
+SDC of both modes, and the top's SDC of each mode at each corner with the clock arrivals as
+numbers, which read without sign-off's helper. None of them is committed. `make check-views` reads
+the top's LEF and Liberty back in an empty wrapper and holds its pins, directions, layers,
+south-edge pin order and port arcs to the RTL, [doc/interface.rst](doc/interface.rst) and the port
+budgets, and holds each SDC to stand alone. `make compare-pins` holds every level's LEF to the
+outline, pins, shapes and edge pin order of release 1.1 ([runs/pins_1.1](runs/pins_1.1)).
 [doc/integration.rst](doc/integration.rst) says how to use them.
 
 ## Use
@@ -223,7 +226,8 @@ you want results to survive a fresh checkout.
 | `make equiv-all` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing`, `make clock-report`, `make ir-sum` | the checks across the levels |
 | `make views` | writes the hand-off views of every level under `build/views/` (see [scripts/views/README.rst](scripts/views/README.rst)) |
-| `make check-views` | reads the top's LEF and Liberty back and holds them to its ports, its south-edge pin order and its port budgets (see [scripts/check_views/README.rst](scripts/check_views/README.rst)) |
+| `make check-views` | reads the top's LEF and Liberty back and holds them to its ports, its south-edge pin order and its port budgets, and its SDC files to stand alone (see [scripts/check_views/README.rst](scripts/check_views/README.rst)) |
+| `make compare-pins` | holds every level's LEF to release 1.1's outline, pins and pin order |
 | `make measure` | gathers utilization, plain channels, SLVT share, clock latency and skew and each bus's worst flat slack from the final layouts into `build/measure/measure.rst` |
 | `make ci` | the test command that CI runs |
 
