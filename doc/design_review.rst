@@ -11,7 +11,14 @@ change to the architecture is reviewed the same way and added here. Findings T1 
 come from the review of release 1.1's change to the register port's reset crossing,
 worked from the requirements and the changed specification alone, with short and long
 ``rst_n`` pulses at both clock phases, ``reg_rst_n`` alone, a reset during scan shift and
-a pulse during a read.
+a pulse during a read. Findings P1 to P3 come from the review of release 1.2's clock gate in
+front of every SRAM, worked from the specification and the change alone. The changed
+modules were simulated against copies without the gates on the same random stimulus
+(200,000 cycles of the lane at 16 and 8 lanes and of the walker's port, 100,000 of the
+pool, with resets, clears, bypasses and scan windows, and 20,000 scan captures from
+random states), and every output and every register that takes read data matched in
+every cycle. The gate's output was seen to rise only at edges where the enable or
+``scan_en`` was high before the edge, with the enable moved through both clock phases.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +166,31 @@ a pulse during a read.
      - The port accepts its first request after the reset hold, and the sentence is gone
      - reg_resets (seeds 7 and 8), which read in the first ``reg_clk`` cycle after
        ``rst_n``
+   * - P1
+     - The ICG behind ``ppht_clock_gate`` (x1, and the platform bars larger ICGs) drives
+       the 25 fF SRAM clock pin with a 357 to 427 ps transition at SS, over the macros'
+       227 ps limit, and adds 76 to 90 ps at FF between the tree and the macro
+     - moderate
+     - The tree builder gives each gated SRAM clock net a buffer of its own, so the gate
+       drives one buffer input, and balances the macro pin with the registers
+     - sign-off ``electrical`` (transition at every macro pin) and ``slack`` (setup at
+       each gate's enable, hold at the SRAM inputs) at each level
+   * - P2
+     - The specification still described the SRAM clock pins as ungated sinks of the
+       register tree, named no hold check at the gate's enable, and said that ``rd_out``
+       keeps the last word read, which after a write is the old word of that address
+     - moderate
+     - Section SRAM clock pins describes the gated tree, and the new section SRAM clock
+       gates names both checks at the enable and the word that ``rd_out`` keeps
+     - the text
+   * - P3
+     - With the gates, ``rd_out`` holds real data where the model gave unknowns at an
+       edge without an access, so a register that took read data from the wrong macro
+       or in the wrong cycle gives wrong values instead of unknowns
+     - minor
+     - No change. The testbench compares every output, every accumulator word and the
+       pixel map with the reference model, so a wrong value fails as an unknown did
+     - sign-off ``bench``, ``gatesim`` and ``mutants`` on the gated design
 
 The testbench's reset runs assert each reset alone in mid-traffic, ``rst_n`` at
 several offsets from the clock edge, a reset across a register request in flight, and an

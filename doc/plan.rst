@@ -858,12 +858,14 @@ no skew budget.
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-In each partition the SRAM clock pins are sinks of the register tree like the flops,
-and the tree builder gives each SRAM a leaf buffer of its own. The SRAM's read and write
-paths are one cycle each to and from registers, so the SRAMs are clocked with their
-registers. The tree clocks them 30 ps after their registers at FF, and hold is met after
-repair of the SRAM inputs, whose hold time is 50 ps. That repair takes about 3,600 hold
-buffers in each accumulator partition.
+In each partition every SRAM is clocked through a clock gate of its own (section SRAM
+clock gates). The gates' clock pins are sinks of the register tree like the flops, and
+the tree builder gives each gated SRAM clock net a buffer of its own, so the x1 gate
+drives one buffer input and not the 25 fF macro pin. The SRAM's read and write paths
+are one cycle each to and from registers, so the SRAMs are clocked with their
+registers, and hold at the SRAM inputs, whose hold time is 50 ps, is met by repair.
+In release 1.1, without the gates, that repair took about 3,600 hold buffers in each
+accumulator partition.
 
 Taking the SRAM clock pins off the net before the tree is built and joining them
 afterwards was tried three ways in the accumulator and dropped
@@ -874,6 +876,28 @@ and hold repair stopped at its buffer limit. Fed by arrival, they landed between
 
 Clock gates are the ICG cells behind ``ppht_clock_gate``. Their test enable is
 ``scan_en``, so gated flops are clocked in shift mode too.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.2 each SRAM wrapper clocks its macro through a clock gate of its own whose
+enable is the macro's chip enable (``ce``). The macro's Liberty view charges its clock pin
+1.345 pJ at every rising and every falling edge, whether or not ``ce`` is high, which is
+3.77 mW a macro at 1.4 GHz, while on the workload the accumulator SRAMs are enabled in 20 %
+of the cycles, the pixel-map SRAMs in 1 to 7 % and the pool SRAMs in 0 and 28 %
+(``runs/power_analysis.rst``).
+
+The gate's latch passes ``ce`` while ``clk`` is low, so the macro sees a rising edge
+exactly at the edges where ``ce`` is high, and none at the edges where it is low. An
+edge with ``ce`` low did nothing in the macro, so every read and write is performed as
+before. The one difference at the pins is that ``rd_out`` keeps the word of the last
+access (after a write, the old word of that address) instead of becoming unknown at an
+edge without an access. No register takes ``rd_out`` except in the cycle after a read.
+``ce`` now also has setup and hold checks at the gate's enable, against the clock before
+the gate. The test enable is ``scan_en``, as at every gate, so in shift mode the macros
+are clocked at every edge as in release 1.1. The SRAMs are on no scan chain. Sign-off
+solves the static drop at the workload's power, which holds each macro's fixed power of
+the limits (1.5, 2.5 and 3 mW) and its Liberty power, so the drop falls with the gates too.
 
 Crossings
 ~~~~~~~~~

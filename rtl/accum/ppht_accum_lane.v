@@ -383,6 +383,7 @@ module ppht_accum_lane #(
 
       ppht_sram_256x64 u_sram (
         .clk(clk),
+        .test_enable(scan_en),
         .ce(bank_read | bank_write),
         .we(bank_write),
         .addr(sram_address),

@@ -1,6 +1,7 @@
 // 256x64 single-port SRAM
 module ppht_sram_256x64 (
   input wire clk,
+  input wire test_enable,
   input wire ce,
   input wire we,
   input wire [7:0] addr,
@@ -8,8 +9,19 @@ module ppht_sram_256x64 (
   output wire [63:0] rdata
 );
 
-  fakeram_256x64 u_ram (
+  wire ram_clk;
+
+  // clock the macro only in cycles that access it
+  // The macro's clock pin draws its full internal power at every edge, whether or not ce is high.
+  ppht_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(test_enable),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk(ram_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

@@ -213,6 +213,7 @@ module keady_ppht (
   ppht_pool u_pool (
     .clk(clk),
     .rst_n(clk_reset_n),
+    .scan_en(scan_en),
     .load_select(loading),
     .load_write(load_write),
     .load_word(load_word),

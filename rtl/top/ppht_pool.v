@@ -2,6 +2,7 @@
 module ppht_pool (
   input wire clk,
   input wire rst_n,
+  input wire scan_en,
   input wire load_select,
   input wire load_write,
   input wire [11:0] load_word,
@@ -29,6 +30,7 @@ module ppht_pool (
   // split words over banks
   ppht_sram_2048x39 u_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(enable & ~word[11]),
     .we(write),
     .addr(word[10:0]),
@@ -38,6 +40,7 @@ module ppht_pool (
 
   ppht_sram_2048x39 u_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(enable & word[11]),
     .we(write),
     .addr(word[10:0]),

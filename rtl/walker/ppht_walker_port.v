@@ -206,6 +206,7 @@ module ppht_walker_port (
     for (bank = 0; bank < 12; bank = bank + 1) begin : g_bank
       ppht_sram_256x128 u_sram (
         .clk(clk),
+        .test_enable(scan_en),
         .ce(sram_ce[bank]),
         .we(sram_we[bank]),
         .addr(sram_addr),
