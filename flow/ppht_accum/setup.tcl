@@ -26,7 +26,10 @@ set scan_bands 8
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_SL
 set place_density 0.60
-set setup_margin 0
+# Repair aims 15 ps above zero setup slack. At 0 the release 1.2 build came out at +6.3 ps in
+# sign-off, on broadcast inputs whose paths carry hold buffers; at 15 it came out at +11.7 ps, and at
+# 25 it gained 2 ps more for a third more SLVT cells.
+set setup_margin 15
 
 # clock feedthrough and tree
 set feedthrough_cell BUFx6f_ASAP7_75t_SL

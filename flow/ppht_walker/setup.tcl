@@ -37,9 +37,10 @@ set clock_cells {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_skew 20
 set hold_margin 10
-# On extracted wires the repair aims at half that, since the layout tool read hold 0 to 2 ps below
-# sign-off there, and flat timing across the levels has read hold inside a block 4 to 6 ps worse.
-set routed_hold_margin 5
+# On extracted wires the repair aims at 9 ps. At 5 the release 1.2 build came out at +4.8 ps of hold
+# in sign-off, on the pixel-map write inputs, and flat timing across the levels has read hold inside
+# a block 4 to 6 ps worse.
+set routed_hold_margin 9
 
 # routing
 # Above the pixel-map SRAMs only M5 and M6 are free, and M6 is the one horizontal layer there. With the
