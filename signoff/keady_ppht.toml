@@ -8,6 +8,11 @@ synth = "build/keady_ppht/1_synth.v"
 def = "build/keady_ppht/6_final.def"
 gds = "build/keady_ppht/6_final.gds"
 
+# Release 1.2: power on the testbench's workload at most 420 mW, about 11 % below release 1.1's 470.9 mW
+[[goal]]
+figure = "power_mw"
+max = 420
+
 [[mode]]
 name = "func"
 sdc = ["constraints/keady_ppht.func.sdc"]

@@ -73,6 +73,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Release 1.2: the accumulator's share of the top's power goal, with its SRAMs clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 48
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppht_accum.func.sdc"]

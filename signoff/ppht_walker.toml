@@ -31,6 +31,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Release 1.2: the walker's share of the top's power goal, with its SRAMs clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 40
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppht_walker.func.sdc"]
