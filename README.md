@@ -89,9 +89,10 @@ Open:
 - DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
   metal and vias to the cells' pins, since ASAP7 has no LVS deck.
 - Findings T3 to T7 of the review changed only the specification. The 10-cycle wait after
-  `reg_rst_n` (T3) is not measured by the testbench, and no test applies a reset during scan shift
-  (T5). A reset asserted within 714 ps before the edge that captures a request leaves its outcome
-  unspecified (T4).
+  `reg_rst_n` (T3) is not measured, because it needs the testbench, which is held fixed while
+  power is recovered. A reset asserted within 714 ps before the edge that captures a request
+  leaves its outcome unspecified (T4). A reset during scan shift (T5) is tested by `make
+  scan-shift`.
 
 ## Targets
 
