@@ -54,8 +54,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Clock-domain crossings of the register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.request_q*"]
-reason = "the request level, raised in reg_clk and held until the acknowledge returns, enters clk through u_register_file.u_request_sync"
+from = ["u_register_bridge.request_q*", "u_register_bridge.u_reset_sync.stage2*"]
+reason = "the request level, raised in reg_clk and held until the acknowledge returns, and dropped at once by the handshake reset, enters clk through u_register_file.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,9 +63,9 @@ from = ["u_register_file.acknowledge_q*"]
 reason = "the acknowledge level, raised in clk once the access is made, enters reg_clk through u_register_bridge.u_acknowledge_sync"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_clk_reset_sync.stage2*"]
-reason = "the clk domain's reset enters reg_clk through u_register_bridge.u_reset_sync, so that it alone clears the request level and the hold registers"
+reason = "the clk domain's reset clears both stages of u_register_bridge.u_reset_sync at once and is released through them in reg_clk, so that it alone clears the request level and the hold registers"
 
 [[crossing]]
 scheme = "qualified"
