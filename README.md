@@ -18,8 +18,11 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-HEAD is work toward release 1.2, power recovery on the testbench's workload, and is not a release
-until this section names its commit. It starts from release 1.1 taken into the mainline: the three
+Release 1.2, power recovery on the testbench's workload, is signed off at commit `7583ab1`: every
+level passes `signoff run --release` and every check across the levels passes, from a clean clone
+([runs/release_1.2.rst](runs/release_1.2.rst)). Sign-off's power at the top is 224.7 mW against
+release 1.1's 470.9 mW and the goal of 420 mW, with each SRAM clocked only in the cycles that
+access it. Commits after it change records and documents only. Release 1.2 starts from release 1.1 taken into the mainline: the three
 patches of [eco/1_reset_crossing](eco/1_reset_crossing) are applied to `rtl/`, `constraints/` and
 `tb/`, and the ECO's own build (its make targets, its flow stage and its sign-off configuration) is
 retired. The patches and [runs/release_1.1.rst](runs/release_1.1.rst) stay as the record. `tb/` and
