@@ -82,6 +82,41 @@ routed hold margin went from 5 to 9 ps. All other targets hold as the passing ch
 outlines, pins and edge order (compare-pins), utilization, channels, layers, SLVT, drop, latency,
 cycles per update, flat timing, scan and the clock report.
 
+Layout figures
+--------------
+
+The clean clone's ``make measure`` and ``make clock-report`` tables were not kept, so the release
+build's SLVT share, utilization and clock tree figures were not recorded. The figures below come
+from a rebuild of the same files: ``make final-all`` at 8 layout threads in a checkout of
+``6730463``, whose RTL, constraints, flow and sign-off configurations equal ``7583ab1``'s, then
+``make flat-timing``, ``make clock-report`` and ``make measure``. Its flat timing printed the
+release run's lines exactly, and the layout pictures it wrote equal the committed ones::
+
+    flat_timing: func SS: worst setup 20.4 ps, worst hold 25.1 ps, in 8 s
+    flat_timing: func FF: worst setup 189.2 ps, worst hold 9.6 ps, in 7 s
+
+.. table:: ``make measure`` of the rebuild
+
+   ============================  ==============================================
+   Figure                        Rebuild of release 1.2
+   ============================  ==============================================
+   Starting utilization          62.3 % accumulator, 62.0 % walker
+   Final utilization             64.2 % accumulator, 63.0 % walker
+   Widest plain channel          6.6 um accumulator, 2.0 um walker
+   SLVT share                    8.4 % accumulator (2,804 of 33,373), 11.9 %
+                                 walker (1,353 of 11,377), 6.8 % top's own
+                                 cells (720 of 10,629), 8.5 % of the design as
+                                 instantiated (13,289 of 155,498)
+   Clock insertion at SS (FF)    top 327.9 ps (213.0), u_accum0 336.5 (218.9),
+                                 u_accum3 477.6 (311.7), u_walker 327.3 (211.8)
+   Skew within a scope at SS     8.8 ps top, 10.6 ps accumulator, 19.9 ps walker
+   Skew across the boundary      48.8 ps at the return stations (budget 100),
+                                 19.0 ps top to u_accum0 (budget 36), 6.6 ps
+                                 top to u_walker (budget 36)
+   ============================  ==============================================
+
+The clock tree's buffer and gate counts were not gathered for release 1.2.
+
 Open
 ----
 

@@ -22,10 +22,12 @@ Release 1.2, power recovery on the testbench's workload, is signed off at commit
 level passes `signoff run --release` and every check across the levels passes, from a clean clone
 ([runs/release_1.2.rst](runs/release_1.2.rst)). Sign-off's power at the top is 224.7 mW against
 release 1.1's 470.9 mW and the goal of 420 mW, with each SRAM clocked only in the cycles that
-access it. Commits after it change records and documents only. Release 1.2 starts from release 1.1 taken into the mainline: the three
-patches of [eco/1_reset_crossing](eco/1_reset_crossing) are applied to `rtl/`, `constraints/` and
-`tb/`, and the ECO's own build (its make targets, its flow stage and its sign-off configuration) is
-retired. The patches and [runs/release_1.1.rst](runs/release_1.1.rst) stay as the record. `tb/` and
+access it. Commits after it change records and documents only.
+
+Release 1.2 starts from release 1.1 taken into the mainline: the three patches of
+[eco/1_reset_crossing](eco/1_reset_crossing) are applied to `rtl/`, `constraints/` and `tb/`, and
+the ECO's own build (its make targets, its flow stage and its sign-off configuration) is retired.
+The patches and [runs/release_1.1.rst](runs/release_1.1.rst) stay as the record. `tb/` and
 `tests/cases/` are the specification's, held fixed while power is recovered, and sign-off's `lock`
 check compares them.
 
@@ -36,18 +38,22 @@ Releases 1.0 and 1.1 are rebuilt by checking out their commits and running `make
   one functional ECO of the register port's reset crossing, built by the same `make signoff` on
   release 1.0's routed top.
 
-The figures in this section and under Targets are those of release 1.1, from a clean checkout of
-`e1affa3` with an empty `build/` that ran `make signoff SIGNOFF_FLAGS=--record` (8 layout threads):
-SIGNOFF PASS at all four levels, and all 25 of its steps passed in 109 min 45 s after an 8-minute
-build. In the same checkout, `signoff run signoff/keady_ppht_eco1.toml --release` then gave SIGNOFF
-PASS (31 checks, 12 min).
+The figures in this section, under Targets, in the bus plan and in the static-drop table are those
+of release 1.2 unless a row names another release. Verdicts, slack, power, drop and cells come from
+the release runs in a clean clone of `7583ab1` (runs/signoff.csv, runs/release_1.2.rst). That
+build's `make measure`, `make clock-report` and bus table were not kept. Utilization, channels,
+SLVT share, clock insertion, skew and the bus plan therefore come from a rebuild of the same files
+(`make final-all` at 8 layout threads at commit `6730463`, whose RTL, constraints, flow and
+sign-off configurations equal `7583ab1`'s), whose flat timing gives the release run's recorded
+lines exactly (+20.4 ps setup at SS, +9.6 ps hold at FF) and whose layout pictures equal the
+committed ones. `make ir-sum` of the release passed with 12 sums and no miss, but its table was
+not kept.
 
 | Level | Release | Verdict | Checks | Run time |
 |---|---|---|---|---|
-| `ppht_accum` | 1.0 and 1.1 | SIGNOFF PASS | 29 passed, mutants 30 of 30 and 20 of 20 | 18 min |
-| `ppht_walker` | 1.0 and 1.1 | SIGNOFF PASS | 29 passed, mutants 26 of 30 and 18 of 20 | 13 min |
-| `keady_ppht` | 1.0 | SIGNOFF PASS | 30 passed, `levels` on both partitions' runs, mutants 27 of 30 and 18 of 20 | 33 min |
-| `keady_ppht_eco1` | 1.1 | SIGNOFF PASS | 30 passed, `frozen` against release 1.0's top, `levels`, mutants 27 of 30 and 18 of 20 | 32 min |
+| `ppht_accum` | 1.2 | SIGNOFF PASS | 30 passed with `--release` | 24 min |
+| `ppht_walker` | 1.2 | SIGNOFF PASS | 30 passed with `--release` | 17 min |
+| `keady_ppht` | 1.2 | SIGNOFF PASS | 31 passed with `--release`, `levels` on both partitions' runs | 49 min |
 
 What changed from release 1.0, and why:
 
@@ -101,26 +107,23 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack: accumulator +16.2 ps, walker +37.1 ps, top +26.3 ps; flat across the levels +25.1 ps | sign-off runs, `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.7 ps, walker +8.5 ps, top +9.4 ps; flat +9.3 ps at FF | sign-off runs, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack: accumulator +11.7 ps, walker +70.2 ps, top +31.4 ps; flat across the levels +20.4 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.8 ps, walker +9.8 ps, top +10.5 ps; flat +9.6 ps at FF | sign-off runs, `make flat-timing` |
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
-| Starting utilization | 62 % per partition | 62.2 % accumulator, 62.0 % walker | `make measure` |
-| Plain channels | at most 12 um | 2.0 um in both partitions | `make measure` |
+| Starting utilization | 62 % per partition | 62.3 % accumulator, 62.0 % walker (rebuild) | `make measure` |
+| Plain channels | at most 12 um | 6.6 um accumulator, 2.0 um walker (rebuild) | `make measure` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
-| SLVT share | at most 35 % of cells | 18.7 % accumulator, 9.1 % walker, 5.8 % top's own cells, 17.2 % of the design as instantiated | `make measure` |
-| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.32 %, walker 1.03 %, top 0.94 %; partition plus top at its worst feed via at most 1.17 % (`u_walker`, VDD) | sign-off runs, `make ir-sum` |
+| SLVT share | at most 35 % of cells | 8.4 % accumulator, 11.9 % walker, 6.8 % top's own cells, 8.5 % of the design as instantiated (rebuild) | `make measure` |
+| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.62 %, walker 0.50 %, top 0.44 %; the sums across the levels passed, and the table below is release 1.1's, since release 1.2's was not kept | sign-off runs, `make ir-sum` |
 | Cycles per vote or un-vote (`bench_update_cycles`) | at most 8.0 | 8.00 on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
 | Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21 in every run on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
-| Clock skew across the levels | not given | at most 48.0 ps at the return stations against a budget of 100 ps, 21.3 ps between the top and `u_accum0` | `make clock-report` |
-| Power | not given | 470.9 mW on the testbench's workload at TT | sign-off `power` of the top |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,131 + 11,407 + 10,540 placed cells (158,471 as instantiated) | sign-off runs |
+| Clock skew across the levels | not given | at most 48.8 ps at the return stations against a budget of 100 ps, 19.0 ps between the top and `u_accum0` (rebuild) | `make clock-report` |
+| Power | not given | 224.7 mW on the testbench's workload at TT | sign-off `power` of the top |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 33,373 + 11,377 + 10,629 standard cells in the final layouts (155,498 as instantiated, rebuild) | `make measure` |
 
-Release 1.1's top (`keady_ppht_eco1`, same run) gives setup slack +27.8 ps at SS and hold slack
-+9.5 ps at FF, flat timing +27.2 ps and +9.3 ps, 10,543 placed cells, 470.9 mW and 0.94 % static
-drop, and the same clock skews and IR sums as release 1.0 ([runs/release_1.1.rst](runs/release_1.1.rst)).
-Every other target above holds for both releases.
+Rows marked rebuild come from the rebuild of release 1.2's files described under Status.
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
@@ -143,7 +146,8 @@ grid. `make ir-sum` adds the levels up where the current passes between them. Fo
 instance and rail it takes the top's drop at the worst via between the top's M7 straps and the
 partition's M6 pins, found by solving the top's supply network again from its sign-off run. It adds
 the partition's own worst drop and holds each sum to 3 % of the supply (21 mV), and it holds the
-top's worst drop over its own cells to the top's 1.5 % share. See
+top's worst drop over its own cells to the top's 1.5 % share. The table is release 1.1's run:
+release 1.2's `make ir-sum` passed with 12 sums and no miss, but its figures were not kept. See
 [scripts/ir_sum/README.rst](scripts/ir_sum/README.rst).
 
 | Instance | Rail | Top at worst feed via | Partition alone | Sum |
@@ -159,42 +163,43 @@ top's worst drop over its own cells to the top's 1.5 % share. See
 Every top-level bus with its width, the layer that the floorplan plans for its long run and the
 share of that run on it, the layers its wires take, its stations, the repeaters on its worst path,
 the partitions it passes through, and its worst slack from flat timing of the routed top linked
-with every routed partition and their extracted parasitics (`make flat-timing` in the release run).
+with every routed partition and their extracted parasitics (`make flat-timing` on the rebuild of
+release 1.2 described under Status).
 The long run counts every bit's route from register to register in the planned direction. A bus is
 marked off plan where more than a fifth of it lies elsewhere. Inside the accumulators the router
-took up to 42 % of the broadcast's run and up to 31 % of the peak returns' off M5, mostly onto M3,
-for the reason in
-[runs/bus_plan.rst](runs/bus_plan.rst). Every bus closes with margin at both corners and in both
+took up to 34 % of the broadcast's run and up to 27 % of the peak returns' off M5, mostly onto M3,
+for the reason in [runs/bus_plan.rst](runs/bus_plan.rst). The one-bit un-vote hop from the top to
+`u_walker` is off plan too, with 73 % of its 38 um on M6 and M4. Every bus closes with margin at both corners and in both
 modes.
 
 | Bus | Hop | Bits | Planned layer | On plan | Off plan | Layers (share of length) | Stations | Repeaters | Fed through | Setup SS (ps) | Hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| broadcast | top to u_accum0 | 21 | M5 north-south | 58 % of 1119 um | yes | M6 40 %, M5 22 %, M4 18 %, M3 16 % | 1 (launch register) | 4 | none | 303.3 | 70.4 |
-| broadcast | top to u_accum1 | 21 | M5 north-south | 64 % of 3107 um | yes | M5 40 %, M6 24 %, M3 22 %, M4 11 % | 1 (launch register) | 6 | u_accum0 | 291.6 | 67.6 |
-| broadcast | top to u_accum2 | 21 | M5 north-south | 65 % of 5096 um | yes | M5 48 %, M3 25 %, M6 17 %, M4 8 % | 1 (launch register) | 8 | u_accum0, u_accum1 | 278.6 | 64.7 |
-| broadcast | top to u_accum3 | 21 | M5 north-south | 66 % of 7085 um | yes | M5 52 %, M3 27 %, M6 13 %, M4 7 % | 1 (launch register) | 10 | u_accum0, u_accum1, u_accum2 | 265.5 | 61.8 |
-| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 69 % of 4470 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.1 | 96.7 |
-| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 69 % of 4471 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.1 | 96.7 |
-| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 69 % of 4471 um | yes | M5 62 %, M3 28 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 314.3 | 97.0 |
-| peak return | u_accum0 to top | 68 | M5 north-south | 79 % of 2327 um | yes | M5 61 %, M3 16 %, M4 12 %, M2 7 % | 1 a hop, 4 from u_accum3 | 4 | none | 375.6 | 58.9 |
-| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 95 % of 14421 um | no | M6 46 %, M5 30 %, M3 10 %, M4 9 % | 1 | 4 | none | 187.7 | 76.9 |
-| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 138 um | no | M4 28 %, M5 24 %, M3 21 %, M6 19 %, M2 8 % | 1 | 6 | none | 100.6 | 103.8 |
-| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 88 % of 1014 um | no | M5 39 %, M6 26 %, M3 21 %, M4 9 % | 1 each way | 4 | none | 282.3 | 79.3 |
-| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 99 % of 186 um | no | M6 48 %, M5 24 %, M3 19 %, M4 5 % | 1 each way | 2 | none | 425.1 | 69.7 |
-| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 83 % of 1086 um | no | M5 33 %, M3 24 %, M6 23 %, M4 11 %, M2 7 % | 1 each way | 5 | none | 249.7 | 89.2 |
-| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 96 % of 42 um | no | M5 46 %, M6 36 %, M4 8 %, M3 8 % | 1 each way | 3 | none | 391.6 | 76.1 |
-| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 89 % of 787 um | no | M6 34 %, M5 34 %, M3 14 %, M4 8 %, M2 5 % | 1 each way | 3 | none | 170.4 | 72.4 |
-| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 90 % of 38 um | no | M5 35 %, M6 32 %, M4 15 %, M3 13 %, M2 5 % | 1 each way | 5 | none | 315.5 | 93.3 |
-| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 89 % of 2586 um | no | M5 29 %, M7 23 %, M6 21 %, M3 16 %, M4 8 % | 1 each way | 4 | none | 135.3 | 99.1 |
-| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 93 % of 58 um | no | M6 31 %, M5 29 %, M7 22 %, M4 8 %, M3 8 % | 1 each way | 6 | none | 296.0 | 113.7 |
-| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 704 um | no | M3 33 %, M5 26 %, M6 18 %, M7 11 %, M4 6 % | 1 (shadow register) | 6 | none | 160.4 | 91.2 |
-| scan chains | top to u_accum1 | 2 | M5 north-south | 54 % of 596 um | yes | M5 44 %, M3 36 %, M4 12 % | none | 9 | u_accum0 | 7509.8 | 113.2 |
-| scan chains | top to u_accum2 | 2 | M5 north-south | 54 % of 786 um | yes | M5 46 %, M3 38 %, M6 7 % | none | 11 | u_accum0, u_accum1 | 7407.5 | 144.6 |
-| scan chains | top to u_accum3 | 2 | M5 north-south | 78 % of 975 um | yes | M5 68 %, M3 15 %, M6 8 % | none | 13 | u_accum0, u_accum1, u_accum2 | 7308.5 | 167.8 |
-| scan chains | u_accum1 to top | 2 | M5 north-south | 44 % of 650 um | yes | M3 43 %, M5 38 %, M6 7 %, M7 6 %, M4 5 % | none | 8 | u_accum0 | 7326.3 | 236.7 |
-| scan chains | u_accum2 to top | 2 | M5 north-south | 62 % of 839 um | yes | M5 55 %, M3 32 %, M4 6 % | none | 10 | u_accum1, u_accum0 | 7167.4 | 309.3 |
-| scan chains | u_accum3 to top | 2 | M5 north-south | 62 % of 1029 um | yes | M5 56 %, M3 29 %, M7 5 %, M6 5 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6981.5 | 391.9 |
-| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 44 to 46 a hop | skew 29 to 30 a hop |
+| broadcast | top to u_accum0 | 21 | M5 north-south | 66 % of 1779 um | yes | M5 45 %, M3 21 %, M6 15 %, M4 14 % | 1 (launch register) | 6 | none | 289.9 | 76.5 |
+| broadcast | top to u_accum1 | 21 | M5 north-south | 68 % of 3758 um | yes | M5 56 %, M3 24 %, M6 8 %, M4 8 % | 1 (launch register) | 8 | u_accum0 | 282.7 | 73.1 |
+| broadcast | top to u_accum2 | 21 | M5 north-south | 69 % of 5747 um | yes | M5 60 %, M3 26 %, M4 6 %, M6 6 % | 1 (launch register) | 10 | u_accum0, u_accum1 | 275.1 | 69.2 |
+| broadcast | top to u_accum3 | 21 | M5 north-south | 69 % of 7735 um | yes | M5 62 %, M3 27 % | 1 (launch register) | 12 | u_accum0, u_accum1, u_accum2 | 267.4 | 65.2 |
+| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 301.9 | 103.8 |
+| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 301.9 | 103.8 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 302.2 | 104.0 |
+| peak return | u_accum0 to top | 68 | M5 north-south | 77 % of 3244 um | yes | M5 56 %, M6 17 %, M3 17 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 330.0 | 76.0 |
+| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 93 % of 11108 um | no | M6 39 %, M5 31 %, M4 15 %, M3 8 % | 1 | 4 | none | 200.0 | 74.0 |
+| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 133 um | no | M5 31 %, M6 24 %, M4 20 %, M3 17 %, M2 8 % | 1 | 4 | none | 123.7 | 70.5 |
+| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 90 % of 1055 um | no | M5 44 %, M6 29 %, M3 14 %, M4 8 % | 1 each way | 5 | none | 271.8 | 85.8 |
+| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 95 % of 191 um | no | M5 46 %, M6 44 %, M4 5 % | 1 each way | 2 | none | 417.4 | 71.5 |
+| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 90 % of 1239 um | no | M6 32 %, M5 27 %, M3 22 %, M4 12 %, M2 5 % | 1 each way | 5 | none | 244.0 | 97.4 |
+| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 94 % of 37 um | no | M6 45 %, M5 39 %, M4 7 %, M3 6 % | 1 each way | 3 | none | 375.1 | 73.1 |
+| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 87 % of 820 um | no | M6 35 %, M5 27 %, M3 18 %, M4 12 %, M2 7 % | 1 each way | 4 | none | 153.7 | 62.9 |
+| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 73 % of 38 um | yes | M6 32 %, M3 27 %, M5 20 %, M2 14 %, M4 6 % | 1 each way | 4 | none | 347.6 | 96.2 |
+| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 88 % of 2603 um | no | M5 31 %, M7 22 %, M6 20 %, M3 14 %, M4 8 % | 1 each way | 4 | none | 133.8 | 94.1 |
+| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 93 % of 41 um | no | M7 37 %, M3 21 %, M6 19 %, M4 12 %, M5 8 % | 1 each way | 5 | none | 248.4 | 131.0 |
+| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 638 um | no | M5 30 %, M3 24 %, M7 20 %, M6 18 % | 1 (shadow register) | 5 | none | 223.9 | 113.7 |
+| scan chains | top to u_accum1 | 2 | M5 north-south | 51 % of 599 um | yes | M5 44 %, M3 35 %, M6 11 %, M7 7 % | none | 9 | u_accum0 | 7461.7 | 132.8 |
+| scan chains | top to u_accum2 | 2 | M5 north-south | 73 % of 788 um | yes | M5 64 %, M3 24 %, M6 9 % | none | 11 | u_accum0, u_accum1 | 7385.7 | 157.4 |
+| scan chains | top to u_accum3 | 2 | M5 north-south | 72 % of 978 um | yes | M5 64 %, M3 22 %, M6 7 % | none | 13 | u_accum0, u_accum1, u_accum2 | 7302.8 | 180.3 |
+| scan chains | u_accum1 to top | 2 | M5 north-south | 52 % of 661 um | yes | M5 45 %, M3 42 %, M6 7 %, M4 5 % | none | 8 | u_accum0 | 7286.3 | 236.5 |
+| scan chains | u_accum2 to top | 2 | M5 north-south | 78 % of 850 um | yes | M5 69 %, M3 20 %, M6 6 % | none | 10 | u_accum1, u_accum0 | 7108.4 | 319.3 |
+| scan chains | u_accum3 to top | 2 | M5 north-south | 69 % of 1041 um | yes | M5 62 %, M3 24 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6925.4 | 402.0 |
+| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 47 a hop | skew 31 to 31 a hop |
 
 ## Hand-off views
 
