@@ -58,6 +58,13 @@ signoff-levels:
 	signoff run signoff/ppht_walker.toml -j 4
 	signoff run signoff/keady_ppht.toml -j 4
 
+# Time every level alone and flat, at the SDC's clk period or at SPEED_PERIOD ps, and sort the failing
+# paths into classes
+SPEED_PERIOD ?=
+.PHONY: speed
+speed: $(HIER_NETLISTS)
+	@$(HIER_RUN) python3 scripts/speed/retime.py --build $(BUILD) $(if $(SPEED_PERIOD),--period $(SPEED_PERIOD))
+
 # Write the hand-off views of every level under build/views
 .PHONY: views check-views
 views: $(VIEWS_FILES)
