@@ -1,7 +1,7 @@
 # Keady-PPHT top, functional mode
 
 # clocks
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -91,26 +91,26 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # asynchronous resets
 # rst_n and reg_rst_n are asserted at any time and released through two-stage reset synchronizers,
 # so they get a one-period bound and no hold check instead of a clocked input delay.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 666 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings
 # Each crossing is bounded by one clk period with no hold check. The request level enters the clk half
 # through the first stage of a two-stage synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
 # The held write enable, address and data are read in the clk half only once the request level has
 # passed its synchronizer, two clk edges after they settle.
-set_max_delay 714 -ignore_clock_latency -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
 # The acknowledge level returns to the reg_clk half through a two-stage synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
 # The synchronized clk reset clears both stages of the reg_clk half's reset synchronizer at once, and
 # its release passes their two edges.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_reset_sync.stage*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_reset_sync.stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_register_bridge.u_reset_sync.stage*]
 # The read data are held by the clk half from before the acknowledge rises until the request drops,
 # and the reg_clk half loads them only once the acknowledge has passed its synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]

@@ -60,25 +60,25 @@ set_input_delay {*}$register_side -min 0 -add_delay [get_ports scan_en]
 # asynchronous resets
 # rst_n and reg_rst_n are asserted at any time and released through two-stage reset synchronizers,
 # so they get a one-period bound and no hold check instead of a clocked input delay.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 666 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings
 # Each chain stays in one clock, and the crossings keep their synchronizers in this mode, so each
 # crossing is bounded as in the functional mode, by one clk period with no hold check. The request
 # level enters the clk half through the first stage of a two-stage synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_register_file.u_request_sync.stage1*]
 # The held write enable, address and data are read in the clk half only once the request level has
 # passed its synchronizer, two clk edges after they settle.
-set_max_delay 714 -ignore_clock_latency -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_register_bridge.hold_*] -to [get_clocks clk]
 # The acknowledge level returns to the reg_clk half through a two-stage synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_register_bridge.u_acknowledge_sync.stage1*]
 # The clk reset that crosses into the reg_clk half, and the output of that half's reset
 # synchronizer, are held released by scan enable here, so that crossing carries no path in this mode.
 # The read data are held by the clk half from before the acknowledge rises until the request drops,
 # and the reg_clk half loads them only once the acknowledge has passed its synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_register_bridge.rdata_q*]

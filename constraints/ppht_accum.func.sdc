@@ -1,7 +1,7 @@
 # Accumulator partition, functional mode
 
 # clock
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,15 +27,15 @@ set outside [at_mean_arrival clk]
 # clk_out carries clk north to the partition above through its own chain of buffers, and the partition
 # above counts one such delay into its port budgets. The chain is timed as a path from the clock port,
 # each edge against the same edge one period later, which bounds it to 100 ps.
-set_output_delay -clock clk -rise -max 593 [get_ports clk_out]
+set_output_delay -clock clk -rise -max 545 [get_ports clk_out]
 set_output_delay -clock clk -rise -min 0 [get_ports clk_out]
-set_output_delay -clock clk -clock_fall -fall -max 593 -add_delay [get_ports clk_out]
+set_output_delay -clock clk -clock_fall -fall -max 545 -add_delay [get_ports clk_out]
 set_output_delay -clock clk -clock_fall -fall -min 0 -add_delay [get_ports clk_out]
 
 # broadcast, buffered from south to north
 set broadcast_in [get_ports {bc_in_valid bc_in_op[*] bc_in_x[*] bc_in_y[*]}]
 set broadcast_out [get_ports {bc_out_valid bc_out_op[*] bc_out_x[*] bc_out_y[*]}]
-set_input_delay {*}$outside -max 450 $broadcast_in
+set_input_delay {*}$outside -max 402 $broadcast_in
 set_input_delay {*}$outside -min 0 $broadcast_in
 set_output_delay {*}$outside -max 114 $broadcast_out
 set_output_delay {*}$outside -min 0 $broadcast_out
@@ -43,15 +43,15 @@ set_output_delay {*}$outside -min 0 $broadcast_out
 # peak return, registered on the way south
 set peak_in [get_ports {pk_in_valid[*] pk_in_count[*] pk_in_angle[*]}]
 set peak_out [get_ports {pk_out_valid[*] pk_out_count[*] pk_out_angle[*]}]
-set_input_delay {*}$outside -max 450 $peak_in
+set_input_delay {*}$outside -max 402 $peak_in
 set_input_delay {*}$outside -min 0 $peak_in
-set_output_delay {*}$outside -max 514 $peak_out
+set_output_delay {*}$outside -max 466 $peak_out
 set_output_delay {*}$outside -min 0 $peak_out
 
 # reset chain
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -max 352 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_output_delay {*}$outside -max 400 [get_ports rst_n_out]
+set_output_delay {*}$outside -max 352 [get_ports rst_n_out]
 set_output_delay {*}$outside -min 0 [get_ports rst_n_out]
 
 # partition index

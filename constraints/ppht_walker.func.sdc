@@ -1,7 +1,7 @@
 # Walker partition, functional mode
 
 # clock
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

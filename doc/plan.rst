@@ -10,8 +10,9 @@ image along that line and clears what it walked. If the segment is long enough, 
 leaves on a second 64-bit AXI4-Stream port and its votes are taken back out of the
 histogram. Each frame ends with an end-of-frame beat.
 
-The block runs at 1.4 GHz (714 ps) in ASAP7. Its ports, beat formats and registers are
-specified in interface.rst, and the findings of the plan review are kept in
+The block runs at 1.4 GHz (714 ps) in ASAP7, the specification's longest period, and from
+release 1.3 it is built and signed off as a 1.5 GHz grade (666 ps). Its ports, beat formats and
+registers are specified in interface.rst, and the findings of the plan review are kept in
 design_review.rst.
 
 Levels
@@ -605,7 +606,8 @@ UPDATE_CYCLES
 
 The testbench reports ``update_cycles = UPDATE_CYCLES / (VOTES + UNVOTES)``. It is 8.0
 (16.0 at 8 lanes) when each ready update launches at its first legal edge, and any
-stall raises it. At 1.4 GHz, 8 cycles per update is 175 million updates a second.
+stall raises it. At 1.4 GHz, 8 cycles per update is 175 million updates a second, and at
+1.5 GHz 188 million.
 
 Special cases
 -------------
@@ -737,7 +739,7 @@ Clocking
      - Domain
    * - ``clk``
      - ``clk``
-     - 714 ps
+     - 666 ps (release 1.3; 714 ps up to release 1.2)
      - 10 ns
      - everything but the register port
    * - ``reg_clk``
@@ -804,7 +806,7 @@ setup. Each partition therefore registers the channels from above in a return st
 before passing them on, and each return path crosses one partition boundary in one
 cycle. Without the stations the return from ``u_accum3`` would pay 3F of skew and three
 partition crossings in one cycle (about 848 ps at RVT against 714 ps, with the planned
-F).
+F, and against 666 ps in release 1.3).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -908,8 +910,8 @@ the ``reg_clk`` half at the asynchronous clears of a ``ppht_reset_sync`` (throug
 ``ppht_sync2`` in release 1.0). The held write enable, address and data,
 and the read data, cross as qualified data. Each is stable while the level that
 qualifies it passes its two-stage synchronizer. Every crossing, in either direction, is
-bounded by a datapath-only maximum delay of one ``clk`` period (714 ps) and has no hold
-check. In shift mode ``scan_en`` holds the ``clk`` reset released where it enters the
+bounded by a datapath-only maximum delay of one ``clk`` period (666 ps from release 1.3,
+714 ps before) and has no hold check. In shift mode ``scan_en`` holds the ``clk`` reset released where it enters the
 ``reg_clk`` half, so that crossing carries no path there and has no bound.
 
 The release of a reset is an ordinary clocked path. ``s_axis_tready`` and
@@ -917,7 +919,7 @@ The release of a reset is an ordinary clocked path. ``s_axis_tready`` and
 ``reg_ack`` with that of the ``reg_clk`` one, so the release is timed under the port's
 budget. The assertion passes the synchronizer's asynchronous clear, an arc that the
 timer does not follow. It is bounded only where ``rst_n`` and ``reg_rst_n`` meet the
-clear pins, by 714 ps from the pin with no hold check. That is enough because a reset is
+clear pins, by one ``clk`` period (666 ps) from the pin with no hold check. That is enough because a reset is
 asserted without regard to either clock, and the gated outputs follow it through one
 AND gate.
 
@@ -975,8 +977,12 @@ Each partition input enters a register of the partition and each output leaves o
 The exceptions are the feedthroughs (``bc_*``, ``clk_out``, ``scan_en_out``,
 ``scan_fwd_out``, ``scan_ret_in`` to ``scan_out[7:2]``, ``acc_id_out``) and the static
 inputs (``acc_id_in`` and the walker's ``cfg_*``). The budgets below are in ps of the
-714 ps clock, as the share outside the partition before an input pin (input delay) or
-after an output pin (output delay).
+666 ps clock of release 1.3, as the share outside the partition before an input pin (input
+delay) or after an output pin (output delay). Release 1.3 derived them again from those of the
+714 ps clock: each accumulator budget that follows the period keeps the partition's inside share
+and gives up the 48 ps on the outside, where flat timing shows over 200 ps to spare. The static
+and scan budgets and the walker's stay, since their paths pass at 666 ps
+(``runs/speed_analysis.rst``).
 
 Once the tree is built, every budget counts from the clock's mean arrival at the
 partition's registers, taken at the register nearest that mean. The one exception is
@@ -995,7 +1001,7 @@ share (``runs/port_paths.rst``).
      - Output delay
    * - ``ppht_accum``
      - ``bc_in_*``
-     - 450
+     - 402 (450 at 714 ps)
      -
    * - ``ppht_accum``
      - ``bc_out_*``
@@ -1003,16 +1009,16 @@ share (``runs/port_paths.rst``).
      - 114
    * - ``ppht_accum``
      - ``pk_in_*``
-     - 450
+     - 402 (450 at 714 ps)
      -
    * - ``ppht_accum``
      - ``pk_out_*``
      -
-     - 514
+     - 466 (514 at 714 ps)
    * - ``ppht_accum``
      - ``rst_n``, ``rst_n_out``
-     - 400
-     - 400
+     - 352 (400 at 714 ps)
+     - 352 (400 at 714 ps)
    * - ``ppht_accum``
      - ``acc_id_in``, ``acc_id_out``
      - 300
@@ -1021,7 +1027,7 @@ share (``runs/port_paths.rst``).
      - ``clk_out``, each edge against the same edge one period later, from the clock
        pin
      -
-     - 593 (9,879 in shift mode)
+     - 545 (593 at 714 ps; 9,879 in shift mode)
    * - ``ppht_walker``
      - all functional inputs and outputs
      - 400
@@ -1037,39 +1043,39 @@ share (``runs/port_paths.rst``).
 
 The budgets come from the paths around each pin.
 
-- ``bc_in_*`` 450. The launch register sits under ``u_accum0``'s pins, so the outside
+- ``bc_in_*`` 402 (450 at 714 ps). The launch register sits under ``u_accum0``'s pins, so the outside
   share there is a clock-to-output and a short route, about 100 ps. At an upper
   partition the feedthroughs below add about as much delay as the clock feedthrough,
   so the arrival is similar. The partition keeps 264 ps to its input register. In flat
   timing the broadcast met setup at SS by 274.5 ps into ``u_accum0`` and by 255.8 ps
   into ``u_accum3`` (``runs/flat_timing.rst``).
-- ``bc_out_*`` 114. It leaves the feedthrough 714 - 450 - 114 = 150 ps for 93 um, less
+- ``bc_out_*`` 114. It leaves the feedthrough 666 - 402 - 114 = 150 ps for 93 um, less
   the uncertainty and the derates on the clock path common to launch and capture. The
   two-buffer chain meets it by 18.1 ps at SS (``runs/port_paths.rst``).
-- ``pk_in_*`` 450. The partition above launches F later and reaches its pin within
+- ``pk_in_*`` 402 (450 at 714 ps). The partition above launches F later and reaches its pin within
   200 ps, so with the planned F of 100 ps the return arrives at about 100 + 200 + 10 =
-  310 ps, which leaves 140 ps of margin. The partition keeps 264 ps to its return
+  310 ps, which leaves 92 ps of margin. The partition keeps 264 ps to its return
   station. In flat timing the hop from ``u_accum3`` to ``u_accum2`` met setup by
   319.3 ps at SS.
-- ``pk_out_*`` 514. The partition keeps 200 ps for clock-to-output and about 46 um from
+- ``pk_out_*`` 466 (514 at 714 ps). The partition keeps 200 ps for clock-to-output and about 46 um from
   mid-height to the pin.
-- ``rst_n`` and ``rst_n_out`` 400. Each side keeps 314 ps. Going north the clock
+- ``rst_n`` and ``rst_n_out`` 352 (400 at 714 ps). Each side keeps 314 ps. Going north the clock
   feedthrough helps, so ``rst_n_out`` reaches the partition above at about 314 - F.
-- ``acc_id`` 300 each. It is static, and the +1 across the partition gets 114 ps, or
-  93 ps at SS after the uncertainty, for an XNOR, an inverter and 93 um of wire. Its
+- ``acc_id`` 300 each, at both periods. It is static, and the +1 across the partition gets
+  114 ps at 714 ps, or 93 ps at SS after the uncertainty (66 and 45 ps at 666 ps), for an XNOR, an inverter and 93 um of wire. Its
   setup check is dropped, as described under Timing exceptions, and its hold check and
   both budgets stay.
-- ``clk_out`` 593. The partition above counts one feedthrough of 100 ps into its
+- ``clk_out`` 545 (593 at 714 ps). The partition above counts one feedthrough of 100 ps into its
   ``pk_in_*`` budget. The output delay is set for each edge against the same edge one
   period later and counts from the clock pin, which bounds the chain to
-  714 - 593 - 21 = 100 ps at SS like a data path. In shift mode 9,879 ps gives the same
+  666 - 545 - 21 = 100 ps at SS like a data path. In shift mode 9,879 ps gives the same
   bound at 10 ns.
-- Walker 400. The top's registers for these ports sit on the east side of the top
+- Walker 400, at both periods. The top's registers for these ports sit on the east side of the top
   region's central channel, about 100 ps away including a crossing of the east pool
   SRAM, and the walker keeps 314 ps to its port registers in the strip along its west
   edge. In flat timing the narrowest walker hops met setup at SS by 150.3 ps (the
   pixel-map write's ready) and 151.2 ps (segments), and hold at FF by 59.7 ps (walk).
-- Scan in functional mode 143, which is 20 % of the clock. ``scan_en`` is static there.
+- Scan in functional mode 143, which is 20 % of the 714 ps clock and is kept at 666 ps. ``scan_en`` is static there.
 
 .. list-table::
    :header-rows: 1
@@ -1127,13 +1133,13 @@ Scan outputs of the top
    at 10 ns.
 
 Resets
-   Both SDCs of the top bound ``rst_n`` and ``reg_rst_n`` by 714 ps from the pin
+   Both SDCs of the top bound ``rst_n`` and ``reg_rst_n`` by 666 ps from the pin
    (``set_max_delay -ignore_clock_latency``) with no hold check, in place of a clocked
    input delay. Both resets are asserted at any time and released through two-stage
    synchronizers.
 
 Register-port crossings
-   Both SDCs of the top bound each crossing by 714 ps with no hold check, as described
+   Both SDCs of the top bound each crossing by 666 ps with no hold check, as described
    under Crossings. The functional SDC has five such bounds and the shift SDC four.
 
 The first three exceptions each followed a miss on the paths that they cover.

@@ -8,6 +8,11 @@ synth = "build/keady_ppht/1_synth.v"
 def = "build/keady_ppht/6_final.def"
 gds = "build/keady_ppht/6_final.gds"
 
+# Release 1.3: the 1.5 GHz speed grade, clk at 666 ps against the specification's longest 714 ps
+[[goal]]
+figure = "period_ns"
+max = 0.666
+
 # Release 1.2: power on the testbench's workload at most 420 mW, about 11 % below release 1.1's 470.9 mW
 [[goal]]
 figure = "power_mw"

@@ -11,7 +11,7 @@ gds = "build/ppht_accum/6_final.gds"
 [[timing.port]]
 name = ["bc_in_*", "pk_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.402]
 
 [[timing.port]]
 name = ["bc_out_*"]
@@ -21,13 +21,13 @@ output_ns = [0.0, 0.114]
 [[timing.port]]
 name = ["pk_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.514]
+output_ns = [0.0, 0.466]
 
 # clk_out is the clock itself on its way to the partition above, so its budget counts from the clock pin
 [[timing.port]]
 name = ["clk_out"]
 modes = ["func"]
-output_ns = [0.0, 0.593]
+output_ns = [0.0, 0.545]
 against = "pin"
 
 [[timing.port]]
@@ -39,12 +39,12 @@ against = "pin"
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.352]
 
 [[timing.port]]
 name = ["rst_n_out"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.352]
 
 [[timing.port]]
 name = ["acc_id_in"]
@@ -72,6 +72,11 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Release 1.3: the 1.5 GHz speed grade, clk at 666 ps against the specification's longest 714 ps
+[[goal]]
+figure = "period_ns"
+max = 0.666
 
 # Release 1.2: the accumulator's share of the top's power goal, with its SRAMs clocked only when enabled
 [[goal]]

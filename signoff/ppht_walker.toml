@@ -31,6 +31,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Release 1.3: the 1.5 GHz speed grade, clk at 666 ps against the specification's longest 714 ps
+[[goal]]
+figure = "period_ns"
+max = 0.666
+
 # Release 1.2: the walker's share of the top's power goal, with its SRAMs clocked only when enabled
 [[goal]]
 figure = "power_mw"

@@ -2,6 +2,7 @@
 # Views check of the top
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -17,7 +18,10 @@ PIN_HEADING = "South-edge pin order"
 
 # Specification: clocks, uncertainty, drive and load, and the port budgets in ps of Keady-PPHT
 # interface, Port timing
-PERIODS = {"clk": 714.0, "reg_clk": 4000.0}
+
+# clock periods of the design, in ps
+with open(os.path.join(REPOSITORY, "design.json")) as handle:
+    PERIODS = {clock["port"]: 1000.0 * clock["period_ns"] for clock in json.load(handle)["clocks"]}
 SETUP_UNCERTAINTY = 21.0
 HOLD_UNCERTAINTY = 8.0
 DRIVER = "BUFx2_ASAP7_75t_R"

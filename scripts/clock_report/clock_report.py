@@ -2,6 +2,7 @@
 # Clock insertion delay and skew across the levels
 
 import argparse
+import json
 import os
 import statistics
 import sys
@@ -13,7 +14,9 @@ import levels
 from flat_timing import Layout, rst_table
 from levels import CheckError, PARTITIONS, TOP, owner
 
-PERIOD_PS = 714.0
+# clk period of the design, in ps
+with open(os.path.join(levels.REPOSITORY, "design.json")) as handle:
+    PERIOD_PS = 1000.0 * next(clock["period_ns"] for clock in json.load(handle)["clocks"] if clock["port"] == "clk")
 
 # Skew budgets across the boundaries, in ps. Each peak return station in a partition captures what the
 # partition above launched one clock feedthrough later, and its input budget allows 100 ps for that. The
