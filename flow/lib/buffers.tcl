@@ -55,6 +55,9 @@ proc build_buffer_tree {net leaf_cell trunk_cell leaf_size trunk_size prefix} {
         set cell $trunk_cell
         incr level
     }
+    # Keep repair off the net that feeds the tree too. At 666 ps repair put an inverter pair on the
+    # accumulator's scan_en port net, in front of three quarters of the tree.
+    set_dont_touch [get_nets [$net getName]]
     puts "tree: [$net getName] gets $made buffers in $level levels"
 }
 
