@@ -61,6 +61,30 @@ proc build_buffer_tree {net leaf_cell trunk_cell leaf_size trunk_size prefix} {
     puts "tree: [$net getName] gets $made buffers in $level levels"
 }
 
+# Move each leaf buffer of a tree from build_buffer_tree to the centre of its loads, once placement
+# has moved the loads. The levels above stay where they were built: their strong buffers take the
+# longer wires, and moved as well they left the port's net over the slew limit.
+proc center_tree_leaves {prefix} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach buffer [$block getInsts] {
+        if {![string match "${prefix}_0_*" [$buffer getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr moved
+    }
+    puts "tree: $moved leaf buffers of $prefix moved to the centre of their loads"
+}
+
 # Fix a cell at the free site nearest to {x y} in microns, in the rows within reach of y, clear of the
 # cells already placed there (taps and other fixed buffers)
 proc fix_at_site {inst x y {reach_rows 10}} {

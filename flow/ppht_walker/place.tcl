@@ -22,6 +22,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # place again with the chains, then repair and legalize
 global_placement -incremental -timing_driven -density $place_density
+
+# Move the scan enable tree's leaves after their loads. Left where the first placement put the
+# flops, a leaf drove a flop 106 um away at 0.328 ns of slew against the 0.32 ns limit.
+center_tree_leaves scan_enable
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
