@@ -139,8 +139,10 @@ every cycle. The gate's output was seen to rise only at edges where the enable o
        request after ``reg_rst_n`` can wait past 8 cycles for a captured one
      - moderate
      - The reset table counts from the pins, and the wait of up to 10 cycles is stated
-     - reg_resets (seeds 7 and 8); the bench allows 200 cycles, so the bound itself is not
-       measured
+     - reg_resets (seeds 7 and 8), where the bench allows 200 cycles; from release 1.3 the
+       register port's unit testbench (tests/unit/register_port) measures the bound: at most
+       8.94 cycles in 1,200 trials at 666 and 714 ps, and 11.93 with a third acknowledge
+       stage, which it fails
    * - T4
      - "Captured" had no definition at the ports
      - minor

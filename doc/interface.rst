@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 714 ps
+     - main clock, 666 ps from release 1.3 (714 ps up to release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -171,7 +171,8 @@ are driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
 In functional mode ``scan_in`` and ``scan_out`` have a hold check only, because they
 carry no function while ``scan_en`` is 0. Their setup is checked in shift mode.
 ``rst_n`` and ``reg_rst_n`` have no clocked budget. In both modes each must reach its
-synchronizers within 714 ps of the pin, and it has no hold check.
+synchronizers within one ``clk`` period of the pin (666 ps from release 1.3), and it has no
+hold check.
 
 Edge map input
 --------------
@@ -450,7 +451,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer. Keep both
 clocks running while a reset is asserted and after it ends, and hold each reset low for at
-least one ``clk`` period (714 ps). Such a pulse takes full effect in the domain that it
+least one ``clk`` period (666 ps from release 1.3, 714 ps before). Such a pulse takes full effect in the domain that it
 resets, whatever its length, because the synchronizer holds its output low for two edges
 after the release. The resets act only with ``scan_en`` at 0 (section Scan).
 
@@ -495,7 +496,7 @@ A request is captured at the first ``reg_clk`` edge at which ``reg_req`` is high
 the port accepts requests. ``reg_ack`` is gated by the output of the ``reg_clk`` reset
 synchronizer, which either reset clears at once, so it is low at every ``reg_clk`` edge
 from the assertion of a reset until the port accepts requests again. A reset asserted
-within 714 ps before the edge that captures a request leaves that request's outcome
+within one ``clk`` period before the edge that captures a request leaves that request's outcome
 unspecified.
 
 An access in the first cycle after a reset ends waits and is not lost. A beat presented
