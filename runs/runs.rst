@@ -44,8 +44,10 @@ keady_ppht, release        final        +29.1    0.0       +10.3     1        0 
 keady_ppht_eco1, release   ECO          +29.1    0.0       +10.3     --       0     142,174     92.0   10,543   :doc:`release_1.1`
 ========================  ===========  =======  ========  ========  =======  ====  ==========  =====  =======  ===============================
 
-Release 1.2's layouts have no row here; their sign-off figures (slack, power, drop) are in
-:doc:`release_1.2`. The cell counts are placed standard cells, taps excluded. A dash marks a figure that was not kept for
+Release 1.2's and release 1.3's layouts have no row here. Release 1.2's sign-off figures (slack,
+power, drop) are in :doc:`release_1.2`. :doc:`speed_analysis` times release 1.2's layouts at 666
+ps and sorts the failing paths by class, and :doc:`release_1.3` gives the 1.5 GHz grade's
+figures against release 1.2's. The cell counts are placed standard cells, taps excluded. A dash marks a figure that was not kept for
 that run. The synthesized counts and the choice of
 ``LANES`` are in :doc:`first_synthesis`. The accumulator RTL changed between the first and the clean
 builds, which accounts for the change in its cell count as well as part of the change in its slack.
