@@ -3,7 +3,8 @@ Keady-PPHT integration notes
 
 Keady-PPHT reaches the chip as one hard block, ``keady_ppht``, of 278.1 x 556.2 um in
 ASAP7. It holds four copies of the accumulator partition ``ppht_accum``, one walker
-partition ``ppht_walker`` and 78 SRAM macros, and it runs at 1.4 GHz. Every signal pin
+partition ``ppht_walker`` and 78 SRAM macros. Release 1.3 runs at 1.5 GHz (666 ps), and
+releases 1.0 to 1.2 at 1.4 GHz (714 ps). Every signal pin
 is on the south edge on M5, the supply pins are M7 straps over the whole outline, and
 the block routes its signals on M2 to M7. You connect it to the edge detector and the DMA over two
 AXI4-Stream ports on ``clk``, and to the register bus over a four-phase port on
@@ -109,24 +110,24 @@ straps from M8, which crosses them at right angles.
      - Worst drop
      - Run
    * - ``ppht_accum``, M6 pins to cells
-     - 0.32 %
+     - 0.67 %
      - accumulator sign-off
    * - ``ppht_walker``, M6 pins to cells
-     - 1.03 %
+     - 0.44 %
      - walker sign-off
    * - top, M7 straps to the top's cells
-     - 0.30 % on VDD, 0.31 % on VSS
+     - 0.36 % on VDD, 0.38 % on VSS
      - ``make ir-sum``
-   * - top, M7 straps to the centre terminal of ``u_accum0``
-     - 0.93 % on VDD, 0.94 % on VSS
+   * - top, M7 straps to its cells and the partitions' terminals
+     - 0.46 %
      - top sign-off
    * - top at the worst partition feed via, plus the partition
-     - at most 1.17 % (``u_walker``, VDD)
+     - at most 0.82 % (``u_accum0`` to ``u_accum3``, VDD)
      - ``make ir-sum``
 
-The top's sign-off run gives 470.9 mW for the testbench's workload, or about 0.67 A on
-each rail at 0.70 V. Of this, each accumulator partition takes 92.9 mW and the walker
-80.8 mW in their own runs. These figures rest on the specification's macro powers
+The figures are release 1.3's at 666 ps. The top's sign-off run gives 231.1 mW for the
+testbench's workload, and the IR sum draws 330 mA on each rail at 0.70 V. Of this, each
+accumulator partition takes 45.4 mW and the walker 37.2 mW in their own runs. These figures rest on the specification's macro powers
 (1.5 mW for each ``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3 mW for
 each ``fakeram7_2048x39``) and are estimates.
 
@@ -157,7 +158,7 @@ Clocks
      - Domain
    * - ``clk``
      - 215
-     - 714 ps (1.4 GHz)
+     - 666 ps (1.5 GHz) from release 1.3, 714 ps (1.4 GHz) up to release 1.2
      - 10 ns
      - everything but the ``reg_clk`` half of the register port
    * - ``reg_clk``
@@ -218,7 +219,8 @@ request only then. After a shorter ``rst_n`` pulse, such a request may be perfor
 after the reset, without ``reg_ack``. Release 1.1 clears that half at once, so it needs no
 such length. Drop ``reg_req`` during a ``reg_rst_n``, because a request
 still high when the port leaves reset is performed a second time. Inside the block each
-reset reaches its synchronizers within 714 ps of the pin. In shift mode ``scan_en`` holds
+reset reaches its synchronizers within one ``clk`` period of the pin (666 ps from release 1.3,
+714 ps before). In shift mode ``scan_en`` holds
 the synchronizer outputs inactive, so neither reset acts while ``scan_en`` is 1. The
 Resets section of *Keady-PPHT interface* gives the outcome of each case at the ports.
 
@@ -234,7 +236,7 @@ Modes
      - Constraints
    * - ``func``
      - 0
-     - ``clk`` 714 ps, ``reg_clk`` 4.0 ns
+     - ``clk`` 666 ps (714 ps up to release 1.2), ``reg_clk`` 4.0 ns
      - ``constraints/keady_ppht.func.sdc``
    * - ``shift``
      - 1
@@ -332,6 +334,19 @@ None of them is committed.
      - each partition, with its port budgets
      - the constraints that each partition was signed off with
 
+Views belong to the release whose commit wrote them. ``make views`` at a release's commit
+writes that release's views, and you rebuild an earlier release by checking out its commit:
+``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2) and ``474a0e5`` (1.3). The GDS,
+the LEF abstracts, the outline, the pins and the south-edge pin order are the same from release
+1.1 on (``make compare-pins``), so a chip floorplan made with release 1.1 or 1.2 stays valid with
+release 1.3. The Liberty models, netlists, SPEF and SDC change with each release's layouts. Those
+of release 1.3 describe the 1.5 GHz grade: its layouts are signed off with ``clk`` at 666 ps, and
+its SDC files give 666 ps. The port budgets of the top are the same as in release 1.2, so your
+side of each path keeps the same share at either period. Timed at 714 ps with the same
+constraints, release 1.3's layouts meet setup with 53.7 ps to spare in the accumulator, 98.4 ps in
+the walker, 77.0 ps at the top and 62.3 ps flat (``make speed SPEED_PERIOD=714``, project's own
+extraction), so the grade also serves a 714 ps chip clock.
+
 Each Liberty file was written in a session with only its corner loaded, which keeps the
 delays of other corners out of it. The constraints that the models were written from
 have no driving cell on the clock ports, because the writer counts that cell into every
@@ -349,7 +364,8 @@ Use the models as follows.
 
 - In functional mode, time setup with the SS model and hold with the SS and FF models,
   one corner in each session. Set ``scan_en`` to 0 by case analysis and give ``clk``
-  714 ps and ``reg_clk`` 4.0 ns as asynchronous clocks.
+  666 ps (714 ps with the views of release 1.2 or earlier) and ``reg_clk`` 4.0 ns as
+  asynchronous clocks.
 - In shift mode, use the same models with ``scan_en`` set to 1 and both clocks at 10 ns.
 - Use the TT model for typical timing and power only.
 
@@ -433,24 +449,24 @@ below rest on one or both and are estimates.
      - Value
      - Rests on
      - Run
-   * - Setup slack at SS
-     - accumulator +16.2 ps, walker +37.1 ps, top +26.3 ps
+   * - Setup slack at SS, 666 ps
+     - accumulator +5.7 ps, walker +52.3 ps, top +30.0 ps
      - typical-only SRAM views, and at the top the partitions' models
      - sign-off runs
    * - Hold slack at FF
-     - accumulator +9.7 ps, walker +8.5 ps, top +9.4 ps
+     - accumulator +9.4 ps, walker +8.9 ps, top +10.3 ps
      - the same
      - sign-off runs
    * - Flat timing across the levels
-     - setup +25.1 ps at SS, hold +9.3 ps at FF
+     - setup +14.3 ps at SS, hold +9.4 ps at FF
      - typical-only SRAM views
      - ``make flat-timing``
    * - Static drop of the top
-     - 0.94 % at ``u_accum0``'s centre terminal, at most 1.17 % with a partition's own drop
+     - 0.46 % in the top's own run, at most 0.82 % with a partition's own drop
      - the partitions' abstracts, with each partition's power at one terminal
      - top sign-off
-   * - Workload power
-     - 470.9 mW
+   * - Workload power at 666 ps
+     - 231.1 mW
      - the specification's macro powers, and the partitions' own runs
      - top sign-off
 
@@ -461,12 +477,12 @@ your DRC and LVS.
 Status
 ------
 
-Release 1.1 is commit ``e1affa3``, release 1.0 with one functional ECO of the register port's
-reset crossing on its routed top. Release 1.0 is commit ``f5d4ef9``. Only ``SIGNOFF PASS``
-from a whole sign-off run counts. A clean ``make signoff`` (empty build folder) at ``e1affa3``
-gives it at every level of release 1.0 and at the ECO, and the checks across the levels pass
-on both (run record *Release 1.1 sign-off*). ``signoff run
---release`` then gave it for the ECO in the same checkout.
+Release 1.3 is commit ``474a0e5``, the 1.5 GHz grade of release 1.2 with ``clk`` at 666 ps. Only
+``SIGNOFF PASS`` from a whole sign-off run counts. A clean ``make signoff`` (empty build folder) at
+``474a0e5`` gives it at every level, the checks across the levels pass, and ``signoff run
+--release`` then gave it at every level in the same checkout (run record *Release 1.3 sign-off*).
+Releases 1.2 (``7583ab1``), 1.1 (``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each is
+rebuilt from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -476,25 +492,23 @@ on both (run record *Release 1.1 sign-off*). ``signoff run
      - Verdict
      - Run
    * - ``ppht_accum``
-     - 1.0 and 1.1
-     - ``SIGNOFF PASS``, 29 checks passed
-     - clean ``make signoff`` at ``e1affa3``
+     - 1.3
+     - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
+     - clean ``make signoff`` and ``--release`` at ``474a0e5``
    * - ``ppht_walker``
-     - 1.0 and 1.1
-     - ``SIGNOFF PASS``, 29 checks passed
-     - clean ``make signoff`` at ``e1affa3``
+     - 1.3
+     - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
+     - clean ``make signoff`` and ``--release`` at ``474a0e5``
    * - ``keady_ppht``
-     - 1.0
-     - ``SIGNOFF PASS``, 30 checks passed
-     - clean ``make signoff`` at ``e1affa3``, and ``--release`` at ``f5d4ef9``
-   * - ``keady_ppht_eco1``
-     - 1.1
-     - ``SIGNOFF PASS``, 30 checks passed
-     - clean ``make signoff`` at ``e1affa3``
+     - 1.3
+     - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``
+     - clean ``make signoff`` and ``--release`` at ``474a0e5``
 
-Use release 1.1's top views (``build/views_eco1/keady_ppht/``) with release 1.0's partition
-views. Release 1.1 needs no minimum length of ``rst_n`` beyond one ``clk`` period; release 1.0
-needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
+Use the views of one release together: release 1.3's top views with release 1.3's partition
+views.
+
+Releases 1.1 to 1.3 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
+1.0 needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
 typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
 (314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit
 has no LVS deck.
