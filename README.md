@@ -4,9 +4,10 @@ Keady-PPHT finds straight line segments in a 512 x 384 binary edge map with the 
 probabilistic Hough transform. It takes the edge map over a 64-bit AXI4-Stream port, votes
 randomly drawn edge pixels into a 256-angle by 512-bin histogram held in four identical
 accumulator partitions, walks each line whose bin reaches the threshold, and sends every
-segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 for 1.4 GHz as one
-top, `keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker
-partition `ppht_walker`, and 78 SRAM macros.
+segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 as one top,
+`keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker partition
+`ppht_walker`, and 78 SRAM macros. The specification's clock is 1.4 GHz (714 ps at most), and
+release 1.3 is a 1.5 GHz grade (666 ps) of the same design.
 
 <img src="runs/img/keady_ppht_final.png" width="160" alt="Routed top level" align="right">
 
@@ -18,42 +19,44 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Release 1.2, power recovery on the testbench's workload, is signed off at commit `7583ab1`: every
-level passes `signoff run --release` and every check across the levels passes, from a clean clone
-([runs/release_1.2.rst](runs/release_1.2.rst)). Sign-off's power at the top is 224.7 mW against
-release 1.1's 470.9 mW and the goal of 420 mW, with each SRAM clocked only in the cycles that
-access it. Commits after it change records and documents only.
+Release 1.3, the 1.5 GHz grade, is signed off at commit `474a0e5`: in a clean clone with an empty
+`build/`, `make signoff SIGNOFF_FLAGS=--record THREADS=8` passed all 16 of its steps in 95 min
+21 s (the three levels' whole sign-off runs and every check across the levels), and `signoff run
+signoff/NAME.toml --release` then gave SIGNOFF PASS at every level
+([runs/release_1.3.rst](runs/release_1.3.rst)). Commits after it change records and documents
+only.
 
-Release 1.2 starts from release 1.1 taken into the mainline: the three patches of
-[eco/1_reset_crossing](eco/1_reset_crossing) are applied to `rtl/`, `constraints/` and `tb/`, and
-the ECO's own build (its make targets, its flow stage and its sign-off configuration) is retired.
-The patches and [runs/release_1.1.rst](runs/release_1.1.rst) stay as the record. `tb/` and
-`tests/cases/` are the specification's, held fixed while power is recovered, and sign-off's `lock`
-check compares them.
+| Level | Release | Verdict | Checks | Run time (`make signoff`, `--release`) |
+|---|---|---|---|---|
+| `ppht_accum` | 1.3 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 19 min 36 s, 21 min 42 s |
+| `ppht_walker` | 1.3 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 15 min 8 s, 16 min 11 s |
+| `keady_ppht` | 1.3 | SIGNOFF PASS | 30 passed in `make signoff`, 31 passed with `--release`, `levels` on both partitions' runs | 48 min 59 s, 38 min 53 s |
 
-Releases 1.0 and 1.1 are rebuilt by checking out their commits and running `make signoff`:
+Release 1.3 has release 1.2's RTL, testbench, outlines, pins and south-edge pin order, and `clk`
+at 666 ps in every level's constraints, in `design.json` and in a `period_ns` goal of each level's
+configuration. Release 1.2's layouts missed 666 ps by 36.3 ps in the accumulator, 19.6 ps at the
+top and 27.6 ps flat, with every failing class limited by logic depth or by the accumulator's own
+port budgets, not by wire ([runs/speed_analysis.rst](runs/speed_analysis.rst)). The accumulator's
+budgets that follow the period were derived again, keeping each inside share and giving the 48 ps
+up outside, where flat timing shows over 200 ps to spare, and synthesis, placement and repair ran
+at 666 ps within the SLVT bar. No RTL change was needed. Sign-off's setup slack at SS is then
++5.7 ps in the accumulator, +52.3 ps in the walker and +30.0 ps at the top, and flat timing gives
++14.3 ps. Power at the top is 231.1 mW against 224.7 mW at 714 ps.
+
+Earlier releases are rebuilt by checking out their commits and running `make signoff`:
 
 - Release 1.0 is commit `f5d4ef9` ([runs/release_1.0.rst](runs/release_1.0.rst)).
 - Release 1.1 is commit `e1affa3` ([runs/release_1.1.rst](runs/release_1.1.rst)): release 1.0 with
   one functional ECO of the register port's reset crossing, built by the same `make signoff` on
   release 1.0's routed top.
+- Release 1.2 is commit `7583ab1` ([runs/release_1.2.rst](runs/release_1.2.rst)): release 1.1
+  taken into the mainline, with each SRAM clocked only in the cycles that access it, at 224.7 mW
+  against release 1.1's 470.9 mW. Its patches from release 1.1 are kept in
+  [eco/1_reset_crossing](eco/1_reset_crossing).
 
-The figures in this section, under Targets, in the bus plan and in the static-drop table are those
-of release 1.2 unless a row names another release. Verdicts, slack, power, drop and cells come from
-the release runs in a clean clone of `7583ab1` (runs/signoff.csv, runs/release_1.2.rst). That
-build's `make measure`, `make clock-report` and bus table were not kept. Utilization, channels,
-SLVT share, clock insertion, skew and the bus plan therefore come from a rebuild of the same files
-(`make final-all` at 8 layout threads at commit `6730463`, whose RTL, constraints, flow and
-sign-off configurations equal `7583ab1`'s), whose flat timing gives the release run's recorded
-lines exactly (+20.4 ps setup at SS, +9.6 ps hold at FF) and whose layout pictures equal the
-committed ones. `make ir-sum` of the release passed with 12 sums and no miss, but its table was
-not kept.
-
-| Level | Release | Verdict | Checks | Run time |
-|---|---|---|---|---|
-| `ppht_accum` | 1.2 | SIGNOFF PASS | 30 passed with `--release` | 24 min |
-| `ppht_walker` | 1.2 | SIGNOFF PASS | 30 passed with `--release` | 17 min |
-| `keady_ppht` | 1.2 | SIGNOFF PASS | 31 passed with `--release`, `levels` on both partitions' runs | 49 min |
+`tb/` and `tests/cases/` are the specification's and unchanged since release 1.2, and sign-off's
+`lock` check compares them. The figures below are release 1.3's, from the runs above, unless a row
+names another release.
 
 What changed from release 1.0, and why:
 
@@ -82,6 +85,10 @@ What changed from release 1.0, and why:
 Closed since release 1.0:
 
 - The top's second mutant draw (`--seed 1`), which caught 22 of 30, now catches 26 of 30.
+- The 10-cycle wait after `reg_rst_n` (review finding T3) is measured by the register port's unit
+  testbench ([tests/unit/register_port](tests/unit/register_port/README.rst)): at most 8.94
+  `reg_clk` cycles in 1,200 trials at 666 and 714 ps. With a third acknowledge stage it fails at
+  11.93.
 - The register port's reset crossing, in release 1.1 ([doc/interface.rst](doc/interface.rst),
   section Resets, says which release behaves which way).
 
@@ -97,33 +104,32 @@ Open:
   fault (the right border, `--seed 1` mutant 11) has no top-level frame yet.
 - DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
   metal and vias to the cells' pins, since ASAP7 has no LVS deck.
-- Findings T3 to T7 of the review changed only the specification. The 10-cycle wait after
-  `reg_rst_n` (T3) is not measured, because it needs the testbench, which is held fixed while
-  power is recovered. A reset asserted within 714 ps before the edge that captures a request
-  leaves its outcome unspecified (T4). A reset during scan shift (T5) is tested by `make
-  scan-shift`.
+- Findings T3 to T7 of the review changed only the specification. A reset asserted within one
+  `clk` period before the edge that captures a request leaves its outcome unspecified (T4). A
+  reset during scan shift (T5) is tested by `make scan-shift`.
+- The accumulator's setup slack of +5.7 ps is on its own port inputs, whose hold buffers repair
+  adds because their minimum input delay is 0. The same hops have over 250 ps to spare in flat
+  timing.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps | setup slack: accumulator +11.7 ps, walker +70.2 ps, top +31.4 ps; flat across the levels +20.4 ps | sign-off runs, `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.8 ps, walker +9.8 ps, top +10.5 ps; flat +9.6 ps at FF | sign-off runs, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C | 714 ps at most; 666 ps for the 1.5 GHz grade | setup slack at 666 ps: accumulator +5.7 ps, walker +52.3 ps, top +30.0 ps; flat across the levels +14.3 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.4 ps, walker +8.9 ps, top +10.3 ps; flat +9.4 ps at FF | sign-off runs, `make flat-timing` |
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
-| Starting utilization | 62 % per partition | 62.3 % accumulator, 62.0 % walker (rebuild) | `make measure` |
-| Plain channels | at most 12 um | 6.6 um accumulator, 2.0 um walker (rebuild) | `make measure` |
+| Starting utilization | 62 % per partition | 62.4 % accumulator, 62.1 % walker | `make measure` |
+| Plain channels | at most 12 um | 6.6 um accumulator, 2.0 um walker | `make measure` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
-| SLVT share | at most 35 % of cells | 8.4 % accumulator, 11.9 % walker, 6.8 % top's own cells, 8.5 % of the design as instantiated (rebuild) | `make measure` |
-| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.62 %, walker 0.50 %, top 0.44 %; the sums across the levels passed, and the table below is release 1.1's, since release 1.2's was not kept | sign-off runs, `make ir-sum` |
+| SLVT share | at most 35 % of cells | 15.5 % accumulator, 16.5 % walker, 8.7 % top's own cells, 15.1 % of the design as instantiated | `make measure` |
+| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.67 %, walker 0.44 %, top 0.46 %; partition plus top at its worst feed via at most 0.82 % (`u_accum0` to `u_accum3`, VDD) | sign-off runs, `make ir-sum` |
 | Cycles per vote or un-vote (`bench_update_cycles`) | at most 8.0 | 8.00 on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
 | Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21 in every run on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
-| Clock skew across the levels | not given | at most 48.8 ps at the return stations against a budget of 100 ps, 19.0 ps between the top and `u_accum0` (rebuild) | `make clock-report` |
-| Power | not given | 224.7 mW on the testbench's workload at TT | sign-off `power` of the top |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 33,373 + 11,377 + 10,629 standard cells in the final layouts (155,498 as instantiated, rebuild) | `make measure` |
-
-Rows marked rebuild come from the rebuild of release 1.2's files described under Status.
+| Clock skew across the levels | not given | at most 50.9 ps at the return stations against a budget of 100 ps, 25.2 ps between the top and `u_accum0` against 33 ps | `make clock-report` |
+| Power | at most 420 mW on the workload (the project's goal) | 231.1 mW on the testbench's workload at TT and 666 ps | sign-off `power` of the top |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,229 + 11,477 + 10,736 standard cells in the final layouts (159,129 as instantiated) | `make measure`, sign-off runs |
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
@@ -146,60 +152,58 @@ grid. `make ir-sum` adds the levels up where the current passes between them. Fo
 instance and rail it takes the top's drop at the worst via between the top's M7 straps and the
 partition's M6 pins, found by solving the top's supply network again from its sign-off run. It adds
 the partition's own worst drop and holds each sum to 3 % of the supply (21 mV), and it holds the
-top's worst drop over its own cells to the top's 1.5 % share. The table is release 1.1's run:
-release 1.2's `make ir-sum` passed with 12 sums and no miss, but its figures were not kept. See
+top's worst drop over its own cells to the top's 1.5 % share. See
 [scripts/ir_sum/README.rst](scripts/ir_sum/README.rst).
 
 | Instance | Rail | Top at worst feed via | Partition alone | Sum |
 |---|---|---|---|---|
-| `u_accum0` to `u_accum3` | VDD | 2.10 mV | 2.22 mV | 4.32 mV, 0.62 % |
-| `u_walker` | VDD | 0.97 mV | 7.21 mV | 8.18 mV, 1.17 % |
-| `u_accum0` to `u_accum3` | VSS | 2.09 mV | 2.18 mV | 4.27 mV, 0.61 % |
-| `u_walker` | VSS | 0.97 mV | 5.73 mV | 6.70 mV, 0.96 % |
-| top's own cells | VDD, VSS | 2.09 mV, 2.17 mV | | 0.30 %, 0.31 % of 1.5 % |
+| `u_accum0` to `u_accum3` | VDD | 1.03 mV | 4.68 mV | 5.71 mV, 0.82 % |
+| `u_walker` | VDD | 0.45 mV | 2.98 mV | 3.43 mV, 0.49 % |
+| `u_accum0` to `u_accum3` | VSS | 1.02 mV | 4.03 mV | 5.05 mV, 0.72 % |
+| `u_walker` | VSS | 0.45 mV | 3.05 mV | 3.50 mV, 0.50 % |
+| top's own cells | VDD, VSS | 2.50 mV, 2.69 mV | | 0.36 %, 0.38 % of 1.5 % |
 
 ## Bus plan
 
 Every top-level bus with its width, the layer that the floorplan plans for its long run and the
 share of that run on it, the layers its wires take, its stations, the repeaters on its worst path,
 the partitions it passes through, and its worst slack from flat timing of the routed top linked
-with every routed partition and their extracted parasitics (`make flat-timing` on the rebuild of
-release 1.2 described under Status).
+with every routed partition and their extracted parasitics (`make flat-timing` in the release
+run, at 666 ps).
 The long run counts every bit's route from register to register in the planned direction. A bus is
 marked off plan where more than a fifth of it lies elsewhere. Inside the accumulators the router
-took up to 34 % of the broadcast's run and up to 27 % of the peak returns' off M5, mostly onto M3,
-for the reason in [runs/bus_plan.rst](runs/bus_plan.rst). The one-bit un-vote hop from the top to
-`u_walker` is off plan too, with 73 % of its 38 um on M6 and M4. Every bus closes with margin at both corners and in both
+took up to 31 % of the broadcast's run and up to 30 % of the peak returns' off M5, mostly onto M3,
+for the reason in [runs/bus_plan.rst](runs/bus_plan.rst). Every bus closes with margin at both corners and in both
 modes.
 
 | Bus | Hop | Bits | Planned layer | On plan | Off plan | Layers (share of length) | Stations | Repeaters | Fed through | Setup SS (ps) | Hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| broadcast | top to u_accum0 | 21 | M5 north-south | 66 % of 1779 um | yes | M5 45 %, M3 21 %, M6 15 %, M4 14 % | 1 (launch register) | 6 | none | 289.9 | 76.5 |
-| broadcast | top to u_accum1 | 21 | M5 north-south | 68 % of 3758 um | yes | M5 56 %, M3 24 %, M6 8 %, M4 8 % | 1 (launch register) | 8 | u_accum0 | 282.7 | 73.1 |
-| broadcast | top to u_accum2 | 21 | M5 north-south | 69 % of 5747 um | yes | M5 60 %, M3 26 %, M4 6 %, M6 6 % | 1 (launch register) | 10 | u_accum0, u_accum1 | 275.1 | 69.2 |
-| broadcast | top to u_accum3 | 21 | M5 north-south | 69 % of 7735 um | yes | M5 62 %, M3 27 % | 1 (launch register) | 12 | u_accum0, u_accum1, u_accum2 | 267.4 | 65.2 |
-| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 301.9 | 103.8 |
-| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 301.9 | 103.8 |
-| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 73 % of 5106 um | yes | M5 60 %, M3 23 %, M6 12 % | 1 a hop, 4 from u_accum3 | 5 | none | 302.2 | 104.0 |
-| peak return | u_accum0 to top | 68 | M5 north-south | 77 % of 3244 um | yes | M5 56 %, M6 17 %, M3 17 %, M4 6 % | 1 a hop, 4 from u_accum3 | 5 | none | 330.0 | 76.0 |
-| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 93 % of 11108 um | no | M6 39 %, M5 31 %, M4 15 %, M3 8 % | 1 | 4 | none | 200.0 | 74.0 |
-| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 133 um | no | M5 31 %, M6 24 %, M4 20 %, M3 17 %, M2 8 % | 1 | 4 | none | 123.7 | 70.5 |
-| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 90 % of 1055 um | no | M5 44 %, M6 29 %, M3 14 %, M4 8 % | 1 each way | 5 | none | 271.8 | 85.8 |
-| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 95 % of 191 um | no | M5 46 %, M6 44 %, M4 5 % | 1 each way | 2 | none | 417.4 | 71.5 |
-| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 90 % of 1239 um | no | M6 32 %, M5 27 %, M3 22 %, M4 12 %, M2 5 % | 1 each way | 5 | none | 244.0 | 97.4 |
-| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 94 % of 37 um | no | M6 45 %, M5 39 %, M4 7 %, M3 6 % | 1 each way | 3 | none | 375.1 | 73.1 |
-| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 87 % of 820 um | no | M6 35 %, M5 27 %, M3 18 %, M4 12 %, M2 7 % | 1 each way | 4 | none | 153.7 | 62.9 |
-| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 73 % of 38 um | yes | M6 32 %, M3 27 %, M5 20 %, M2 14 %, M4 6 % | 1 each way | 4 | none | 347.6 | 96.2 |
-| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 88 % of 2603 um | no | M5 31 %, M7 22 %, M6 20 %, M3 14 %, M4 8 % | 1 each way | 4 | none | 133.8 | 94.1 |
-| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 93 % of 41 um | no | M7 37 %, M3 21 %, M6 19 %, M4 12 %, M5 8 % | 1 each way | 5 | none | 248.4 | 131.0 |
-| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 638 um | no | M5 30 %, M3 24 %, M7 20 %, M6 18 % | 1 (shadow register) | 5 | none | 223.9 | 113.7 |
-| scan chains | top to u_accum1 | 2 | M5 north-south | 51 % of 599 um | yes | M5 44 %, M3 35 %, M6 11 %, M7 7 % | none | 9 | u_accum0 | 7461.7 | 132.8 |
-| scan chains | top to u_accum2 | 2 | M5 north-south | 73 % of 788 um | yes | M5 64 %, M3 24 %, M6 9 % | none | 11 | u_accum0, u_accum1 | 7385.7 | 157.4 |
-| scan chains | top to u_accum3 | 2 | M5 north-south | 72 % of 978 um | yes | M5 64 %, M3 22 %, M6 7 % | none | 13 | u_accum0, u_accum1, u_accum2 | 7302.8 | 180.3 |
-| scan chains | u_accum1 to top | 2 | M5 north-south | 52 % of 661 um | yes | M5 45 %, M3 42 %, M6 7 %, M4 5 % | none | 8 | u_accum0 | 7286.3 | 236.5 |
-| scan chains | u_accum2 to top | 2 | M5 north-south | 78 % of 850 um | yes | M5 69 %, M3 20 %, M6 6 % | none | 10 | u_accum1, u_accum0 | 7108.4 | 319.3 |
-| scan chains | u_accum3 to top | 2 | M5 north-south | 69 % of 1041 um | yes | M5 62 %, M3 24 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6925.4 | 402.0 |
-| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 47 a hop | skew 31 to 31 a hop |
+| broadcast | top to u_accum0 | 21 | M5 north-south | 69 % of 1913 um | yes | M5 45 %, M3 19 %, M6 16 %, M4 14 % | 1 (launch register) | 6 | none | 263.9 | 66.7 |
+| broadcast | top to u_accum1 | 21 | M5 north-south | 71 % of 3901 um | yes | M5 56 %, M3 22 %, M6 10 %, M4 9 % | 1 (launch register) | 8 | u_accum0 | 257.9 | 63.1 |
+| broadcast | top to u_accum2 | 21 | M5 north-south | 72 % of 5890 um | yes | M5 61 %, M3 24 %, M6 7 %, M4 7 % | 1 (launch register) | 10 | u_accum0, u_accum1 | 249.4 | 59.6 |
+| broadcast | top to u_accum3 | 21 | M5 north-south | 72 % of 7878 um | yes | M5 63 %, M3 24 %, M6 5 %, M4 5 % | 1 (launch register) | 12 | u_accum0, u_accum1, u_accum2 | 239.5 | 56.2 |
+| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 70 % of 4562 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.1 | 102.2 |
+| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 70 % of 4563 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.1 | 102.2 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 70 % of 4563 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.2 | 102.4 |
+| peak return | u_accum0 to top | 68 | M5 north-south | 77 % of 3446 um | yes | M5 55 %, M3 17 %, M6 13 %, M4 10 % | 1 a hop, 4 from u_accum3 | 6 | none | 267.3 | 70.8 |
+| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 96 % of 11030 um | no | M6 47 %, M5 28 %, M3 9 %, M4 8 % | 1 | 4 | none | 190.1 | 69.2 |
+| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 139 um | no | M6 42 %, M3 19 %, M4 18 %, M2 11 %, M5 8 % | 1 | 5 | none | 81.2 | 56.5 |
+| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 89 % of 782 um | no | M5 50 %, M3 20 %, M6 17 %, M4 7 % | 1 each way | 5 | none | 218.5 | 81.4 |
+| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 99 % of 157 um | no | M5 44 %, M6 40 %, M3 6 %, M7 6 % | 1 each way | 3 | none | 373.0 | 72.4 |
+| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 84 % of 1150 um | no | M6 28 %, M3 25 %, M5 25 %, M4 11 %, M2 8 % | 1 each way | 5 | none | 232.3 | 86.9 |
+| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 95 % of 35 um | no | M5 43 %, M3 28 %, M6 20 %, M4 7 % | 1 each way | 3 | none | 357.6 | 66.4 |
+| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 91 % of 904 um | no | M5 34 %, M6 28 %, M3 17 %, M4 16 % | 1 each way | 4 | none | 149.8 | 56.3 |
+| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 91 % of 32 um | no | M3 39 %, M5 37 %, M6 18 % | 1 each way | 3 | none | 312.0 | 81.4 |
+| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 90 % of 2501 um | no | M5 33 %, M7 25 %, M6 21 %, M3 10 %, M4 7 % | 1 each way | 5 | none | 143.7 | 78.5 |
+| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 90 % of 46 um | no | M5 27 %, M7 25 %, M6 17 %, M4 15 %, M3 12 % | 1 each way | 5 | none | 268.6 | 105.0 |
+| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 632 um | no | M5 40 %, M3 20 %, M6 19 %, M7 12 % | 1 (shadow register) | 4 | none | 199.4 | 95.6 |
+| scan chains | top to u_accum1 | 2 | M5 north-south | 41 % of 592 um | yes | M3 47 %, M5 34 %, M6 14 % | none | 8 | u_accum0 | 7487.2 | 125.7 |
+| scan chains | top to u_accum2 | 2 | M5 north-south | 63 % of 782 um | yes | M5 53 %, M3 32 %, M6 10 % | none | 12 | u_accum0, u_accum1 | 7376.0 | 145.3 |
+| scan chains | top to u_accum3 | 2 | M5 north-south | 43 % of 971 um | yes | M3 47 %, M5 37 %, M6 6 %, M4 6 % | none | 14 | u_accum0, u_accum1, u_accum2 | 7308.7 | 177.2 |
+| scan chains | u_accum1 to top | 2 | M5 north-south | 82 % of 655 um | no | M5 71 %, M3 12 %, M4 9 % | none | 8 | u_accum0 | 7286.3 | 227.5 |
+| scan chains | u_accum2 to top | 2 | M5 north-south | 86 % of 845 um | no | M5 76 %, M3 10 %, M4 6 % | none | 10 | u_accum1, u_accum0 | 7119.4 | 311.2 |
+| scan chains | u_accum3 to top | 2 | M5 north-south | 84 % of 1034 um | no | M5 75 %, M3 14 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6938.6 | 403.8 |
+| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 47 a hop | skew 30 to 30 a hop |
 
 ## Hand-off views
 
