@@ -59,7 +59,7 @@ Sign-off's groups of release 1.2 (report.json): the accumulator's macro group is
 33.16 (76.97), clock 1.24 (1.55); the top's own clock group 1.53 (1.65). The assumed SRAM power
 (132 mW over the design) does not change; the saving is the SRAMs' clock-pin power, which the SRAM
 models charge on every clock edge whatever ``ce`` does (runs/power_analysis.rst, section "SRAM
-enables and clock power"). The issue's reading of 339 mW "in standard cells" counts that clock-pin
+enables and clock power"). A reading of 339 mW "in standard cells" counts that clock-pin
 power: the standard cells drew 34.4 mW in release 1.1.
 
 Timing and layout
