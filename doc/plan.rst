@@ -1489,3 +1489,210 @@ design within that limit. The placed clean build had 8.4 % SLVT cells in
 ``ppht_accum``, 7.1 % in ``ppht_walker`` and 5.9 % in the top, or 8.1 % over the whole
 design with the accumulator counted four times (``runs/first_placement.rst``). The
 clock and broadcast feedthrough chains use SLVT buffers to keep F short.
+
+Spare cells
+-----------
+
+From release 1.4 every level carries spare cells in its base layers, so that a functional
+fix after hand-off can be made as a metal-only ECO: every cell keeps its place, and only
+metal and vias change. The RTL, the testbench, the outlines, the pins, the clock and
+every margin stay as in release 1.3.
+
+Mix
+~~~
+
+The mix follows the changes that each level is likely to take. The table gives, for each
+change, the cells that one such change needs at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Cells it needs
+   * - Top
+     - A new RW bit in the register file: write decode and read-back
+     - 1 flop; NAND2 and NOR2 for the decode from the decoded address and write strobe;
+       AOI22 or OAI22 to hold the bit when not written; INV for the flop's QN; AOI22 and
+       NAND2 into the read-data OR
+   * - Top
+     - A status flag with set and clear
+     - 1 flop; AOI21 or OAI21 for ``set | (q & ~clear)``; INV; AOI22 for read-back
+   * - Top
+     - A counter that saturates instead of wrapping
+     - NOR2 or NAND2 to stop the increment at the counter's own carry out; INV
+   * - Top
+     - Loader, dispatcher or peak station control
+     - 1 or 2 flops for a state bit; AOI21, OAI21, NAND2, NOR2 for its next state;
+       XOR2 or XNOR2 for a compare bit
+   * - Walker
+     - Stepper, gap count, segment-length test
+     - 1 flop and XOR2 and NAND2 for a further count bit; XNOR2, AOI21 or OAI21 to change
+       a comparison (``>`` to ``>=``); NOR2 for a clear
+   * - Accumulator
+     - A lane's control, the peak compare
+     - 1 flop for an enable or state bit; NAND2, NOR2, AOI21; XOR2 and XNOR2 and AOI22 or
+       OAI22 to change the compare or its tie-break
+
+One cluster holds the largest of these, so that any one change finds all it needs in one
+place, and the same cluster serves every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - register bits; the design's own scan flop, so that a used spare joins a chain as
+       any other flop does
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decode, enables, clears
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - set and clear, hold and 2:1 selects, read-back
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compares, counter bits
+   * - ``INVx2``
+     - 2
+     - polarity, and Q from a flop that has only QN
+   * - ``BUFx2``
+     - 1
+     - fan-out, or delay on a hold fix
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the TIELO ties every input of the cluster; the TIEHI is a high source for the ECO
+
+That is 17 cells, 8.3 um of row. The gates and ties are LVT (``_L``): a spare may land on
+a path of the 666 ps clock, where repair used LVT and SLVT, and LVT keeps the spares out
+of the 35 % SLVT share. The flops are RVT, as the design's flops are. The gates are x1
+(x2 for the inverters), which drive a few loads over the 30 um that an ECO wire may span.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Each level gets at least one cluster per 100 of its cells (1 %), counted when the spares
+are made, and as many more as it takes to bring every standard-cell site within 30 um of
+a cluster. A script (``flow/lib/spares.tcl``) places them after the first global
+placement, when that placement shows where each unit lies. It takes every position from
+the database and none from the settings:
+
+- Slots are boxes of 3.24 um by four rows, on a 1.08 um grid, that lie wholly on rows and
+  touch no fixed cell: no macro or its halo (which have no rows), no tap column, and
+  nothing within 2 um of a feedthrough chain buffer or a port's root buffer, which keeps
+  the clusters off the accumulator's bus feedthrough rows in channel 0.
+- At the top, the first clusters go to the slots nearest to the register bridge, the
+  register file, the loader, the dispatcher, the peak station, and the cells that meet
+  ``u_accum0``'s and ``u_walker``'s signal pins (the bus stations).
+- Then, while a sample point of the rows (every eighth row, every 2.16 um) lies more than
+  28.5 um from every chosen slot, the lowest such point, then the westmost, gets the slot
+  among those that reach it which reaches the most open points. Picks whose points all
+  lie within reach of another pick are dropped, latest first.
+- Clusters are then added where they are farthest from the others, up to the 1 % count.
+
+The 1.5 um left below the limit covers the spread of a cluster's cells about its slot.
+The check below measures every site. On the release 1.4 build the levels got:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at placement
+     - Clusters
+     - Spare cells
+     - Share
+     - Set by
+   * - ``ppht_accum``
+     - 28,528
+     - 17
+     - 289
+     - 1.0 %
+     - the 1 % count
+   * - ``ppht_walker``
+     - 8,975
+     - 16
+     - 272
+     - 3.0 %
+     - the 30 um reach
+   * - Top
+     - 9,186
+     - 22
+     - 364
+     - 4.0 %
+     - the 30 um reach
+
+In the walker the rows lie in three channels of 18.4 um and a 7 um west strip, each
+170 um long, which takes four clusters each at 30 um. The top's rows are the 55 um
+central channel, a 1.08 um strip beside the walker, the band under ``u_accum0`` and the
+278 um north strip, which alone takes five clusters. The accumulator has one master, so
+its 17 clusters stand in all four positions, 68 clusters in all. The spare cells take
+37.9, 35.7 and 45.4 um\ :sup:`2` of the three levels' rows.
+
+Spare gates
+~~~~~~~~~~~
+
+Every input of a spare gate is on the cluster's net ``spare_cNN_low``, which its TIELO
+drives, and every output is left unconnected. The gates, the ties and that net are
+marked dont_touch, and the cells are placed ``FIRM`` (``FIXED`` in DEF) at the free site
+nearest to the slot, before the second global placement, which moves the other cells off
+them. Every spare is named ``spare_cNN_<kind>_<n>`` (kind ``flop``, ``nand2``, ``nor2``,
+``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``inv``, ``buf``,
+``tiehi``, ``tielo``), so that an ECO script finds them by pattern.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin is on the ungated root net of its clock, after the root buffer
+beside the clock pin (``clk_root_net``, at the top also ``reg_clk_root_net``), from
+before the clock tree is built. The tree therefore takes the spares as sinks and balances
+them with the functional flops, and an ECO that uses one changes no clock wire. The
+cluster takes the clock of most functional flops within 20 um, else that of the nearest
+within 60 um. The top's cluster beside the register bridge takes ``reg_clk``. A cluster
+with no functional flop within 60 um, which is only so in the top's north strip, gets no
+flops, so that no clock branch runs out to it over the partitions. The flops are kept
+from repair from the tree on (the tree builder refuses a sink kept from change).
+
+D, SI and SE are tied low and QN is unconnected, so a spare flop is on no scan chain
+and loads 0 at every clock, in shift mode too. Full scan of every functional flop stays:
+the floorplan check counts the spare flops apart and still asks every other scan flop
+to be on a chain. An ECO that puts a spare flop to use makes it join a chain by metal
+alone:
+
+1. Find the chain link nearest to the spare, from a QN to the SI that it feeds, in the
+   same clock's chain (the scan chains hold one clock each).
+2. Move that SI onto the spare's QN, and the spare's SI from the low net onto the link's
+   QN. The chain gains one flop and one inversion; the shift test traces the chain and
+   follows it, and a spare inverter of the cluster after the spare's QN keeps the old
+   polarity where a test program needs it.
+3. Move the spare's SE from the low net onto the nearest scan enable leaf net
+   (``scan_enable_0_*``), and its D onto the new logic.
+
+No cell is added, moved or resized, so ``[frozen] base_layers`` holds.
+
+Power
+~~~~~
+
+The spares are idle. Their data inputs are tied, so they draw leakage, and the flops
+draw clock power at every edge, on their clock pins and on the tree's share that drives
+them. Release 1.4's power figures and the spares' own share (from ``make spare-power``)
+are in ``runs/release_1.4.rst``. The power goals (420, 48 and 40 mW) stay.
+
+Utilization
+~~~~~~~~~~~
+
+The 62 % starting utilization is that of the function, and the outlines stay. The
+spares add their area on top, and ``make measure`` gives each level's utilization with
+and without them.
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+``make check`` holds each level's placed spares, and ``make views`` its final spares,
+to this plan (``scripts/spares``): the clusters and their cells by type, each cell fixed,
+every input tied to its cluster's low net or, for a flop's clock, on a clock net, every
+output unloaded, and the largest distance from any standard-cell site to the nearest
+cluster, which must be within 30 um. ``make views`` then writes the spare map of each
+level, ``LEVEL.spares.json``, which doc/integration.rst describes.
