@@ -15,8 +15,8 @@ STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/stream.py
 STAGE_LIB := flow/lib/start.tcl flow/lib/outline.tcl flow/lib/report.tcl
 FLOORPLAN_LIB := $(STAGE_LIB) flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/buffers.tcl flow/lib/taps.tcl \
     flow/lib/grid.tcl flow/lib/scan.tcl
-PLACE_LIB := $(STAGE_LIB) flow/lib/scan.tcl flow/lib/buffers.tcl
-CLOCK_LIB := $(STAGE_LIB) flow/lib/clock.tcl
+PLACE_LIB := $(STAGE_LIB) flow/lib/scan.tcl flow/lib/buffers.tcl flow/lib/spares.tcl
+CLOCK_LIB := $(STAGE_LIB) flow/lib/clock.tcl flow/lib/spares.tcl
 ROUTE_LIB := $(STAGE_LIB) flow/lib/route.tcl
 
 # sources and macros of each level
@@ -190,6 +190,14 @@ runs/img/$(1)_final.png: $(BUILD)/$(1)/final_picture.stamp
 	@LEVEL=$(1) BUILD=$(BUILD) STAGE=6_final VIEW=layout IMAGE=$$@ $(PICTURE) flow/lib/picture.tcl \
 	    > $(BUILD)/$(1)/final_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
 
+$(BUILD)/$(1)/spares_picture.stamp: $$($(1)_FINAL_PICTURE_INPUTS) FORCE
+	$$(call refresh_stamp,$$@,$$($(1)_FINAL_PICTURE_INPUTS),$$(PICTURE) spares)
+
+runs/img/$(1)_spares.png: $(BUILD)/$(1)/spares_picture.stamp
+	@echo "flow: $(1) spare picture"
+	@LEVEL=$(1) BUILD=$(BUILD) STAGE=6_final VIEW=spares IMAGE=$$@ $(PICTURE) flow/lib/picture.tcl \
+	    > $(BUILD)/$(1)/spares_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/spares_picture.log; exit 1; }
+
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -198,7 +206,7 @@ cts-$(1): $(BUILD)/$(1)/4_clock.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 eco-$(1): $(BUILD)/$(1)/5_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.gds
-picture-$(1): runs/img/$(1)_place.png runs/img/$(1)_final.png
+picture-$(1): runs/img/$(1)_place.png runs/img/$(1)_final.png runs/img/$(1)_spares.png
 endef
 
 $(foreach level,ppht_accum ppht_walker keady_ppht,$(eval $(call level_rules,$(level))))

@@ -2,7 +2,7 @@
 
 source flow/lib/start.tcl
 source flow/keady_ppht/setup.tcl
-foreach part {scan buffers report} { source flow/lib/$part.tcl }
+foreach part {scan buffers spares report} { source flow/lib/$part.tcl }
 
 open_design 2_floorplan
 
@@ -16,6 +16,12 @@ foreach chain $clock_chains {
     stitch_chains [flops_of_clock $clock] [list [list $scan_in $scan_out]] $scan_bands
 }
 build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
+
+# spare cells: clusters beside the register port, the loader, the dispatcher, the peak station and the
+# registers that face the partitions' buses, then wherever a site is still far from one
+set seeds [list [concat [cells_centre u_register_bridge*] reg_clk] [cells_centre u_register_file*] [cells_centre u_loader*] [cells_centre u_dispatcher*] \
+    [cells_centre u_peak_station*] [block_pin_neighbours_centre u_accum0] [block_pin_neighbours_centre u_walker]]
+place_spares $seeds {clk clk_root_net reg_clk reg_clk_root_net} [functional_flop_clocks {clk reg_clk}]
 
 # A buffer at each port that switches, so that the port drives one short wire
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell

@@ -21,7 +21,11 @@ read_def $::env(BUILD)/$::env(LEVEL)/$::env(STAGE).def
 # cells are too small to see at this scale. The final picture shows cells, macros and signal wires, with
 # the supply grid and the fill left out.
 gui::set_display_controls "Layers/*" visible false
-if {[info exists ::env(VIEW)] && $::env(VIEW) eq "layout"} {
+if {[info exists ::env(VIEW)] && $::env(VIEW) eq "spares"} {
+    # The spare picture shows the macros and the standard cells, with each spare cell highlighted.
+    gui::set_display_controls "Instances/Physical/*" visible false
+    select -type Inst -name spare_c* -highlight 0
+} elseif {[info exists ::env(VIEW)] && $::env(VIEW) eq "layout"} {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false

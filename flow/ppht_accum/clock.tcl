@@ -2,7 +2,7 @@
 
 source flow/lib/start.tcl
 source flow/ppht_accum/setup.tcl
-foreach part {clock report} { source flow/lib/$part.tcl }
+foreach part {clock spares report} { source flow/lib/$part.tcl }
 
 open_design 3_place {SS FF}
 estimate_parasitics -placement
@@ -14,6 +14,7 @@ set_cts_config -skip_nets [feedthrough_nets clk_out]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_skew
 set_propagated_clock [all_clocks]
+keep_spare_flops
 
 # port budgets against the built tree
 set ::clock_tree_built 1

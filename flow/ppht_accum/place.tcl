@@ -2,7 +2,7 @@
 
 source flow/lib/start.tcl
 source flow/ppht_accum/setup.tcl
-foreach part {scan buffers report} { source flow/lib/$part.tcl }
+foreach part {scan buffers spares report} { source flow/lib/$part.tcl }
 
 open_design 2_floorplan
 
@@ -14,6 +14,9 @@ global_placement -density $place_density
 set flops [flops_of_clock clk]
 stitch_chains $flops $scan_ports $scan_bands
 build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
+
+# spare cells, in clusters spread over the rows
+place_spares {} {clk clk_root_net} [functional_flop_clocks clk]
 
 # A buffer at each port that switches, so that the port drives one short wire
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell

@@ -2,7 +2,7 @@
 
 source flow/lib/start.tcl
 source flow/ppht_walker/setup.tcl
-foreach part {scan buffers report} { source flow/lib/$part.tcl }
+foreach part {scan buffers spares report} { source flow/lib/$part.tcl }
 
 open_design 2_floorplan
 
@@ -16,6 +16,9 @@ stitch_chains $flops $scan_ports $scan_bands
 # Use leaves of 16 loads, because leaves of 32 left the port registers in the west strip at 0.38 ns
 # of slew against the 0.32 ns limit.
 build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 16 8 scan_enable
+
+# spare cells, in clusters spread over the rows
+place_spares {} {clk clk_root_net} [functional_flop_clocks clk]
 
 # A buffer at each port that switches, so that the port drives one short wire
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
