@@ -36,6 +36,14 @@ early: place-all
 check: place-all
 	python3 scripts/check_floorplan.py --build $(BUILD)
 	$(MAKE) scan-shift four-state
+	$(MAKE) check-spares
+
+# Check each level's spare cells in the DEFs as they stand, building nothing, so a missing DEF fails
+SPARES_STAGE ?= 3_place
+SPARES_LEVELS ?=
+.PHONY: check-spares
+check-spares:
+	python3 scripts/spares/spares.py check --build $(BUILD) --stage $(SPARES_STAGE) $(if $(SPARES_LEVELS),--levels $(SPARES_LEVELS))
 
 # Continuous integration
 ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults \

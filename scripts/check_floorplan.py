@@ -8,6 +8,11 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+# Spare flops stand off the chains until an ECO uses them (doc/plan.rst, section Spare cells), and the
+# spare check holds them.
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
+SPARE_CELL = re.compile(r"^spare_c\d+_[a-z0-9]+_\d+$")
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ["ppht_accum", "ppht_walker", "keady_ppht"]
 DEFAULT_PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -788,11 +793,13 @@ class LevelCheck:
 
     # Check utilization
 
-    def utilization(self, design):
+    def utilization(self, design, without_spares=False):
         core = design.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         used = 0
-        for component in design.components.values():
+        for name, component in design.components.items():
+            if without_spares and SPARE_CELL.match(unescape(name)):
+                continue
             master = self.library.master(component["master"])
             if is_standard(master) or is_macro(master):
                 used += round(master.width * design.dbu) * round(master.height * design.dbu)
@@ -1259,7 +1266,12 @@ class LevelCheck:
     # Check scan
 
     def storage_instances(self):
-        return sorted(name for name in self.cells if is_storage(self.design.master_of(name)))
+        return sorted(name for name in self.cells
+                      if is_storage(self.design.master_of(name)) and not SPARE_FLOP.match(unescape(name)))
+
+    def spare_flops(self):
+        return sorted(name for name in self.cells
+                      if is_storage(self.design.master_of(name)) and SPARE_FLOP.match(unescape(name)))
 
     def check_scan_flops(self):
         exempt = reset_synchronizer_pattern(self.targets["scan"]["reset_synchronizer_module"])
@@ -1271,6 +1283,7 @@ class LevelCheck:
         wrong = [name for name in plain if name not in set(allowed)]
         details = ["%d flops, %d scan flops, %d reset synchronizer flops kept" %
                    (len(storage), len(storage) - len(plain), len(allowed))]
+        details.append("%d spare flops counted apart, off the chains with SE tied low" % len(self.spare_flops()))
         details += ["%s is a %s" % (unescape(name), self.design.components[name]["master"]) for name in wrong[:5]]
         self.add("scan flops", not wrong, "%d non-scan flops" % len(wrong), "only reset synchronizers", details)
 

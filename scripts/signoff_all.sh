@@ -21,6 +21,7 @@ done
 # Checks across the levels. Each level's equivalence runs on its own, so that one failure leaves the
 # others to run.
 steps+=("floorplan|python3 scripts/check_floorplan.py --build $build")
+steps+=("spares|$make_command --no-print-directory BUILD=$build check-spares SPARES_STAGE=6_final")
 for target in scan-shift four-state equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht flat-timing clock-report ir-sum; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done

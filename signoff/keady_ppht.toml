@@ -173,3 +173,10 @@ command = "make flat-timing HIER_PARASITICS=own HIER_THREADS=1"
 says = "leaves out 1 routed nets"
 needs = ["build/*.odb", "build/*/1_synth.v", "build/*/6_final.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef", "build/hier/*"]
 release = true
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/damage_def.py keady_ppht spare_input_floating"
+command = "make check-spares SPARES_LEVELS=keady_ppht"
+says = "spare_c00_nand2_0 A is not on spare_c00_low"
+needs = ["build/*/3_place.def"]

@@ -126,3 +126,10 @@ build = "python3 tests/faults/damage_def.py ppht_accum detached_scan_input"
 command = "make scan-shift SCAN_SHIFT_FORMAT=def SCAN_SHIFT_LEVELS=ppht_accum SIMULATION_THREADS=1"
 says = "reaches nothing"
 needs = ["build/*.odb", "build/*/1_synth.v", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+name = "spare_cluster_moved"
+build = "python3 tests/faults/damage_def.py ppht_accum spare_cluster_moved"
+command = "make check-spares SPARES_LEVELS=ppht_accum"
+says = "from the nearest cluster, beyond 30 um"
+needs = ["build/*/3_place.def"]

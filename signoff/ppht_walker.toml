@@ -84,3 +84,10 @@ build = "python3 tests/faults/damage_def.py ppht_walker unclocked_flop"
 command = "make scan-shift SCAN_SHIFT_FORMAT=def SCAN_SHIFT_LEVELS=ppht_walker SIMULATION_THREADS=1"
 says = "bits wrong"
 needs = ["build/*.odb", "build/*/1_synth.v", "build/*/3_place.def", "build/*/6_final.spef", "build/*.lib", "build/*.lef"]
+
+[[fault]]
+name = "spare_output_loaded"
+build = "python3 tests/faults/damage_def.py ppht_walker spare_output_loaded"
+command = "make check-spares SPARES_LEVELS=ppht_walker"
+says = "spare_c00_nand2_0 Y drives"
+needs = ["build/*/3_place.def"]

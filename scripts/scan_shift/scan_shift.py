@@ -35,6 +35,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
 
 
 def expected_chains(level):
@@ -336,11 +337,14 @@ def describe(end):
     return "flop " + flop_path(stack, item)
 
 
-def count_flops(modules, module, prefix, scan, other):
+def count_flops(modules, module, prefix, scan, other, spares=None):
     for instance in module.instances:
         path = prefix + instance.name
         if instance.cell in modules:
-            count_flops(modules, modules[instance.cell], path + ".", scan, other)
+            count_flops(modules, modules[instance.cell], path + ".", scan, other, spares)
+        elif SPARE_FLOP.match(instance.name):
+            if spares is not None:
+                spares.append(path)
         elif SCAN_FLOP.match(instance.cell):
             scan.append(path)
         elif SEQUENTIAL.match(instance.cell):
@@ -606,9 +610,10 @@ def check_level(level, arguments):
     top = modules[level]
 
     # trace every chain through the netlist
-    scan_flops, other_flops = [], []
-    count_flops(modules, top, "", scan_flops, other_flops)
-    say("%s: %d scan flops, %d other flops" % (level, len(scan_flops), len(other_flops)))
+    scan_flops, other_flops, spare_flops = [], [], []
+    count_flops(modules, top, "", scan_flops, other_flops, spare_flops)
+    say("%s: %d scan flops, %d other flops, %d spare flops off the chains" %
+        (level, len(scan_flops), len(other_flops), len(spare_flops)))
     owners = {}
     chains = []
     failures = []
@@ -633,7 +638,8 @@ def check_level(level, arguments):
         for module, path in sources.items():
             target = os.path.join(work, "netlist", module + ".sim.v")
             module_cells, flops = simulation_netlist(path, target)
-            if flops != sum(1 for instance in modules[module].instances if SCAN_FLOP.match(instance.cell)):
+            if flops != sum(1 for instance in modules[module].instances
+                            if SCAN_FLOP.match(instance.cell) and not SPARE_FLOP.match(instance.name)):
                 raise CheckError("only %d of the scan flops of %s were found for the output delay" % (flops, module))
             cells |= module_cells
             files.append(target)
