@@ -333,6 +333,9 @@ None of them is committed.
    * - SDC, one for each mode
      - each partition, with its port budgets
      - the constraints that each partition was signed off with
+   * - Spare map (``LEVEL.spares.json``, from release 1.4)
+     - each level
+     - the spare cells that a metal-only ECO can use (section Spare cells)
 
 Views belong to the release whose commit wrote them. ``make views`` at a release's commit
 writes that release's views, and you rebuild an earlier release by checking out its commit:
@@ -434,6 +437,30 @@ Shift with ``scan_en`` at 1 and both clocks at 10 ns. The scan flops have an inv
 output only, and a chain may invert the data that it carries. ``make scan-shift
 SCAN_SHIFT_STAGE=6_final`` shifts the chains of the routed levels and prints the length
 and the number of inversions of each chain.
+
+Spare cells
+-----------
+
+From release 1.4 every level holds clusters of spare cells in its base layers, so that a
+functional fix after hand-off can be made in metal and vias alone. Each cluster holds two
+scan flops, two each of NAND2 and NOR2, one each of AOI21, OAI21, AOI22, OAI22, XOR2 and
+XNOR2, two inverters, a buffer and a TIEHI, with every input tied to the cluster's TIELO.
+Clusters where no functional flop lies within 60 um (the top's north strip) have no flops.
+Every standard-cell site of a level lies within 30 um of a cluster. The accumulator's
+clusters come with each of its four placements.
+
+``make views`` writes the spare map of each level, ``LEVEL.spares.json``, from the final
+layout, after holding the spares to the specification's rules again. For each cluster it
+gives its box and centre in microns, the net that ties its inputs low, the clock net of
+its flops and the clock behind it, and for each cell its name, kind, master, origin,
+orientation, input nets and output pin. The top's map also gives the origin and
+orientation of each partition, so that you can place a partition's clusters in top
+coordinates. An ECO script reads the map to find the spares nearest to the logic that it
+changes. It moves the inputs that it uses from the low net onto the new logic and
+connects the output, and it leaves every cell where it is. A spare flop is clocked from
+the start and stands off the scan chains with D, SI and SE tied low. An ECO that uses
+one joins it to the nearest link of its clock's chain and moves its SE onto the nearest
+scan enable leaf net, as the specification's section Spare cells describes.
 
 Estimates
 ---------

@@ -87,17 +87,21 @@ def layout_figures(build, targets):
         try:
             checker.load()
             counts[level] = checker.vt_counts()
+            # At the top the partitions count as macros.
+            final, core = checker.utilization(checker.design)
+            bare, _ = checker.utilization(checker.design, without_spares=True)
             if level in PARTITIONS:
                 start_def = os.path.join(build, level, "2_floorplan.def")
                 say("%s: reading %s" % (level, start_def))
                 start, _ = checker.utilization(floorplan.Design(start_def, library))
-                final, core = checker.utilization(checker.design)
                 goal = targets["utilization"]
                 rows.append(["Starting utilization", level, "%.1f %%" % start,
                              "%.0f %% +- %.1f points" % (goal["target_percent"], goal["tolerance_points"]),
                              met(abs(start - goal["target_percent"]) <= goal["tolerance_points"]), "2_floorplan.def"])
-                rows.append(["Final utilization", level, "%.1f %% of %.0f um2" % (final, core), "none", "-",
-                             "6_final.def"])
+            rows.append(["Final utilization", level, "%.1f %% of %.0f um2" % (final, core), "none", "-",
+                         "6_final.def"])
+            rows.append(["Final utilization without spares", level, "%.1f %%" % bare, "none", "-", "6_final.def"])
+            if level in PARTITIONS:
                 plain = [checker.um(channel["width"]) for channel in checker.channel_list().values() if channel["cells"] == 0]
                 limit = targets["plain_channel_max_um"]["value"]
                 rows.append(["Widest plain channel", level,

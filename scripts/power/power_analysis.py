@@ -25,6 +25,7 @@ TOP_NETS = 20
 TOP_LEVEL = "(top level)"
 CLOCK_TREE = "(clock tree)"
 UNATTRIBUTED = "(unattributed)"
+SPARES = "(spare cells)"
 
 
 class InputError(Exception):
@@ -507,7 +508,9 @@ class Run:
         frontier = []
         for name in self.instances:
             kind = self.kind(name)
-            if name in self.clock_cells and kind != "gate":
+            if name.startswith("spare_c"):
+                self.unit[name] = SPARES
+            elif name in self.clock_cells and kind != "gate":
                 self.unit[name] = CLOCK_TREE
             elif kind == "macro":
                 self.unit[name] = name
@@ -704,6 +707,37 @@ class Analysis:
         return "\n".join(out)
 
     # split the power by unit
+    def spares(self):
+        out = [section("Spare cells")]
+        out.append(paragraph(
+            "The spares' own power is their cells' internal, switching and leakage power. The clock share is "
+            "the switching power of each clock net that reaches a spare flop, times the spare flops' share of "
+            "that net's sinks, an estimate that leaves the wire's share of each net to the sinks by count."))
+        rows = []
+        for run in self.runs:
+            names = [name for name in run.power if name.startswith("spare_c")]
+            if not names:
+                rows.append([run.level, 0, 0, "-", "-", "-", "-", "-", "-"])
+                continue
+            flops = [name for name in names if run.group.get(name) == "flop"]
+            internal = sum(run.power[name]["internal"] for name in names)
+            switching = sum(run.power[name]["switching"] for name in names)
+            leakage = sum(run.power[name]["leakage"] for name in names)
+            clock_share = 0.0
+            nets = {run.clock_pin(name)[1] for name in flops} - {None}
+            for net in nets:
+                driver = run.driver.get(net, (None, None))[0]
+                sinks = [load for load, _ in run.loads.get(net, []) if load is not None]
+                spare_sinks = sum(1 for load in sinks if load.startswith("spare_c"))
+                if driver in run.power and sinks:
+                    clock_share += run.power[driver]["switching"] * spare_sinks / len(sinks)
+            total = internal + switching + leakage + clock_share
+            rows.append([run.level, len(names), len(flops), mw(internal), mw(switching), mw(leakage),
+                         mw(clock_share), mw(total), percent(total / run.figures["power_mw"])])
+        out.append(table(["Level", "Cells", "Flops", "Internal mW", "Switching mW", "Leakage mW",
+                          "Clock share mW", "Total mW", "Share"], rows, "Spare cells by level"))
+        return "\n".join(out)
+
     def units(self):
         out = [section("Power by unit")]
         for run in self.runs:
@@ -1076,8 +1110,8 @@ def main():
             run.analyse(library, arguments.depth)
 
         analysis = Analysis(runs, busy)
-        parts = [analysis.groups(), analysis.units(), analysis.gating(), analysis.nets(), analysis.idle(),
-                 analysis.srams(), analysis.totals()]
+        parts = [analysis.groups(), analysis.units(), analysis.spares(), analysis.gating(), analysis.nets(),
+                 analysis.idle(), analysis.srams(), analysis.totals()]
     except InputError as error:
         print(f"power_analysis: error: {error}", file=sys.stderr)
         return 1
