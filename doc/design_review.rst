@@ -19,6 +19,10 @@ pool, with resets, clears, bypasses and scan windows, and 20,000 scan captures f
 random states), and every output and every register that takes read data matched in
 every cycle. The gate's output was seen to rise only at edges where the enable or
 ``scan_en`` was high before the edge, with the enable moved through both clock phases.
+Findings U1 to U5 come from the review of release 1.4's spare cells, worked from the plan's
+Spare cells, Floorplan, Scan and Clocking sections, the flow and check scripts and the trial
+build of all three levels, with nothing run but reading and small analyses of that build's
+DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +197,46 @@ every cycle. The gate's output was seen to rise only at edges where the enable o
      - No change. The testbench compares every output, every accumulator word and the
        pixel map with the reference model, so a wrong value fails as an unknown did
      - sign-off ``bench``, ``gatesim`` and ``mutants`` on the gated design
+   * - U1
+     - The checks know a spare flop by its name. After an ECO a spare flop in use fails the
+       shift test and the spare check even when it is stitched correctly, and passes the
+       floorplan check when it is left off the chains
+     - moderate
+     - The floorplan check and the shift test count a spare flop apart only while its QN is
+       open, so a used spare is held to its chain and counted as a scan flop. The spare check
+       still asks every spare to be unused, and the ECO job lists the spares that it uses
+     - ``make check`` and ``make scan-shift`` on the unused spares; no case with a stitched
+       spare has been run yet
+   * - U2
+     - Spare flops are ungated sinks where most functional flops are gated, so the tree gives
+       them branches of their own, and a spare used as a lane's state bit loads at every edge
+     - moderate
+     - The flops stay on the root net, so that a spare serves any unit near it. The plan
+       gives the cluster's AOI22 and an inverter as the hold mux of a spare that joins a gated
+       group, and counts the leaf buffers that clock only spares in the spares' power
+     - the power analysis's spare table (clock share); the hold mux is not yet tested
+   * - U3
+     - Sites at the top lie over 30 um from the cells of their nearest cluster, and the spare
+       check passes them because it measures to the edge of the cluster's box
+     - minor
+     - The plan defines the distance to the nearest point of the cluster's box and gives the
+       largest distance of each level. The cover and the sampling are unchanged
+     - ``make check-spares``
+   * - U4
+     - The metal-only ECO has no start layout and no stage of its own, and the flow's later
+       stages add, move and refill cells
+     - moderate
+     - ``make views`` keeps each level's final DEF as ``LEVEL.def``, the start of ``[frozen]``
+       for the ECO. The plan says that the ECO is a stage of its own on that layout, which
+       reroutes only the changed nets, with no repair, placement or fill
+     - not yet: sign-off ``frozen`` against the kept DEFs comes with the ECO
+   * - U5
+     - The count rule asks for one cluster per 100 cells, where the script and the table give
+       one spare cell per 100 cells
+     - minor
+     - The rule now reads: spare cells make at least 1 % of the level's cells (one cluster of
+       17 per 1,700 cells), counted when the spares are made
+     - the text only; ``make check-spares`` does not count against the level's cells
 
 The testbench's reset runs assert each reset alone in mid-traffic, ``rst_n`` at
 several offsets from the clock edge, a reset across a register request in flight, and an
@@ -308,3 +352,55 @@ T3
    write completes inside, its acknowledge is seen low at 24 ns, and only then is the read
    captured. Its ``reg_ack`` comes at 36 ns, 8.8 cycles after ``reg_req`` rose.
 
+U1
+   An ECO puts ``spare_c05_flop_0`` of ``ppht_accum`` to use and stitches it into chain 0 by
+   the plan's three steps. The shift test finds 4,989 scan flops with a connected QN in the
+   netlist that it simulates but expects 4,988, because it leaves every name of the form
+   ``spare_cNN_flop_N`` out of that count, and it stops with "only 4989 of the scan flops of
+   ppht_accum were found". The spare check fails the same flop, whose D, SI and SE are no
+   longer on ``spare_c05_low``. If the ECO leaves the flop off the chain instead, the
+   floorplan check's scan flops, scan chains and scan enable items still pass, since they
+   leave spare names out, and the shift test stops on its count before it can report a flop
+   on no chain.
+
+U2
+   In ``ppht_accum`` 4,896 of the 4,988 functional flops are clocked through the 16 lane
+   gates (4,720 flops) and the four group gates, and only 92 sit on the root tree beside the
+   36 gates and the 34 spare flops. The tree gives 13 spare flops branches of their own.
+   ``clkbuf_leaf_25_clk_root_net`` (BUFx12f) clocks the five flops of ``spare_c09``,
+   ``spare_c11`` and ``spare_c12`` and nothing else, over a 60.8 um half-perimeter, and
+   ``clkbuf_6_4_0_clk_root_net`` drives ``clkbuf_7_0__f_clk_root_net`` and leaves 26 and 27,
+   which clock only the eight flops of ``spare_c13`` to ``spare_c16``. These five SLVT
+   buffers switch at every edge in each of the four partitions, and the walker has two more
+   (leaves 73 and 74). The mix uses a spare as a lane's enable or state bit, but the lane's
+   flops are gated and the spare is not. The bit therefore changes at every edge unless the
+   ECO builds a hold mux from the lane gate's enable, which the mix does not count, or moves
+   the spare's CLK onto the lane's leaf, which changes a clock wire and the tree's sinks.
+
+U3
+   At the top the site at (101.06, 172.66) um, in the north-east corner of the band under
+   ``u_accum0``, lies 30.8 um from the slot of ``spare_c17`` (75.82, 154.98), its nearest
+   cluster, 30.7 and 30.9 um from that cluster's two flops and 31.8 um from
+   ``spare_c17_inv_1``. The next cluster, ``spare_c16``, is 44 um away. The band's only
+   sampled row is at y = 170.78 um and its last sample at x = 99.36 um, so the corner is
+   2.5 um from the nearest sample point, more than the 1.5 um that the plan keeps. In all, 80
+   sites in seven rows at the top lie over 30 um from the centre of every cluster. The
+   accumulator's site (50.79, 91.67) is 30.5 um from ``spare_c02_inv_1`` and the walker's
+   (157.11, 1.22) is 30.3 um from ``spare_c12_tiehi_0``. Measured to the edge of each
+   cluster's box, all of them lie within 30 um.
+
+U4
+   ``[frozen] base_layers`` asks for the same cells in the same places, fill included. The
+   release 1.4 layout exists only as the build folder's ``6_final.odb``, which the next build
+   replaces, and no stage of the flow starts from it. The repair stage
+   (``flow/ppht_accum/eco.tcl``) repairs, places and reroutes whenever setup slack is below
+   the setup margin or hold below 5 ps. The trial build's accumulator ends with 10.5 ps of
+   setup against a 15 ps margin and 2.36 ps of hold at FF, after that stage had added 4 hold
+   buffers, so an ECO taken through the flow adds and moves cells whatever it changes. The
+   final stage then places fill again. In the same build the walker's repair stage added 187
+   hold buffers.
+
+U5
+   ``ppht_accum`` had 28,528 cells at placement. One cluster per 100 cells would make 286
+   clusters. The script made 17, the ceiling of 1 % of 28,528 over 17 cells a cluster, and
+   the table gives that as a share of 1.0 %.

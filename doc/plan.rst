@@ -1531,8 +1531,9 @@ change, the cells that one such change needs at most.
        a comparison (``>`` to ``>=``); NOR2 for a clear
    * - Accumulator
      - A lane's control, the peak compare
-     - 1 flop for an enable or state bit; NAND2, NOR2, AOI21; XOR2 and XNOR2 and AOI22 or
-       OAI22 to change the compare or its tie-break
+     - 1 flop for an enable or state bit, with AOI22 and INV to hold it when the lane's clock
+       gate is closed, since the spare flop is not gated; NAND2, NOR2, AOI21; XOR2, XNOR2
+       and OAI22 to change the compare or its tie-break
 
 One cluster holds the largest of these, so that any one change finds all it needs in one
 place, and the same cluster serves every level:
@@ -1574,9 +1575,11 @@ of the 35 % SLVT share. The flops are RVT, as the design's flops are. The gates 
 Count and spread
 ~~~~~~~~~~~~~~~~
 
-Each level gets at least one cluster per 100 of its cells (1 %), counted when the spares
-are made, and as many more as it takes to bring every standard-cell site within 30 um of
-a cluster. A script (``flow/lib/spares.tcl``) places them after the first global
+Spare cells make at least 1 % of each level's cells (one cluster of 17 per 1,700 cells),
+counted when the spares are made, and there are as many more clusters as it takes to bring
+every standard-cell site within 30 um of a cluster. The distance is measured from the
+site's centre to the nearest point of the cluster's box, the smallest rectangle that holds
+its cells. A script (``flow/lib/spares.tcl``) places them after the first global
 placement, when that placement shows where each unit lies. It takes every position from
 the database and none from the settings:
 
@@ -1593,8 +1596,10 @@ the database and none from the settings:
   lie within reach of another pick are dropped, latest first.
 - Clusters are then added where they are farthest from the others, up to the 1 % count.
 
-The 1.5 um left below the limit covers the spread of a cluster's cells about its slot.
-The check below measures every site. On the release 1.4 build the levels got:
+The 1.5 um left below the limit covers the spread of a cluster's cells about its slot and
+the sites between sample points. The check below measures every site: the largest distance
+is 28.6 um in the accumulator, 28.5 um in the walker and 29.3 um at the top, in the
+north-east corner of the band under ``u_accum0``. On the release 1.4 build the levels got:
 
 .. list-table::
    :header-rows: 1
@@ -1648,8 +1653,11 @@ Spare flops
 A spare flop's clock pin is on the ungated root net of its clock, after the root buffer
 beside the clock pin (``clk_root_net``, at the top also ``reg_clk_root_net``), from
 before the clock tree is built. The tree therefore takes the spares as sinks and balances
-them with the functional flops, and an ECO that uses one changes no clock wire. The
-cluster takes the clock of most functional flops within 20 um, else that of the nearest
+them with the functional flops, and an ECO that uses one changes no clock wire. Most
+functional flops of the partitions sit behind clock gates, so the tree gives some spare
+flops leaf buffers of their own, whose power is counted with the spares'. A spare that
+joins a gated group holds its value through the cluster's AOI22 and an inverter, with the
+group gate's enable as the select. The cluster takes the clock of most functional flops within 20 um, else that of the nearest
 within 60 um. The top's cluster beside the register bridge takes ``reg_clk``. A cluster
 with no functional flop within 60 um, which is only so in the top's north strip, gets no
 flops, so that no clock branch runs out to it over the partitions. The flops are kept
@@ -1670,7 +1678,12 @@ alone:
 3. Move the spare's SE from the low net onto the nearest scan enable leaf net
    (``scan_enable_0_*``), and its D onto the new logic.
 
-No cell is added, moved or resized, so ``[frozen] base_layers`` holds.
+No cell is added, moved or resized, so ``[frozen] base_layers`` holds. The ECO starts from
+the release's final layout, which ``make views`` keeps as ``LEVEL.def``, and runs as a
+stage of its own that reroutes only the changed nets. The flow's repair stage and fill
+must not run on it, since they add and move cells. A used spare flop is held to its chain
+by the floorplan check and the shift test, which count a spare flop apart only while its
+QN is open.
 
 Power
 ~~~~~

@@ -61,13 +61,19 @@ $(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $(VIEWS)/$(1)
 	@cp $$< $$@
 
+# copy the final DEF, which a metal-only ECO starts from and holds its base layers to
+$(VIEWS)/$(1)/$(1).def: $(BUILD)/$(1)/6_final.def
+	@echo "views: $(1) DEF"
+	@mkdir -p $(VIEWS)/$(1)
+	@cp $$< $$@
+
 # check the final spares and write their map
 $(VIEWS)/$(1)/$(1).spares.json: $(BUILD)/$(1)/6_final.def scripts/spares/spares.py
 	@echo "views: $(1) spare map"
 	@mkdir -p $(VIEWS)/$(1)
 	@FLOW_HOME=$(FLOW_HOME) python3 scripts/spares/spares.py map --build $(BUILD) --level $(1) --out $$@
 
-$(1)_VIEWS := $(foreach name,$(1).gds $(1).lef $(1).v $(1)_ss.spef $(1)_ff.spef $(1).spares.json \
+$(1)_VIEWS := $(foreach name,$(1).gds $(1).def $(1).lef $(1).v $(1)_ss.spef $(1)_ff.spef $(1).spares.json \
     $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_$(corner)_arrival.tsv),$(VIEWS)/$(1)/$(name))
 endef
 

@@ -8,8 +8,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# Spare flops stand off the chains until an ECO uses them (doc/plan.rst, section Spare cells), and the
-# spare check holds them.
+# Spare flops stand off the chains while their QN is open (doc/plan.rst, section Spare cells), and the
+# spare check holds them. Once an ECO uses one, it is held to its chain as any other flop.
 SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
 SPARE_CELL = re.compile(r"^spare_c\d+_[a-z0-9]+_\d+$")
 
@@ -1265,13 +1265,16 @@ class LevelCheck:
 
     # Check scan
 
+    def is_spare_flop(self, name):
+        return SPARE_FLOP.match(unescape(name)) is not None and self.design.net_of(name, "QN") is None
+
     def storage_instances(self):
         return sorted(name for name in self.cells
-                      if is_storage(self.design.master_of(name)) and not SPARE_FLOP.match(unescape(name)))
+                      if is_storage(self.design.master_of(name)) and not self.is_spare_flop(name))
 
     def spare_flops(self):
         return sorted(name for name in self.cells
-                      if is_storage(self.design.master_of(name)) and SPARE_FLOP.match(unescape(name)))
+                      if is_storage(self.design.master_of(name)) and self.is_spare_flop(name))
 
     def check_scan_flops(self):
         exempt = reset_synchronizer_pattern(self.targets["scan"]["reset_synchronizer_module"])
@@ -1283,7 +1286,7 @@ class LevelCheck:
         wrong = [name for name in plain if name not in set(allowed)]
         details = ["%d flops, %d scan flops, %d reset synchronizer flops kept" %
                    (len(storage), len(storage) - len(plain), len(allowed))]
-        details.append("%d spare flops counted apart, off the chains with SE tied low" % len(self.spare_flops()))
+        details.append("%d spare flops counted apart, off the chains with QN open" % len(self.spare_flops()))
         details += ["%s is a %s" % (unescape(name), self.design.components[name]["master"]) for name in wrong[:5]]
         self.add("scan flops", not wrong, "%d non-scan flops" % len(wrong), "only reset synchronizers", details)
 

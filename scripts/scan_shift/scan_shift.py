@@ -35,6 +35,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+# A spare flop counts apart while its QN is open; once an ECO uses it, it is a scan flop as any other.
 SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
 
 
@@ -342,7 +343,7 @@ def count_flops(modules, module, prefix, scan, other, spares=None):
         path = prefix + instance.name
         if instance.cell in modules:
             count_flops(modules, modules[instance.cell], path + ".", scan, other, spares)
-        elif SPARE_FLOP.match(instance.name):
+        elif SPARE_FLOP.match(instance.name) and not instance.pins.get("QN"):
             if spares is not None:
                 spares.append(path)
         elif SCAN_FLOP.match(instance.cell):
@@ -638,8 +639,8 @@ def check_level(level, arguments):
         for module, path in sources.items():
             target = os.path.join(work, "netlist", module + ".sim.v")
             module_cells, flops = simulation_netlist(path, target)
-            if flops != sum(1 for instance in modules[module].instances
-                            if SCAN_FLOP.match(instance.cell) and not SPARE_FLOP.match(instance.name)):
+            if flops != sum(1 for instance in modules[module].instances if SCAN_FLOP.match(instance.cell)
+                            and not (SPARE_FLOP.match(instance.name) and not instance.pins.get("QN"))):
                 raise CheckError("only %d of the scan flops of %s were found for the output delay" % (flops, module))
             cells |= module_cells
             files.append(target)
