@@ -17,6 +17,10 @@ foreach chain $clock_chains {
 }
 build_buffer_tree [port_net scan_en] BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 8 scan_enable
 
+# Give each partition's scan enable pin a buffer beside it. Sharing a leaf with the loader's flops, the
+# walker's pin ended 30 um from its buffer at 0.239 ns of slew against its 0.18 ns limit.
+foreach instance {u_accum0 u_walker} { buffer_block_pin $instance scan_en BUFx4f_ASAP7_75t_R }
+
 # spare cells: clusters beside the register port, the loader, the dispatcher, the peak station and the
 # registers that face the partitions' buses, then wherever a site is still far from one
 set seeds [list [concat [cells_centre u_register_bridge*] reg_clk] [cells_centre u_register_file*] [cells_centre u_loader*] [cells_centre u_dispatcher*] \

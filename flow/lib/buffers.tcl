@@ -200,3 +200,29 @@ proc split_port_loads {port cell} {
     puts "buffers: $port drives $moved pins through [$buffer getName]"
     return $output
 }
+
+# Drive a hardened block's input pin through a buffer of its own, fixed at the free site nearest to the
+# pin. The buffer's input stays on the pin's old net, and both nets are kept from repair.
+proc buffer_block_pin {instance_name pin cell} {
+    set block [ord::get_db_block]
+    set instance [$block findInst $instance_name]
+    if {$instance eq "NULL"} { error "buffers: no instance $instance_name" }
+    set iterm [$instance findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "buffers: $instance_name/$pin has no net" }
+    set base "${instance_name}_${pin}_pin"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $base]
+    set output [odb::dbNet_create $block "${base}_net"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $net setDoNotTouch $kept
+    set box [$iterm getBBox]
+    fix_at_site $buffer [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set_dont_touch [get_nets [$output getName]]
+    puts "buffers: $instance_name/$pin driven through [$buffer getName]"
+}
