@@ -45,8 +45,13 @@ SPARES_LEVELS ?=
 check-spares:
 	python3 scripts/spares/spares.py check --build $(BUILD) --stage $(SPARES_STAGE) $(if $(SPARES_LEVELS),--levels $(SPARES_LEVELS))
 
+# Join a spare flop to its scan chain by wiring alone, as an ECO would, and shift the chains
+.PHONY: spare-join
+spare-join: $(BUILD)/ppht_accum/3_place.odb
+	@$(SCAN_SHIFT_RUN) python3 tests/faults/spare_join.py
+
 # Continuous integration
-ci: bench mutants unit final-all early check equiv-all layout-checks views check-views check-views-faults \
+ci: bench mutants unit final-all early check spare-join equiv-all layout-checks views check-views check-views-faults \
     check-views-sdc-faults compare-pins compare-pins-faults
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks

@@ -205,8 +205,9 @@ DEFs.
      - The floorplan check and the shift test count a spare flop apart only while its QN is
        open, so a used spare is held to its chain and counted as a scan flop. The spare check
        still asks every spare to be unused, and the ECO job lists the spares that it uses
-     - ``make check`` and ``make scan-shift`` on the unused spares; no case with a stitched
-       spare has been run yet
+     - ``make spare-join``: ``spare_c05_flop_0`` of ``ppht_accum`` joined to chain 0 by the
+       plan's steps shifts with 4,989 flops on the chains, and the same spare in use but off
+       the chains fails the shift test
    * - U2
      - Spare flops are ungated sinks where most functional flops are gated, so the tree gives
        them branches of their own, and a spare used as a lane's state bit loads at every edge
