@@ -711,8 +711,8 @@ class Analysis:
         out = [section("Spare cells")]
         out.append(paragraph(
             "The spares' own power is their cells' internal, switching and leakage power. The clock share is "
-            "the switching power of each clock net that reaches a spare flop, times the spare flops' share of "
-            "that net's sinks, an estimate that leaves the wire's share of each net to the sinks by count."))
+            "the power of every clock buffer and gate above a spare flop, each times the spare flops' share of "
+            "the sinks below it, an estimate that shares each net among its sinks by count."))
         rows = []
         for run in self.runs:
             names = [name for name in run.power if name.startswith("spare_c")]
@@ -723,19 +723,49 @@ class Analysis:
             internal = sum(run.power[name]["internal"] for name in names)
             switching = sum(run.power[name]["switching"] for name in names)
             leakage = sum(run.power[name]["leakage"] for name in names)
+            # each clock cell above a spare flop, weighted by the spare flops' share of its sinks
+            below = {}
+
+            def sinks_below(cell):
+                if cell not in below:
+                    total, spare = 0, 0
+                    for _, net in run.outputs(cell):
+                        for load, _ in run.loads.get(net, []):
+                            if load is None:
+                                continue
+                            if load in run.clock_cells and run.kind(load) != "macro":
+                                counts = sinks_below(load)
+                                total += counts[0]
+                                spare += counts[1]
+                            else:
+                                total += 1
+                                spare += load.startswith("spare_c")
+                    below[cell] = (total, spare)
+                return below[cell]
+
+            above = set()
+            for name in flops:
+                net = run.clock_pin(name)[1]
+                for _ in range(64):
+                    driver = run.driver.get(net, (None, None))[0]
+                    if driver is None or driver not in run.clock_cells or driver in above:
+                        break
+                    above.add(driver)
+                    pins = [pin_net for pin, pin_net in run.inputs(driver)]
+                    if not pins:
+                        break
+                    net = pins[0]
             clock_share = 0.0
-            nets = {run.clock_pin(name)[1] for name in flops} - {None}
-            for net in nets:
-                driver = run.driver.get(net, (None, None))[0]
-                sinks = [load for load, _ in run.loads.get(net, []) if load is not None]
-                spare_sinks = sum(1 for load in sinks if load.startswith("spare_c"))
-                if driver in run.power and sinks:
-                    clock_share += run.power[driver]["switching"] * spare_sinks / len(sinks)
+            for cell in above:
+                total_sinks, spare_sinks = sinks_below(cell)
+                if cell in run.power and total_sinks:
+                    clock_share += run.power[cell]["total"] * spare_sinks / total_sinks
             total = internal + switching + leakage + clock_share
-            rows.append([run.level, len(names), len(flops), mw(internal), mw(switching), mw(leakage),
-                         mw(clock_share), mw(total), percent(total / run.figures["power_mw"])])
-        out.append(table(["Level", "Cells", "Flops", "Internal mW", "Switching mW", "Leakage mW",
-                          "Clock share mW", "Total mW", "Share"], rows, "Spare cells by level"))
+            rows.append([run.level, len(names), len(flops)] +
+                        ["%.1f" % (value * 1e3) for value in (internal, switching, leakage, clock_share, total)] +
+                        [percent(total / run.figures["power_mw"])])
+        out.append(table(["Level", "Cells", "Flops", "Internal uW", "Switching uW", "Leakage uW",
+                          "Clock share uW", "Total uW", "Share"], rows, "Spare cells by level"))
         return "\n".join(out)
 
     def units(self):
