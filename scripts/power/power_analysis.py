@@ -954,7 +954,7 @@ class Analysis:
                     cell = run.instances[name][0]
                     clock_pin, _ = run.clock_pin(name)
                     clock_rate = run.rate(name, clock_pin)[0] or 0.0
-                    output_rate = max((run.rate(name, pin)[0] or 0.0) for pin, _ in run.outputs(name))
+                    output_rate = max(((run.rate(name, pin)[0] or 0.0) for pin, _ in run.outputs(name)), default=0.0)
                     gated = run.gate_of[name] is not None
                     stats[unit]["flops"] += 1
                     stats[unit]["gated"] += gated
