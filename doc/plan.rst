@@ -1623,7 +1623,7 @@ north-east corner of the band under ``u_accum0``. On the release 1.4 build the l
      - 3.0 %
      - the 30 um reach
    * - Top
-     - 9,186
+     - 9,188
      - 22
      - 364
      - 4.0 %
