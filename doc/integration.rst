@@ -3,8 +3,8 @@ Keady-PPHT integration notes
 
 Keady-PPHT reaches the chip as one hard block, ``keady_ppht``, of 278.1 x 556.2 um in
 ASAP7. It holds four copies of the accumulator partition ``ppht_accum``, one walker
-partition ``ppht_walker`` and 78 SRAM macros. Release 1.3 runs at 1.5 GHz (666 ps), and
-releases 1.0 to 1.2 at 1.4 GHz (714 ps). Every signal pin
+partition ``ppht_walker`` and 78 SRAM macros. Releases 1.3 and 1.4 run at 1.5 GHz (666 ps),
+and releases 1.0 to 1.2 at 1.4 GHz (714 ps). Release 1.4 adds spare cells for metal-only ECOs. Every signal pin
 is on the south edge on M5, the supply pins are M7 straps over the whole outline, and
 the block routes its signals on M2 to M7. You connect it to the edge detector and the DMA over two
 AXI4-Stream ports on ``clk``, and to the register bus over a four-phase port on
@@ -339,16 +339,17 @@ None of them is committed.
 
 Views belong to the release whose commit wrote them. ``make views`` at a release's commit
 writes that release's views, and you rebuild an earlier release by checking out its commit:
-``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2) and ``474a0e5`` (1.3). The GDS,
-the LEF abstracts, the outline, the pins and the south-edge pin order are the same from release
-1.1 on (``make compare-pins``), so a chip floorplan made with release 1.1 or 1.2 stays valid with
-release 1.3. The Liberty models, netlists, SPEF and SDC change with each release's layouts. Those
-of release 1.3 describe the 1.5 GHz grade: its layouts are signed off with ``clk`` at 666 ps, and
-its SDC files give 666 ps. The port budgets of the top are the same as in release 1.2, so your
-side of each path keeps the same share at either period. Timed at 714 ps with the same
-constraints, release 1.3's layouts meet setup with 53.7 ps to spare in the accumulator, 98.4 ps in
-the walker, 77.0 ps at the top and 62.3 ps flat (``make speed SPEED_PERIOD=714``, project's own
-extraction), so the grade also serves a 714 ps chip clock.
+``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2), ``474a0e5`` (1.3) and
+``cec7dcc`` (1.4). The LEF abstracts, the outline, the pins and the south-edge pin order are the
+same from release 1.1 on (``make compare-pins``), so a chip floorplan made with release 1.1 or
+1.2 stays valid with releases 1.3 and 1.4. The GDS, the Liberty models, netlists, SPEF and SDC
+change with each release's layouts. Those of releases 1.3 and 1.4 describe the 1.5 GHz grade:
+their layouts are signed off with ``clk`` at 666 ps, and their SDC files give 666 ps. The port
+budgets of the top are the same as in release 1.2, so your side of each path keeps the same
+share at either period. Timed at 714 ps with the same constraints, release 1.4's layouts meet
+setup with 58.6 ps to spare in the accumulator, 74.0 ps in the walker, 72.5 ps at the top and
+67.2 ps flat (``make speed SPEED_PERIOD=714``, project's own extraction), so the grade also
+serves a 714 ps chip clock.
 
 Each Liberty file was written in a session with only its corner loaded, which keeps the
 delays of other corners out of it. The constraints that the models were written from
@@ -504,12 +505,12 @@ your DRC and LVS.
 Status
 ------
 
-Release 1.3 is commit ``474a0e5``, the 1.5 GHz grade of release 1.2 with ``clk`` at 666 ps. Only
+Release 1.4 is commit ``cec7dcc``, release 1.3 with spare cells in every level. Only
 ``SIGNOFF PASS`` from a whole sign-off run counts. A clean ``make signoff`` (empty build folder) at
-``474a0e5`` gives it at every level, the checks across the levels pass, and ``signoff run
---release`` then gave it at every level in the same checkout (run record *Release 1.3 sign-off*).
-Releases 1.2 (``7583ab1``), 1.1 (``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each is
-rebuilt from its commit.
+``cec7dcc`` gives it at every level, the checks across the levels pass, and ``signoff run
+--release`` then gave it at every level in the same checkout (run record *Release 1.4 sign-off*).
+Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2 (``7583ab1``), 1.1
+(``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each release is rebuilt from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -519,22 +520,22 @@ rebuilt from its commit.
      - Verdict
      - Run
    * - ``ppht_accum``
-     - 1.3
+     - 1.4
      - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
-     - clean ``make signoff`` and ``--release`` at ``474a0e5``
+     - clean ``make signoff`` and ``--release`` at ``cec7dcc``
    * - ``ppht_walker``
-     - 1.3
+     - 1.4
      - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
-     - clean ``make signoff`` and ``--release`` at ``474a0e5``
+     - clean ``make signoff`` and ``--release`` at ``cec7dcc``
    * - ``keady_ppht``
-     - 1.3
+     - 1.4
      - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``
-     - clean ``make signoff`` and ``--release`` at ``474a0e5``
+     - clean ``make signoff`` and ``--release`` at ``cec7dcc``
 
-Use the views of one release together: release 1.3's top views with release 1.3's partition
+Use the views of one release together: release 1.4's top views with release 1.4's partition
 views.
 
-Releases 1.1 to 1.3 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
+Releases 1.1 to 1.4 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
 1.0 needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
 typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
 (314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit

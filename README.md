@@ -7,7 +7,8 @@ accumulator partitions, walks each line whose bin reaches the threshold, and sen
 segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 as one top,
 `keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker partition
 `ppht_walker`, and 78 SRAM macros. The specification's clock is 1.4 GHz (714 ps at most), and
-release 1.3 is a 1.5 GHz grade (666 ps) of the same design.
+releases 1.3 and 1.4 are a 1.5 GHz grade (666 ps) of the same design. Release 1.4 adds spare cells
+to every level for metal-only ECOs.
 
 <img src="runs/img/keady_ppht_final.png" width="160" alt="Routed top level" align="right">
 
@@ -19,29 +20,32 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Release 1.3, the 1.5 GHz grade, is signed off at commit `474a0e5`: in a clean clone with an empty
-`build/`, `make signoff SIGNOFF_FLAGS=--record THREADS=8` passed all 16 of its steps in 95 min
-21 s (the three levels' whole sign-off runs and every check across the levels), and `signoff run
-signoff/NAME.toml --release` then gave SIGNOFF PASS at every level
-([runs/release_1.3.rst](runs/release_1.3.rst)). Commits after it change records and documents
-only.
+Release 1.4, the 1.5 GHz grade with spare cells, is signed off at commit `cec7dcc`: in a clean
+clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record THREADS=8` passed all 17 of
+its steps in 98 min 18 s (the three levels' whole sign-off runs and every check across the
+levels), and `signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at every level
+([runs/release_1.4.rst](runs/release_1.4.rst)). Commits after it add `make spare-join` and
+NumPy to CI, extend the power analysis, and change records and documents; none changes a
+layout or a sign-off input.
 
 | Level | Release | Verdict | Checks | Run time (`make signoff`, `--release`) |
 |---|---|---|---|---|
-| `ppht_accum` | 1.3 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 19 min 36 s, 21 min 42 s |
-| `ppht_walker` | 1.3 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 15 min 8 s, 16 min 11 s |
-| `keady_ppht` | 1.3 | SIGNOFF PASS | 30 passed in `make signoff`, 31 passed with `--release`, `levels` on both partitions' runs | 48 min 59 s, 38 min 53 s |
+| `ppht_accum` | 1.4 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 22 min 24 s, 21 min 12 s |
+| `ppht_walker` | 1.4 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 17 min 39 s, 15 min 42 s |
+| `keady_ppht` | 1.4 | SIGNOFF PASS | 30 passed in `make signoff`, 31 passed with `--release`, `levels` on both partitions' runs | 48 min 9 s, 38 min 16 s |
 
-Release 1.3 has release 1.2's RTL, testbench, outlines, pins and south-edge pin order, and `clk`
-at 666 ps in every level's constraints, in `design.json` and in a `period_ns` goal of each level's
-configuration. Release 1.2's layouts missed 666 ps by 36.3 ps in the accumulator, 19.6 ps at the
-top and 27.6 ps flat, with every failing class limited by logic depth or by the accumulator's own
-port budgets, not by wire ([runs/speed_analysis.rst](runs/speed_analysis.rst)). The accumulator's
-budgets that follow the period were derived again, keeping each inside share and giving the 48 ps
-up outside, where flat timing shows over 200 ps to spare, and synthesis, placement and repair ran
-at 666 ps within the SLVT bar. No RTL change was needed. Sign-off's setup slack at SS is then
-+5.7 ps in the accumulator, +52.3 ps in the walker and +30.0 ps at the top, and flat timing gives
-+14.3 ps. Power at the top is 231.1 mW against 224.7 mW at 714 ps.
+Release 1.4 has release 1.3's RTL, testbench, outlines, pins, south-edge pin order, constraints
+and margins, with `clk` at 666 ps. Each level carries clusters of 17 spare cells (two scan flops,
+NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, inverters, a buffer and tie cells), placed
+and fixed after the first global placement by a script that finds free rows by query, with every
+input tied low and every output open: 17 clusters (289 cells, 1.0 %) in the accumulator, 16 (272,
+3.0 %) in the walker and 22 (364, 4.0 %) at the top, where the 30 um reach sets the count. Every
+standard-cell site lies within 29.34 um of a cluster. The spare flops are clocked from the start
+and stand off the scan chains, and an ECO joins one to its chain by wiring alone (`make
+spare-join`). The plan is the specification's section Spare cells, and its review is U1 to U5 in
+[doc/design_review.rst](doc/design_review.rst). Sign-off's setup slack at SS is +20.6 ps in the
+accumulator, +25.8 ps in the walker and +24.3 ps at the top, and flat timing gives +19.2 ps.
+Power at the top is 231.6 mW against 231.1 mW in release 1.3, of which the spares take 1.19 mW.
 
 Earlier releases are rebuilt by checking out their commits and running `make signoff`:
 
@@ -53,9 +57,14 @@ Earlier releases are rebuilt by checking out their commits and running `make sig
   taken into the mainline, with each SRAM clocked only in the cycles that access it, at 224.7 mW
   against release 1.1's 470.9 mW. Its patches from release 1.1 are kept in
   [eco/1_reset_crossing](eco/1_reset_crossing).
+- Release 1.3 is commit `474a0e5` ([runs/release_1.3.rst](runs/release_1.3.rst)): release 1.2 at
+  666 ps, without spares. Release 1.2's layouts had missed 666 ps by 36.3 ps in the accumulator,
+  19.6 ps at the top and 27.6 ps flat, with every failing class limited by logic depth or by the
+  accumulator's own port budgets, not by wire ([runs/speed_analysis.rst](runs/speed_analysis.rst)),
+  and release 1.3 closed that by constraints and layout alone.
 
 `tb/` and `tests/cases/` are the specification's and unchanged since release 1.2, and sign-off's
-`lock` check compares them. The figures below are release 1.3's, from the runs above, unless a row
+`lock` check compares them. The figures below are release 1.4's, from the runs above, unless a row
 names another release.
 
 What changed from release 1.0, and why:
@@ -107,29 +116,37 @@ Open:
 - Findings T3 to T7 of the review changed only the specification. A reset asserted within one
   `clk` period before the edge that captures a request leaves its outcome unspecified (T4). A
   reset during scan shift (T5) is tested by `make scan-shift`.
-- The accumulator's setup slack of +5.7 ps is on its own port inputs, whose hold buffers repair
-  adds because their minimum input delay is 0. The same hops have over 250 ps to spare in flat
-  timing.
+- The spare flops hang on the ungated root net, where most functional flops of the partitions are
+  gated, so the tree gives some of them leaf buffers of their own. The walker's new root buffer on
+  that net raised its drop from 0.44 % to 0.98 %, within its 1.5 %. A spare that joins a gated
+  group holds its value through the cluster's AOI22 and an inverter, which no test has exercised
+  yet (review finding U2).
+- The spare check asks every spare to be unused, so the ECO job must list the spares that it uses,
+  and `[frozen]` against the DEFs that `make views` keeps comes with that job (U1, U4).
+- The accumulator's port inputs, whose hold buffers come from their minimum input delay of 0, set
+  its +5.7 ps in release 1.3. In release 1.4 they do not bind, and no budget was changed.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps at most; 666 ps for the 1.5 GHz grade | setup slack at 666 ps: accumulator +5.7 ps, walker +52.3 ps, top +30.0 ps; flat across the levels +14.3 ps | sign-off runs, `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.4 ps, walker +8.9 ps, top +10.3 ps; flat +9.4 ps at FF | sign-off runs, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C | 714 ps at most; 666 ps for the 1.5 GHz grade | setup slack at 666 ps: accumulator +20.6 ps, walker +25.8 ps, top +24.3 ps; flat across the levels +19.2 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.4 ps, walker +11.9 ps, top +10.1 ps; flat +9.4 ps at FF | sign-off runs, `make flat-timing` |
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
 | Starting utilization | 62 % per partition | 62.4 % accumulator, 62.1 % walker | `make measure` |
 | Plain channels | at most 12 um | 6.6 um accumulator, 2.0 um walker | `make measure` |
+| Final utilization | not given; outlines fixed | 64.6 % accumulator (64.5 % without spares), 63.2 % walker (63.0 %) | `make measure` |
+| Spare cells | about 1 % of each level's cells, every site within 30 um of a cluster | 289, 272 and 364 cells (1.0 %, 3.0 %, 4.0 %) in 17, 16 and 22 clusters; farthest site 28.58, 28.46 and 29.34 um | `make check-spares`, `make views` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
-| SLVT share | at most 35 % of cells | 15.5 % accumulator, 16.5 % walker, 8.7 % top's own cells, 15.1 % of the design as instantiated | `make measure` |
-| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.67 %, walker 0.44 %, top 0.46 %; partition plus top at its worst feed via at most 0.82 % (`u_accum0` to `u_accum3`, VDD) | sign-off runs, `make ir-sum` |
+| SLVT share | at most 35 % of cells | 11.4 % accumulator, 13.1 % walker, 7.6 % top's own cells, 11.3 % of the design as instantiated | `make measure` |
+| Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.30 %, walker 0.98 %, top 0.46 %; partition plus top at its worst feed via at most 1.05 % (`u_walker`, VDD) | sign-off runs, `make ir-sum` |
 | Cycles per vote or un-vote (`bench_update_cycles`) | at most 8.0 | 8.00 on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
 | Launch-to-decision latency (`bench_max_decision_latency`) | at most 25 cycles | 21 in every run on the RTL and on the final netlists | sign-off `bench`, `gatesim` |
-| Clock skew across the levels | not given | at most 50.9 ps at the return stations against a budget of 100 ps, 25.2 ps between the top and `u_accum0` against 33 ps | `make clock-report` |
-| Power | at most 420 mW on the workload (the project's goal) | 231.1 mW on the testbench's workload at TT and 666 ps | sign-off `power` of the top |
-| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,229 + 11,477 + 10,736 standard cells in the final layouts (159,129 as instantiated) | `make measure`, sign-off runs |
+| Clock skew across the levels | not given | at most 48.2 ps at the return stations against a budget of 100 ps, 11.7 ps between the top and `u_walker` against 33 ps | `make clock-report` |
+| Power | at most 420 mW on the workload (the project's goal) | 231.6 mW on the testbench's workload at TT and 666 ps, 1.19 mW of it in spare cells | sign-off `power` of the top |
+| Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,059 + 12,018 + 11,022 standard cells in the final layouts (159,276 as instantiated), 1,792 of them spares | `make measure`, sign-off runs |
 
 `LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
 62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
@@ -157,11 +174,11 @@ top's worst drop over its own cells to the top's 1.5 % share. See
 
 | Instance | Rail | Top at worst feed via | Partition alone | Sum |
 |---|---|---|---|---|
-| `u_accum0` to `u_accum3` | VDD | 1.03 mV | 4.68 mV | 5.71 mV, 0.82 % |
-| `u_walker` | VDD | 0.45 mV | 2.98 mV | 3.43 mV, 0.49 % |
-| `u_accum0` to `u_accum3` | VSS | 1.02 mV | 4.03 mV | 5.05 mV, 0.72 % |
-| `u_walker` | VSS | 0.45 mV | 3.05 mV | 3.50 mV, 0.50 % |
-| top's own cells | VDD, VSS | 2.50 mV, 2.69 mV | | 0.36 %, 0.38 % of 1.5 % |
+| `u_accum0` to `u_accum3` | VDD | 1.03 mV | 2.07 mV | 3.10 mV, 0.44 % |
+| `u_walker` | VDD | 0.45 mV | 6.88 mV | 7.33 mV, 1.05 % |
+| `u_accum0` to `u_accum3` | VSS | 1.03 mV | 1.84 mV | 2.87 mV, 0.41 % |
+| `u_walker` | VSS | 0.45 mV | 6.47 mV | 6.92 mV, 0.99 % |
+| top's own cells | VDD, VSS | 2.07 mV, 2.31 mV | | 0.30 %, 0.33 % of 1.5 % |
 
 ## Bus plan
 
@@ -172,38 +189,38 @@ with every routed partition and their extracted parasitics (`make flat-timing` i
 run, at 666 ps).
 The long run counts every bit's route from register to register in the planned direction. A bus is
 marked off plan where more than a fifth of it lies elsewhere. Inside the accumulators the router
-took up to 31 % of the broadcast's run and up to 30 % of the peak returns' off M5, mostly onto M3,
+took up to 31 % of the broadcast's run and up to 26 % of the peak returns' off M5, mostly onto M3,
 for the reason in [runs/bus_plan.rst](runs/bus_plan.rst). Every bus closes with margin at both corners and in both
 modes.
 
 | Bus | Hop | Bits | Planned layer | On plan | Off plan | Layers (share of length) | Stations | Repeaters | Fed through | Setup SS (ps) | Hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| broadcast | top to u_accum0 | 21 | M5 north-south | 69 % of 1913 um | yes | M5 45 %, M3 19 %, M6 16 %, M4 14 % | 1 (launch register) | 6 | none | 263.9 | 66.7 |
-| broadcast | top to u_accum1 | 21 | M5 north-south | 71 % of 3901 um | yes | M5 56 %, M3 22 %, M6 10 %, M4 9 % | 1 (launch register) | 8 | u_accum0 | 257.9 | 63.1 |
-| broadcast | top to u_accum2 | 21 | M5 north-south | 72 % of 5890 um | yes | M5 61 %, M3 24 %, M6 7 %, M4 7 % | 1 (launch register) | 10 | u_accum0, u_accum1 | 249.4 | 59.6 |
-| broadcast | top to u_accum3 | 21 | M5 north-south | 72 % of 7878 um | yes | M5 63 %, M3 24 %, M6 5 %, M4 5 % | 1 (launch register) | 12 | u_accum0, u_accum1, u_accum2 | 239.5 | 56.2 |
-| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 70 % of 4562 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.1 | 102.2 |
-| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 70 % of 4563 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.1 | 102.2 |
-| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 70 % of 4563 um | yes | M5 56 %, M3 24 %, M6 11 %, M4 6 % | 1 a hop, 4 from u_accum3 | 6 | none | 254.2 | 102.4 |
-| peak return | u_accum0 to top | 68 | M5 north-south | 77 % of 3446 um | yes | M5 55 %, M3 17 %, M6 13 %, M4 10 % | 1 a hop, 4 from u_accum3 | 6 | none | 267.3 | 70.8 |
-| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 96 % of 11030 um | no | M6 47 %, M5 28 %, M3 9 %, M4 8 % | 1 | 4 | none | 190.1 | 69.2 |
-| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 85 % of 139 um | no | M6 42 %, M3 19 %, M4 18 %, M2 11 %, M5 8 % | 1 | 5 | none | 81.2 | 56.5 |
-| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 89 % of 782 um | no | M5 50 %, M3 20 %, M6 17 %, M4 7 % | 1 each way | 5 | none | 218.5 | 81.4 |
-| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 99 % of 157 um | no | M5 44 %, M6 40 %, M3 6 %, M7 6 % | 1 each way | 3 | none | 373.0 | 72.4 |
-| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 84 % of 1150 um | no | M6 28 %, M3 25 %, M5 25 %, M4 11 %, M2 8 % | 1 each way | 5 | none | 232.3 | 86.9 |
-| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 95 % of 35 um | no | M5 43 %, M3 28 %, M6 20 %, M4 7 % | 1 each way | 3 | none | 357.6 | 66.4 |
-| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 91 % of 904 um | no | M5 34 %, M6 28 %, M3 17 %, M4 16 % | 1 each way | 4 | none | 149.8 | 56.3 |
-| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 91 % of 32 um | no | M3 39 %, M5 37 %, M6 18 % | 1 each way | 3 | none | 312.0 | 81.4 |
-| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 90 % of 2501 um | no | M5 33 %, M7 25 %, M6 21 %, M3 10 %, M4 7 % | 1 each way | 5 | none | 143.7 | 78.5 |
-| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 90 % of 46 um | no | M5 27 %, M7 25 %, M6 17 %, M4 15 %, M3 12 % | 1 each way | 5 | none | 268.6 | 105.0 |
-| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 83 % of 632 um | no | M5 40 %, M3 20 %, M6 19 %, M7 12 % | 1 (shadow register) | 4 | none | 199.4 | 95.6 |
-| scan chains | top to u_accum1 | 2 | M5 north-south | 41 % of 592 um | yes | M3 47 %, M5 34 %, M6 14 % | none | 8 | u_accum0 | 7487.2 | 125.7 |
-| scan chains | top to u_accum2 | 2 | M5 north-south | 63 % of 782 um | yes | M5 53 %, M3 32 %, M6 10 % | none | 12 | u_accum0, u_accum1 | 7376.0 | 145.3 |
-| scan chains | top to u_accum3 | 2 | M5 north-south | 43 % of 971 um | yes | M3 47 %, M5 37 %, M6 6 %, M4 6 % | none | 14 | u_accum0, u_accum1, u_accum2 | 7308.7 | 177.2 |
-| scan chains | u_accum1 to top | 2 | M5 north-south | 82 % of 655 um | no | M5 71 %, M3 12 %, M4 9 % | none | 8 | u_accum0 | 7286.3 | 227.5 |
-| scan chains | u_accum2 to top | 2 | M5 north-south | 86 % of 845 um | no | M5 76 %, M3 10 %, M4 6 % | none | 10 | u_accum1, u_accum0 | 7119.4 | 311.2 |
-| scan chains | u_accum3 to top | 2 | M5 north-south | 84 % of 1034 um | no | M5 75 %, M3 14 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6938.6 | 403.8 |
-| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 47 a hop | skew 30 to 30 a hop |
+| broadcast | top to u_accum0 | 21 | M5 north-south | 73 % of 1890 um | yes | M5 48 %, M6 17 %, M3 17 %, M4 13 % | 1 (launch register) | 4 | none | 261.8 | 82.2 |
+| broadcast | top to u_accum1 | 21 | M5 north-south | 70 % of 3879 um | yes | M5 56 %, M3 23 %, M6 10 %, M4 8 % | 1 (launch register) | 6 | u_accum0 | 253.3 | 79.4 |
+| broadcast | top to u_accum2 | 21 | M5 north-south | 69 % of 5848 um | yes | M5 59 %, M3 26 %, M6 7 %, M4 6 % | 1 (launch register) | 8 | u_accum0, u_accum1 | 242.6 | 76.7 |
+| broadcast | top to u_accum3 | 21 | M5 north-south | 69 % of 7836 um | yes | M5 61 %, M3 27 %, M6 5 % | 1 (launch register) | 10 | u_accum0, u_accum1, u_accum2 | 230.1 | 74.0 |
+| peak return | u_accum3 to u_accum2 | 51 | M5 north-south | 74 % of 4582 um | yes | M5 59 %, M3 21 %, M6 13 % | 1 a hop, 4 from u_accum3 | 5 | none | 271.8 | 96.4 |
+| peak return | u_accum2 to u_accum1 | 51 | M5 north-south | 74 % of 4583 um | yes | M5 59 %, M3 21 %, M6 13 % | 1 a hop, 4 from u_accum3 | 5 | none | 271.7 | 96.4 |
+| peak return | u_accum1 to u_accum0 | 51 | M5 north-south | 74 % of 4583 um | yes | M5 59 %, M3 21 %, M6 13 % | 1 a hop, 4 from u_accum3 | 5 | none | 271.8 | 96.2 |
+| peak return | u_accum0 to top | 68 | M5 north-south | 81 % of 3592 um | no | M5 59 %, M6 15 %, M3 14 %, M4 8 %, M2 5 % | 1 a hop, 4 from u_accum3 | 6 | none | 279.2 | 71.1 |
+| pixel-map write | top to u_walker | 141 | M6 east-west, M4 at the pins | 94 % of 10643 um | no | M6 42 %, M5 28 %, M3 11 %, M4 11 %, M7 5 % | 1 | 4 | none | 158.4 | 81.4 |
+| pixel-map write | u_walker to top | 1 | M6 east-west, M4 at the pins | 80 % of 141 um | no | M4 24 %, M5 22 %, M6 22 %, M3 21 %, M2 11 % | 1 | 5 | none | 99.3 | 69.6 |
+| pixel state | top to u_walker | 20 | M6 east-west, M4 at the pins | 89 % of 817 um | no | M5 51 %, M6 18 %, M3 17 %, M4 7 % | 1 each way | 5 | none | 214.7 | 92.4 |
+| pixel state | u_walker to top | 2 | M6 east-west, M4 at the pins | 97 % of 117 um | no | M3 34 %, M6 31 %, M5 28 %, M4 6 % | 1 each way | 4 | none | 378.5 | 69.1 |
+| walk | top to u_walker | 27 | M6 east-west, M4 at the pins | 89 % of 1525 um | no | M6 39 %, M3 19 %, M5 17 %, M4 15 %, M2 7 % | 1 each way | 5 | none | 196.4 | 81.9 |
+| walk | u_walker to top | 1 | M6 east-west, M4 at the pins | 90 % of 44 um | no | M3 48 %, M6 35 %, M4 10 % | 1 each way | 4 | none | 354.4 | 71.5 |
+| un-vote | u_walker to top | 19 | M6 east-west, M4 at the pins | 89 % of 924 um | no | M5 36 %, M6 29 %, M4 15 %, M3 14 %, M2 6 % | 1 each way | 3 | none | 136.4 | 61.4 |
+| un-vote | top to u_walker | 1 | M6 east-west, M4 at the pins | 87 % of 61 um | no | M6 45 %, M5 25 %, M4 12 %, M3 10 %, M2 9 % | 1 each way | 3 | none | 282.7 | 90.3 |
+| segment | u_walker to top | 55 | M6 east-west, M4 at the pins | 87 % of 2558 um | no | M5 30 %, M7 24 %, M6 21 %, M3 14 %, M4 7 % | 1 each way | 2 | none | 125.5 | 80.5 |
+| segment | top to u_walker | 1 | M6 east-west, M4 at the pins | 88 % of 40 um | no | M3 32 %, M5 25 %, M7 15 %, M6 15 %, M4 10 % | 1 each way | 5 | none | 212.9 | 128.0 |
+| configuration | top to u_walker | 18 | M6 east-west, M4 at the pins | 87 % of 610 um | no | M5 36 %, M3 29 %, M6 17 %, M7 11 % | 1 (shadow register) | 5 | none | 174.0 | 105.3 |
+| scan chains | top to u_accum1 | 2 | M5 north-south | 37 % of 593 um | yes | M3 42 %, M5 28 %, M2 11 %, M4 9 %, M6 6 % | none | 8 | u_accum0 | 7468.3 | 119.9 |
+| scan chains | top to u_accum2 | 2 | M5 north-south | 65 % of 782 um | yes | M5 51 %, M3 27 %, M2 9 %, M6 7 %, M4 6 % | none | 10 | u_accum0, u_accum1 | 7368.4 | 152.0 |
+| scan chains | top to u_accum3 | 2 | M5 north-south | 43 % of 971 um | yes | M3 44 %, M5 35 %, M2 8 %, M6 7 % | none | 12 | u_accum0, u_accum1, u_accum2 | 7288.3 | 181.7 |
+| scan chains | u_accum1 to top | 2 | M5 north-south | 67 % of 657 um | yes | M5 58 %, M3 26 %, M6 6 %, M4 6 % | none | 8 | u_accum0 | 7317.0 | 227.2 |
+| scan chains | u_accum2 to top | 2 | M5 north-south | 86 % of 846 um | no | M5 77 %, M3 10 %, M4 6 % | none | 10 | u_accum1, u_accum0 | 7147.2 | 306.8 |
+| scan chains | u_accum3 to top | 2 | M5 north-south | 67 % of 1035 um | yes | M5 60 %, M3 27 %, M6 6 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6949.6 | 399.1 |
+| clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 46 a hop | skew 30 to 30 a hop |
 
 ## Hand-off views
 
@@ -211,8 +228,9 @@ modes.
 the top's GDS with both partition masters merged and each partition's GDS, a LEF abstract and
 Liberty timing models at SS, TT and FF of each level (one corner a session, from constraints
 without a driving cell on the clock ports), the final netlist, SPEF for SS and FF, the partitions'
-SDC of both modes, and the top's SDC of each mode at each corner with the clock arrivals as
-numbers, which read without sign-off's helper. None of them is committed. `make check-views` reads
+SDC of both modes, the top's SDC of each mode at each corner with the clock arrivals as
+numbers, which read without sign-off's helper, and from release 1.4 each level's final DEF, the
+start of a metal-only ECO, and its spare map (`LEVEL.spares.json`). None of them is committed. `make check-views` reads
 the top's LEF and Liberty back in an empty wrapper and holds its pins, directions, layers,
 south-edge pin order and port arcs to the RTL, [doc/interface.rst](doc/interface.rst) and the port
 budgets, and holds each SDC to stand alone. `make compare-pins` holds every level's LEF to the
@@ -235,7 +253,9 @@ you want results to survive a fresh checkout.
 | `make final-all` | synthesizes, places and routes every level to GDS, with the partitions' views |
 | `make signoff` | builds every level, runs each level's whole sign-off and then every check across the levels, each even after an earlier failure, and prints one table of verdicts and run times (`build/signoff/summary/summary.rst`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make early` | runs `signoff run --early` on each placed level |
-| `make check` | holds the levels to the floorplan and scan targets, shifts every scan chain and looks for unknowns after reset |
+| `make check` | holds the levels to the floorplan and scan targets, shifts every scan chain, looks for unknowns after reset and checks the spares |
+| `make check-spares` | holds each level's spare cells to the plan in the DEFs as they stand (`SPARES_STAGE=6_final` for the final layouts; see [scripts/spares/README.rst](scripts/spares/README.rst)) |
+| `make spare-join` | joins a spare flop of the accumulator to its scan chain by wiring alone and shifts the chains |
 | `make equiv-all` | proves each level's routed netlist equal to its RTL |
 | `make flat-timing`, `make clock-report`, `make ir-sum` | the checks across the levels |
 | `make views` | writes the hand-off views of every level under `build/views/` (see [scripts/views/README.rst](scripts/views/README.rst)) |
@@ -245,8 +265,8 @@ you want results to survive a fresh checkout.
 | `make ci` | the test command that CI runs |
 
 Only `SIGNOFF PASS` from `signoff run` counts as signed off. Each sign-off configuration also lists
-faults of the project's own checks under `[[fault]]`: damaged placed DEFs for `make check` and
-`make scan-shift`, RTL patches for `make four-state`, damaged views for `make check-views`, a small
+faults of the project's own checks under `[[fault]]`: damaged placed DEFs for `make check`,
+`make check-spares` and `make scan-shift`, RTL patches for `make four-state`, damaged views for `make check-views`, a small
 set of reports for `make ir-sum`, and damaged parasitics for `make flat-timing`. Sign-off plants each
 in a copy of the project and its build, and the check must fail with the text that the entry gives.
 The two flat-timing faults take minutes, so they run only with `signoff run --release`.
