@@ -276,7 +276,8 @@ From the review of the spares (doc/design_review.rst):
   it uses (U1). ``[frozen]`` against the kept DEFs comes with the ECO (U4).
 - ``make check-spares`` does not count the spares against the level's cells (U5).
 
-Not run for this release: CI (``.ci/run``) end to end on this machine (``make early``,
-``make check``, ``make spare-join``, ``make equiv-all``, the views with their fault targets and
-``make compare-pins`` ran and passed), and any timing at other periods than 666 ps. The figures
-rest on SRAM models without layout and are estimates.
+CI (``.ci/run``) ran end to end on this machine in a clean clone of ``75f5b48`` with an empty
+``build/`` and no ``HOME``, and exited 0 after 39 min. Not run for this release: any timing at other
+periods than 666 ps except ``make speed SPEED_PERIOD=714`` (project's own extraction), which
+gives +58.6 ps in the accumulator, +74.0 ps in the walker, +72.5 ps at the top and +67.2 ps
+flat. The figures rest on SRAM models without layout and are estimates.
