@@ -14,6 +14,7 @@ include tools/equiv.mk
 include tools/hier.mk
 include model/model.mk
 include flow/views.mk
+include eco/eco.mk
 
 # Run the unit testbenches
 unit:

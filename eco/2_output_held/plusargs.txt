@@ -1,0 +1,1 @@
+# Release 1.5 testbench runs of STATUS bit 7
