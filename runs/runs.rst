@@ -44,7 +44,7 @@ keady_ppht, release        final        +29.1    0.0       +10.3     1        0 
 keady_ppht_eco1, release   ECO          +29.1    0.0       +10.3     --       0     142,174     92.0   10,543   :doc:`release_1.1`
 ========================  ===========  =======  ========  ========  =======  ====  ==========  =====  =======  ===============================
 
-Release 1.2's, 1.3's and 1.4's layouts have no row here. :doc:`release_1.4` gives the figures of release 1.4, which adds spare cells to release 1.3. Release 1.2's sign-off figures (slack,
+Release 1.2's, 1.3's and 1.4's layouts have no row here, and every release is listed in :doc:`releases`. :doc:`release_1.4` gives the figures of release 1.4, which adds spare cells to release 1.3. Release 1.2's sign-off figures (slack,
 power, drop) are in :doc:`release_1.2`. :doc:`speed_analysis` times release 1.2's layouts at 666
 ps and sorts the failing paths by class, and :doc:`release_1.3` gives the 1.5 GHz grade's
 figures against release 1.2's. The cell counts are placed standard cells, taps excluded. A dash marks a figure that was not kept for

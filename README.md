@@ -35,96 +35,16 @@ layout or a sign-off input.
 | `keady_ppht` | 1.4 | SIGNOFF PASS | 30 passed in `make signoff`, 31 passed with `--release`, `levels` on both partitions' runs | 48 min 9 s, 38 min 16 s |
 
 Release 1.4 has release 1.3's RTL, testbench, outlines, pins, south-edge pin order, constraints
-and margins, with `clk` at 666 ps. Each level carries clusters of 17 spare cells (two scan flops,
-NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, inverters, a buffer and tie cells), placed
-and fixed after the first global placement by a script that finds free rows by query, with every
-input tied low and every output open: 17 clusters (289 cells, 1.0 %) in the accumulator, 16 (272,
-3.0 %) in the walker and 22 (364, 4.0 %) at the top, where the 30 um reach sets the count. Every
-standard-cell site lies within 29.34 um of a cluster. The spare flops are clocked from the start
-and stand off the scan chains, and an ECO joins one to its chain by wiring alone (`make
-spare-join`). The plan is the specification's section Spare cells, and its review is U1 to U5 in
-[doc/design_review.rst](doc/design_review.rst). Sign-off's setup slack at SS is +20.6 ps in the
-accumulator, +25.8 ps in the walker and +24.3 ps at the top, and flat timing gives +19.2 ps.
-Power at the top is 231.6 mW against 231.1 mW in release 1.3, of which the spares take 1.19 mW.
+and margins, with `clk` at 666 ps, and adds clusters of spare cells to every level for metal-only
+ECOs. `tb/` and `tests/cases/` are the specification's and unchanged since release 1.2, and
+sign-off's `lock` check compares them. The figures below are release 1.4's, from the runs above,
+unless a row names another release.
 
-Earlier releases are rebuilt by checking out their commits and running `make signoff`:
-
-- Release 1.0 is commit `f5d4ef9` ([runs/release_1.0.rst](runs/release_1.0.rst)).
-- Release 1.1 is commit `e1affa3` ([runs/release_1.1.rst](runs/release_1.1.rst)): release 1.0 with
-  one functional ECO of the register port's reset crossing, built by the same `make signoff` on
-  release 1.0's routed top.
-- Release 1.2 is commit `7583ab1` ([runs/release_1.2.rst](runs/release_1.2.rst)): release 1.1
-  taken into the mainline, with each SRAM clocked only in the cycles that access it, at 224.7 mW
-  against release 1.1's 470.9 mW. Its patches from release 1.1 are kept in
-  [eco/1_reset_crossing](eco/1_reset_crossing).
-- Release 1.3 is commit `474a0e5` ([runs/release_1.3.rst](runs/release_1.3.rst)): release 1.2 at
-  666 ps, without spares. Release 1.2's layouts had missed 666 ps by 36.3 ps in the accumulator,
-  19.6 ps at the top and 27.6 ps flat, with every failing class limited by logic depth or by the
-  accumulator's own port budgets, not by wire ([runs/speed_analysis.rst](runs/speed_analysis.rst)),
-  and release 1.3 closed that by constraints and layout alone.
-
-`tb/` and `tests/cases/` are the specification's and unchanged since release 1.2, and sign-off's
-`lock` check compares them. The figures below are release 1.4's, from the runs above, unless a row
-names another release.
-
-What changed from release 1.0, and why:
-
-- The register port's `reg_clk` half took the `clk` domain's reset through a two-stage synchronizer
-  without a reset of its own, so an `rst_n` pulse shorter than about two `reg_clk` periods could
-  leave a captured request to be performed after the reset; release 1.0 asks the chip to hold
-  `rst_n` low for 16 ns. In release 1.1 that half's handshake reset is a `ppht_reset_sync` that the
-  `clk` domain's reset clears at once and that is released through two `reg_clk` edges, with the
-  scan-mode hold of the other reset synchronizers, and the request level that crosses into `clk` is
-  ANDed with it. The AND came from the review of the change, whose seven findings are in
-  [doc/design_review.rst](doc/design_review.rst) (T1 to T7) with their fixes in the specification.
-  The ECO adds 6 cells and removes 3 at the top, moves none and reroutes 17 nets. The failing case,
-  `rst_n` pulses from one `clk` period to 16 ns across a captured write, fails on release 1.0's RTL
-  and netlists and passes on release 1.1's.
-- The top-level testbench compares every word of the 64 accumulator SRAMs with the reference model
-  after each broadcast's writes, at each hit's resume edge and at each frame's end, and the pixel map
-  at each frame's end, on the RTL and on the final netlists. The SRAM models report their writes to a
-  package, since sign-off does not let the bench name paths inside the design. Eight new cases play
-  inside the existing runs. Sign-off's mutant check passes at every level with its own draw and with
-  `--seed 1` and `--seed 2`, and every survivor has a better test or a written outcome
-  ([runs/mutants.rst](runs/mutants.rst), sections Histogram scoreboard and Draws with the new cases).
-  The twelve runs take 19.5 s in Verilator, against 10.8 s with release 1.0's testbench on the
-  same machine, and sign-off's bench, coverage and gate-level checks at the top took 131 s, 124 s
-  and 178 s alone (`--only`, `-j 4`). Release 1.0's layouts and layout figures are unchanged.
-
-Closed since release 1.0:
-
-- The top's second mutant draw (`--seed 1`), which caught 22 of 30, now catches 26 of 30.
-- The 10-cycle wait after `reg_rst_n` (review finding T3) is measured by the register port's unit
-  testbench ([tests/unit/register_port](tests/unit/register_port/README.rst)): at most 8.94
-  `reg_clk` cycles in 1,200 trials at 666 and 714 ps. With a third acknowledge stage it fails at
-  11.93.
-- The register port's reset crossing, in release 1.1 ([doc/interface.rst](doc/interface.rst),
-  section Resets, says which release behaves which way).
-
-Open:
-
-- The SRAMs have only typical timing views and no layout, so figures on paths through them, their
-  power and their drop are estimates, and DRC and LVS take them at their LEF pins.
-- The broadcast, the peak returns and the scan chains run partly on M3 inside the accumulators,
-  off their planned M5, with slack to spare ([runs/bus_plan.rst](runs/bus_plan.rst)).
-- The walker's hold register and the meeting of loader and walker leave survivors in every mutant
-  draw of the walker. The specification says that the top never uses them, so no stimulus that it
-  allows at the top reaches them, and only the walker's unit testbench drives them. One real walker
-  fault (the right border, `--seed 1` mutant 11) has no top-level frame yet.
-- DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
-  metal and vias to the cells' pins, since ASAP7 has no LVS deck.
-- Findings T3 to T7 of the review changed only the specification. A reset asserted within one
-  `clk` period before the edge that captures a request leaves its outcome unspecified (T4). A
-  reset during scan shift (T5) is tested by `make scan-shift`.
-- The spare flops hang on the ungated root net, where most functional flops of the partitions are
-  gated, so the tree gives some of them leaf buffers of their own. The walker's new root buffer on
-  that net raised its drop from 0.44 % to 0.98 %, within its 1.5 %. A spare that joins a gated
-  group holds its value through the cluster's AOI22 and an inverter, which no test has exercised
-  yet (review finding U2).
-- The spare check asks every spare to be unused, so the ECO job must list the spares that it uses,
-  and `[frozen]` against the DEFs that `make views` keeps comes with that job (U1, U4).
-- The accumulator's port inputs, whose hold buffers come from their minimum input delay of 0, set
-  its +5.7 ps in release 1.3. In release 1.4 they do not bind, and no budget was changed.
+Every release with its commit, its record and what it changed is listed in
+[runs/releases.rst](runs/releases.rst), which also holds the longer notes on the spare cells, the
+changes since release 1.0, latency and throughput, the static drop across the levels, the
+hand-off views and the faults of the project's own checks. The runs of the flow at full size
+are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets
 
@@ -147,38 +67,6 @@ Open:
 | Clock skew across the levels | not given | at most 48.2 ps at the return stations against a budget of 100 ps, 11.7 ps between the top and `u_walker` against 33 ps | `make clock-report` |
 | Power | at most 420 mW on the workload (the project's goal) | 231.6 mW on the testbench's workload at TT and 666 ps, 1.19 mW of it in spare cells | sign-off `power` of the top |
 | Cells | about 290,000 (62,000 per accumulator partition) | 4 x 34,059 + 12,018 + 11,022 standard cells in the final layouts (159,276 as instantiated), 1,792 of them spares | `make measure`, sign-off runs |
-
-`LANES` stays at 16, since 16 lanes (28,409 cells at the first synthesis) come nearer the planned
-62,000 cells per accumulator partition than 8 lanes (15,705). Every level is well short of its
-estimate, and no level is padded ([runs/first_synthesis.rst](runs/first_synthesis.rst)). The
-outline was derived again for 62 % starting utilization: 278.1 x 556.2 um.
-
-## Latency and throughput
-
-The testbench measures both figures after every frame and fails a run that misses either. The
-release run gave a launch-to-decision latency of 21 cycles (at most 25) and 8.00 cycles per vote
-or un-vote (at most 8) on the RTL (sign-off `bench`, 12 runs) and in every run of the final
-netlists from three random starts and from all ones (sign-off `gatesim`, 48 runs at each level).
-
-## Static drop across the levels
-
-Sign-off's `ir` check judges each level's drop alone. The top's check puts each partition's whole
-power at one terminal in the partition's centre, tied to the middle of every M6 supply pin, although
-inside the partition the current enters each pin along its whole length from the partition's own
-grid. `make ir-sum` adds the levels up where the current passes between them. For each partition
-instance and rail it takes the top's drop at the worst via between the top's M7 straps and the
-partition's M6 pins, found by solving the top's supply network again from its sign-off run. It adds
-the partition's own worst drop and holds each sum to 3 % of the supply (21 mV), and it holds the
-top's worst drop over its own cells to the top's 1.5 % share. See
-[scripts/ir_sum/README.rst](scripts/ir_sum/README.rst).
-
-| Instance | Rail | Top at worst feed via | Partition alone | Sum |
-|---|---|---|---|---|
-| `u_accum0` to `u_accum3` | VDD | 1.03 mV | 2.07 mV | 3.10 mV, 0.44 % |
-| `u_walker` | VDD | 0.45 mV | 6.88 mV | 7.33 mV, 1.05 % |
-| `u_accum0` to `u_accum3` | VSS | 1.03 mV | 1.84 mV | 2.87 mV, 0.41 % |
-| `u_walker` | VSS | 0.45 mV | 6.47 mV | 6.92 mV, 0.99 % |
-| top's own cells | VDD, VSS | 2.07 mV, 2.31 mV | | 0.30 %, 0.33 % of 1.5 % |
 
 ## Bus plan
 
@@ -222,21 +110,6 @@ modes.
 | scan chains | u_accum3 to top | 2 | M5 north-south | 67 % of 1035 um | yes | M5 60 %, M3 27 %, M6 6 % | none | 12 | u_accum2, u_accum1, u_accum0 | 6949.6 | 399.1 |
 | clock | u_accum0 to u_accum3 | 1 | M5 north-south | 100 % of 284 um | no | M5 99 % | none | 2 a partition | u_accum0, u_accum1, u_accum2 | skew 46 to 46 a hop | skew 30 to 30 a hop |
 
-## Hand-off views
-
-`make views` (also run by `make signoff`) writes under `build/views/`, from the final databases:
-the top's GDS with both partition masters merged and each partition's GDS, a LEF abstract and
-Liberty timing models at SS, TT and FF of each level (one corner a session, from constraints
-without a driving cell on the clock ports), the final netlist, SPEF for SS and FF, the partitions'
-SDC of both modes, the top's SDC of each mode at each corner with the clock arrivals as
-numbers, which read without sign-off's helper, and from release 1.4 each level's final DEF, the
-start of a metal-only ECO, and its spare map (`LEVEL.spares.json`). None of them is committed. `make check-views` reads
-the top's LEF and Liberty back in an empty wrapper and holds its pins, directions, layers,
-south-edge pin order and port arcs to the RTL, [doc/interface.rst](doc/interface.rst) and the port
-budgets, and holds each SDC to stand alone. `make compare-pins` holds every level's LEF to the
-outline, pins, shapes and edge pin order of release 1.1 ([runs/pins_1.1](runs/pins_1.1)).
-[doc/integration.rst](doc/integration.rst) says how to use them.
-
 ## Use
 
 You need the tools that `tools/` names (see [tools/README.rst](tools/README.rst) for their
@@ -264,9 +137,29 @@ you want results to survive a fresh checkout.
 | `make measure` | gathers utilization, plain channels, SLVT share, clock latency and skew and each bus's worst flat slack from the final layouts into `build/measure/measure.rst` |
 | `make ci` | the test command that CI runs |
 
-Only `SIGNOFF PASS` from `signoff run` counts as signed off. Each sign-off configuration also lists
-faults of the project's own checks under `[[fault]]`: damaged placed DEFs for `make check`,
-`make check-spares` and `make scan-shift`, RTL patches for `make four-state`, damaged views for `make check-views`, a small
-set of reports for `make ir-sum`, and damaged parasitics for `make flat-timing`. Sign-off plants each
-in a copy of the project and its build, and the check must fail with the text that the entry gives.
-The two flat-timing faults take minutes, so they run only with `signoff run --release`.
+Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+
+## Open items
+
+- The SRAMs have only typical timing views and no layout, so figures on paths through them, their
+  power and their drop are estimates, and DRC and LVS take them at their LEF pins.
+- The broadcast, the peak returns and the scan chains run partly on M3 inside the accumulators,
+  off their planned M5, with slack to spare ([runs/bus_plan.rst](runs/bus_plan.rst)).
+- The walker's hold register and the meeting of loader and walker leave survivors in every mutant
+  draw of the walker. The specification says that the top never uses them, so no stimulus that it
+  allows at the top reaches them, and only the walker's unit testbench drives them. One real walker
+  fault (the right border, `--seed 1` mutant 11) has no top-level frame yet.
+- DRC in sign-off runs on a sample of each die's windows (314 of 1,568 at the top), and LVS traces
+  metal and vias to the cells' pins, since ASAP7 has no LVS deck.
+- Findings T3 to T7 of the review changed only the specification. A reset asserted within one
+  `clk` period before the edge that captures a request leaves its outcome unspecified (T4). A
+  reset during scan shift (T5) is tested by `make scan-shift`.
+- The spare flops hang on the ungated root net, where most functional flops of the partitions are
+  gated, so the tree gives some of them leaf buffers of their own. The walker's new root buffer on
+  that net raised its drop from 0.44 % to 0.98 %, within its 1.5 %. A spare that joins a gated
+  group holds its value through the cluster's AOI22 and an inverter, which no test has exercised
+  yet (review finding U2).
+- The spare check asks every spare to be unused, so the ECO job must list the spares that it uses,
+  and `[frozen]` against the DEFs that `make views` keeps comes with that job (U1, U4).
+- The accumulator's port inputs, whose hold buffers come from their minimum input delay of 0, set
+  its +5.7 ps in release 1.3. In release 1.4 they do not bind, and no budget was changed.
