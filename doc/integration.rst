@@ -463,6 +463,163 @@ the start and stands off the scan chains with D, SI and SE tied low. An ECO that
 one joins it to the nearest link of its clock's chain and moves its SE onto the nearest
 scan enable leaf net, as the specification's section Spare cells describes.
 
+Release 1.5 ECO plan
+--------------------
+
+Release 1.5 adds STATUS bit 7, *output held*, by a metal-only ECO on release 1.4's routed
+top. The bit is set at every ``clk`` edge at which ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low, and it is cleared at a frame's accepted first beat and by a
+``clk`` reset. The partitions, the base layers, the outline and the pins stay as
+released, so no cell is added, removed, moved or resized and the fill stays in place.
+The ECO is a scripted stage (``make eco2-layout``) on the final top DEF that ``make
+views`` keeps. It finds the spares by their names and the functional nets by query, so
+nothing below is typed into it.
+
+Synthesis of the patched RTL gives one new register and five cells for it. The flag's
+register ``u_register_file.output_held_q`` takes an AO32 of the clk reset, the inverted
+accepted first beat and its own output, or of the reset, the queue's head valid and the
+inverted ready. Bit 7 of the read mux gains one OR term, the flag's QN with the
+address-is-not-1 decode that STATUS bits 0 to 6 share. The ECO maps the same function onto
+the spare kinds, with the read data register of bit 7 keeping its hold mux and taking the
+flag on top of it. Only short nets are then cut, and none of them runs above M4.
+
+.. list-table:: New logic on the spares
+   :header-rows: 1
+
+   * - Role
+     - Function
+     - Spare
+   * - Flag register (QN is ``held_n``)
+     - D = ``next``, SI and SE on the scan chain
+     - ``spare_c10_flop_0`` (SDFHx1 RVT)
+   * - ``held``
+     - INV of ``held_n``
+     - ``spare_c10_inv_1``
+   * - ``keep_n``
+     - NAND2 of the clk reset and ``held``
+     - ``spare_c08_nand2_0``
+   * - ``tready_late``
+     - BUF of ``m_axis_tready``, for hold at FF
+     - ``spare_c09_buf_0``
+   * - ``tready_n``
+     - INV of ``tready_late``
+     - ``spare_c09_inv_1``
+   * - ``stall_n``
+     - NAND2 of ``m_axis_tvalid`` and ``tready_n``
+     - ``spare_c09_nand2_0``
+   * - ``next``
+     - OAI21 of ``keep_n``, the accepted first beat and ``stall_n``
+     - ``spare_c08_oai21_0``
+   * - ``status7``
+     - NOR2 of the address-is-not-1 decode and ``held_n``
+     - ``spare_c10_nor2_0``
+   * - ``read7_n``
+     - AOI21 of the access strobe and ``status7``, or the old D of bit 7
+     - ``spare_c10_aoi21_0``
+   * - ``read7``
+     - INV of ``read7_n``, into D of ``u_register_file.read_data_q[7]``
+     - ``spare_c10_inv_0``
+
+The flag is ``next = stall | (reset & held & ~accepted)``. The accepted first beat is
+taken from the D pin of ``u_loader.frame_start_q``, which carries it with the reset and
+sits behind that register's hold buffer, so the new path from the ``s_axis`` ports starts
+clear of hold. The valid is taken ahead of its port buffer, the ready behind its input
+buffer, and the reset at the AND that feeds the frame start register. The read data
+register keeps its own mux: its D becomes ``old D | (access & address is 1 & held)``,
+which is the old D except at an access of STATUS.
+
+Each gate takes the free spare of its kind that gives the shortest wire to the pins it
+joins, counted as Manhattan distance to the nearest pin of each existing net and to the
+other new gates. A spare of another kind may stand in for an inverter (a NOR2 with one
+input tied low) only where it is over 2 um nearer, and no stand-in was chosen. The flag
+register must sit on a ``clk`` leaf, so ``spare_c09``'s flops on ``reg_clk`` are left out.
+The choice uses 10 cells of three clusters near the register file and the output port:
+``spare_c08`` (2), ``spare_c09`` (3) and ``spare_c10`` (5). The other 354 spares and 19
+clusters stay as they are.
+
+Nets
+~~~~
+
+Ten nets are new, seven existing nets gain a pin and five lose one. A net that only
+gains pins keeps its wires, and the router joins the new pin to them. A net that loses a
+pin is routed anew. The nets below are those of the trial run of the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``eco2_held_n``, ``eco2_held``, ``eco2_keep_n``, ``eco2_tready_late``,
+       ``eco2_tready_n``, ``eco2_stall_n``, ``eco2_next``, ``eco2_status7``,
+       ``eco2_read7_n``, ``eco2_read7``
+     - new
+   * - ``net192`` (``m_axis_tvalid`` ahead of its buffer), ``net1`` (``m_axis_tready``),
+       ``net1187`` (D of the frame start register), ``net697`` (clk reset), ``net655``
+       (access strobe), ``_03456_`` (address is not 1), ``scan_enable_0_38_net``
+     - gains a pin
+   * - ``_03569_`` (old D of bit 7, now into the AOI21), ``_00053_`` (the scan link),
+       ``spare_c08_low``, ``spare_c09_low``, ``spare_c10_low``
+     - loses a pin
+
+Masks
+~~~~~
+
+The changed nets are routed in a scratch session in which every other net is special
+wiring with its own shapes, so that the router can move none of them, and their wires
+are then spliced into the patched DEF. Nets whose wires stay below M5 are routed with M4
+as the top layer. The three nets that already have wires above M4 (the reset, the access
+strobe and the decode) keep those wires and take their new branches in a second pass,
+with their layers held to M2 to M4 as far as the router can. The trial changed shapes on
+M2, M3 and M4 and on the vias V1, V2 and V3 only. The ECO therefore needs six masks, and
+M1, V0, M5 to M9 and V4 to V9 stay as in release 1.4. The sign-off configuration holds
+those layers as frozen.
+
+Timing
+~~~~~~
+
+.. list-table:: New paths in the trial run, extracted, one corner a session
+   :header-rows: 1
+
+   * - Path
+     - Wire
+     - Setup at SS
+     - Hold at FF
+   * - ``s_axis`` ports to the flag register D
+     - 17 um
+     - +57.8 ps
+     - over +7.1 ps
+   * - ``m_axis_tready`` to the flag register D
+     - 54 um and the buffer
+     - over +57.8 ps
+     - +7.1 ps
+   * - Flag QN to ``read_data_q[7]`` D
+     - 11 um
+     - over +100 ps
+     - +40.0 ps
+   * - ``read_data_q[20]`` QN to the flag SI (scan)
+     - 1.4 um
+     - +513.6 ps
+     - +19.4 ps
+   * - Flag QN to ``read_data_q[4]`` SI (scan)
+     - 2.8 um
+     - +492.6 ps
+     - +25.0 ps
+
+Without the buffer the ready path missed hold at FF by 3.9 ps, because the port's minimum
+input delay is 0 and the flag register's clock arrives 30 ps after the port's. The
+longest new wire is ``stall_n`` (21 um), from the cluster beside the output port to the
+flag register. The whole top kept +21.8 ps of setup at SS and +7.1 ps of hold at FF in
+the trial, the latter on the ready path above.
+
+Scan join
+~~~~~~~~~
+
+The flag register joins the ``clk`` chain (``scan_in[10]``) at its nearest link, between
+``u_register_file.read_data_q[20]`` and ``u_register_file.read_data_q[4]``, as ``make
+spare-join`` joins a spare in the accumulator. Its SI takes the link net, its QN drives
+the SI of ``read_data_q[4]``, and its SE moves from the tie net to that register's scan
+enable leaf (``scan_enable_0_38_net``). The chain grows by one flop.
+
 Estimates
 ---------
 
