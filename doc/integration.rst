@@ -569,10 +569,11 @@ wiring with its own shapes, so that the router can move none of them, and their 
 are then spliced into the patched DEF. Nets whose wires stay below M5 are routed with M4
 as the top layer. The three nets that already have wires above M4 (the reset, the access
 strobe and the decode) keep those wires and take their new branches in a second pass,
-with their layers held to M2 to M4 as far as the router can. The trial changed shapes on
-M2, M3 and M4 and on the vias V1, V2 and V3 only. The ECO therefore needs six masks, and
-M1, V0, M5 to M9 and V4 to V9 stay as in release 1.4. The sign-off configuration holds
-those layers as frozen.
+with their layers held to M2 to M4 as far as the router can. The trial changed wires on
+M2, M3 and M4 and vias on V1, V2 and V3 only, and M1 only by the landings of the new V1
+vias on cell pins. The ECO therefore needs seven masks (M1 to M4 and V1 to V3), and M5 to
+M9 and V4 to V9 stay as in release 1.4. The sign-off configuration holds those layers as
+frozen.
 
 Timing
 ~~~~~~

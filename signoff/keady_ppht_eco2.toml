@@ -101,3 +101,33 @@ reason = "in functional mode scan_en is 0, so the scan inputs reach only the SI 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the two low address bits select a byte within a 32-bit register, which the register port ignores"
+
+# The ECO starts from release 1.4's routed top, which make views keeps, and changes metal and vias only.
+# Its wires lie on M2 to M4 with the vias V1 to V3 between them, and M1 changes only where a new V1
+# lands on a cell's pin, so M5 to M9, V4 to V9 and the pad layer stay as they were.
+[frozen]
+start = "build/views/keady_ppht/keady_ppht.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
+
+# Bounds from the ECO plan: no cell added, removed, moved or resized, and the 22 nets that the plan
+# changes (10 new, 7 that gain a pin and 5 that lose one)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22
