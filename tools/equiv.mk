@@ -47,6 +47,16 @@ EQUIV_keady_ppht_VIEWS = $(EQUIV_NLDM)/fakeram7_2048x39.lib \
 EQUIV_keady_ppht_SCAN_KEPT := 0 1 2 3 4 5 6 7 8 9
 EQUIV_keady_ppht_GOLDEN_X := free
 
+# Release 1.5's ECO: the patched copy of the RTL, its synthesis, and the ECO's routed top proved against
+# that synthesis, as release 1.1's was
+EQUIV_keady_ppht_eco2_DESIGN = $(BUILD)/keady_ppht_eco2/design.json
+EQUIV_keady_ppht_eco2_TOP := keady_ppht
+EQUIV_keady_ppht_eco2_CLOCKS := $(EQUIV_keady_ppht_CLOCKS)
+EQUIV_keady_ppht_eco2_VIEWS = $(EQUIV_keady_ppht_VIEWS)
+EQUIV_keady_ppht_eco2_SCAN_KEPT := $(EQUIV_keady_ppht_SCAN_KEPT)
+EQUIV_keady_ppht_eco2_GOLDEN_X := free
+EQUIV_keady_ppht_eco2_LAYOUT_GOLDEN := synth
+
 equiv_top = $(or $(EQUIV_$(1)_TOP),$(1))
 equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 equiv_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(1)/$(stage).odb))))
@@ -102,7 +112,7 @@ equiv-$(1): equiv-reference-$(1) $$(addsuffix -$(1),$$(EQUIV_AFTER)) \
 	$$(call equiv_prove,$(1),layout,in/layout.v,$$(if $$(EQUIV_$(1)_LAYOUT_GOLDEN),in/$$(EQUIV_$(1)_LAYOUT_GOLDEN).v))
 endef
 
-$(foreach level,ppht_accum ppht_walker keady_ppht,$(eval $(call equiv_rules,$(level))))
+$(foreach level,ppht_accum ppht_walker keady_ppht keady_ppht_eco2,$(eval $(call equiv_rules,$(level))))
 
 .PHONY: equiv-all equiv-synth-all
 equiv-all: equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht
