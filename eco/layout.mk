@@ -77,3 +77,12 @@ $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final_gds.stamp
 
 .PHONY: eco2-layout
 eco2-layout: $(ECO2_DIR)/6_final.gds
+
+# picture of the used spares and the changed nets for the run record
+runs/img/$(ECO2)_cells.png: $(ECO2_DIR)/6_final.def flow/keady_ppht_eco2/picture.tcl
+	@BUILD=$(BUILD) IMAGE=$@ $(PICTURE) flow/keady_ppht_eco2/picture.tcl > $(ECO2_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/picture.log; exit 1; }
+	@grep -h "^picture:" $(ECO2_DIR)/picture.log
+
+.PHONY: picture-eco2
+picture-eco2: runs/img/$(ECO2)_cells.png
