@@ -16,8 +16,9 @@ define eco2_step
 	@$(2) > $(ECO2_DIR)/$(1).log 2>&1 || { tail -30 $(ECO2_DIR)/$(1).log; echo "eco: $(1) failed"; exit 1; }
 endef
 
-# The stage starts from the final top DEF that make views keeps, read by content alone.
-$(ECO2_DIR)/6_final.stamp: $(ECO2_DIR)/design.json FORCE
+# The stage starts from the final top DEF that make views keeps, a copy of release 1.4's, so that a clean
+# build makes release 1.4 first.
+$(ECO2_DIR)/6_final.stamp: $(ECO2_DIR)/design.json $(ECO2_START) FORCE
 	$(call eco2_check_release,$(ECO2_START) $(ECO2_BLOCK_VIEWS))
 	$(call refresh_stamp,$@,$(ECO2_LAYOUT_INPUTS),$(LAYOUT) $(LAYOUT_THREADS))
 
