@@ -12,6 +12,7 @@ from collections import Counter, defaultdict
 import numpy as np
 
 LEVELS = ["ppht_accum", "ppht_walker", "keady_ppht"]
+USED_LEVEL = "keady_ppht"
 LIMIT = 30
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_LEFS = [os.path.join(FLOW_HOME, "platforms", "asap7", "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt)
@@ -38,6 +39,8 @@ COUNT_OF = {kind: count for kind, master, count in MIX}
 SPARE = re.compile(r"^spare_(c\d+)_([a-z0-9]+)_(\d+)$")
 CLOCK_ROOTS = {"clk_root_net": "clk", "reg_clk_root_net": "reg_clk"}
 CLOCK_STAGE = re.compile(r"^(BUF|INV|CKINV|HB)")
+CHAIN_STAGE = CLOCK_STAGE
+SCAN_FLOP = re.compile(r"^SDFH")
 PIN_PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)\s*")
 SKIPPED_SECTIONS = {"PINS", "VIAS", "NONDEFAULTRULES", "SPECIALNETS", "BLOCKAGES", "FILLS", "GROUPS",
                     "REGIONS", "PROPERTYDEFINITIONS", "STYLES", "SCANCHAINS", "PINPROPERTIES"}
@@ -55,6 +58,13 @@ def progress(text):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def level_file(text):
+    level, _, path = text.partition("=")
+    if level not in LEVELS or not path:
+        raise argparse.ArgumentTypeError("give LEVEL=FILE with a level of %s" % ", ".join(LEVELS))
+    return level, path
 
 
 # Read the cell LEFs
@@ -295,12 +305,14 @@ class Level:
         self.design = design
         self.masters = masters
         self.sites = sites
-        self.failures = {item: [] for item in ITEMS}
-        self.details = {item: "" for item in ITEMS}
+        self.failures = {item: [] for item in ITEMS + ["used"]}
+        self.details = {item: "" for item in ITEMS + ["used"]}
         self.clusters = {}
         self.kinds = {}
         self.boxes = {}
         self.reach = None
+        self.used = {}
+        self.items = list(ITEMS)
 
     def fail(self, item, message):
         self.failures[item].append(message)
@@ -399,6 +411,8 @@ class Level:
                     if self.design.connection.get((tielo, pin)) != low:
                         self.fail("inputs", "%s %s does not drive %s" % (tielo, pin, low))
             for name in self.clusters[cluster]:
+                if name in self.used:
+                    continue
                 kind = self.kinds[name]
                 for pin in sorted(self.master(name).inputs()):
                     net = self.design.connection.get((name, pin))
@@ -424,7 +438,7 @@ class Level:
         for cluster in sorted(self.clusters):
             low = self.low_net(cluster)
             for name in self.clusters[cluster]:
-                if self.kinds[name] == "tielo":
+                if self.kinds[name] == "tielo" or name in self.used:
                     continue
                 for pin in sorted(self.master(name).outputs()):
                     net = self.design.connection.get((name, pin))
@@ -489,20 +503,11 @@ class Level:
             ys.append(np.repeat(rows, across))
         xs = np.concatenate(xs)
         ys = np.concatenate(ys)
+        self.site_xs, self.site_ys = xs, ys
 
         # nearest cluster box of each site
         names = sorted(self.boxes)
-        nearest = np.full(xs.shape, np.inf)
-        which = np.zeros(xs.shape, dtype=np.int32)
-        for index, cluster in enumerate(names):
-            x0, y0, x1, y1 = self.boxes[cluster]
-            dx = np.maximum(np.maximum(x0 - xs, xs - x1), 0.0)
-            dy = np.maximum(np.maximum(y0 - ys, ys - y1), 0.0)
-            distance = dx * dx + dy * dy
-            closer = distance < nearest
-            nearest[closer] = distance[closer]
-            which[closer] = index
-        nearest = np.sqrt(nearest)
+        nearest, which = self.nearest(names)
         worst = int(np.argmax(nearest))
         self.reach = float(nearest[worst])
         self.reach_site = (float(xs[worst]), float(ys[worst]))
@@ -515,6 +520,116 @@ class Level:
         self.details["reach"] = "%.2f um at site (%.2f, %.2f) from %s, %d sites" % (
             (self.reach,) + self.reach_site + (self.reach_cluster, len(xs)))
 
+    def nearest(self, names):
+        xs, ys = self.site_xs, self.site_ys
+        nearest = np.full(xs.shape, np.inf)
+        which = np.zeros(xs.shape, dtype=np.int32)
+        for index, cluster in enumerate(names):
+            x0, y0, x1, y1 = self.boxes[cluster]
+            dx = np.maximum(np.maximum(x0 - xs, xs - x1), 0.0)
+            dy = np.maximum(np.maximum(y0 - ys, ys - y1), 0.0)
+            distance = dx * dx + dy * dy
+            closer = distance < nearest
+            nearest[closer] = distance[closer]
+            which[closer] = index
+        return np.sqrt(nearest), which
+
+    # the spares that an ECO used, each connected as its list gives
+    def read_used(self, path):
+        try:
+            with open(path) as handle:
+                entries = json.load(handle)["used"]
+        except OSError as error:
+            raise CheckError("cannot read %s: %s" % (path, error.strerror))
+        except (ValueError, KeyError, TypeError) as error:
+            raise CheckError("%s is no list of used spares: %s" % (path, error))
+        if not isinstance(entries, list) or not entries:
+            raise CheckError("%s lists no used spare" % path)
+        for number, entry in enumerate(entries, 1):
+            if not isinstance(entry, dict) or not isinstance(entry.get("name"), str) \
+                    or not isinstance(entry.get("master"), str) or not isinstance(entry.get("pins"), dict) \
+                    or not all(isinstance(net, str) for net in entry["pins"].values()):
+                raise CheckError("%s: entry %d lacks a name, master or pins with a net each" % (path, number))
+            if entry["name"] in self.used:
+                raise CheckError("%s lists %s twice" % (path, entry["name"]))
+            entry["pins"] = {pin: unescape(net) for pin, net in entry["pins"].items()}
+            self.used[entry["name"]] = entry
+        self.used_from = path
+        self.items.insert(ITEMS.index("reach"), "used")
+
+    def check_used(self):
+        design = self.design
+        tied = 0
+        for name in sorted(self.used):
+            entry = self.used[name]
+            if name not in self.kinds:
+                self.fail("used", "%s is listed but is no spare cell of %s" % (name, self.name))
+                continue
+            master = self.master(name)
+            low = self.low_net(self.cluster_of(name))
+            if entry["master"] != master.name:
+                self.fail("used", "%s is listed as %s but is %s" % (name, entry["master"], master.name))
+            for pin in sorted(set(entry["pins"]) - set(master.pins)):
+                self.fail("used", "%s is listed with pin %s, which %s lacks" % (name, pin, master.name))
+            for pin in sorted(master.inputs()):
+                net = design.connection.get((name, pin))
+                listed = entry["pins"].get(pin)
+                shown = "no net" if net is None else net
+                if listed is None:
+                    if self.kinds[name] == "flop" and pin == "CLK":
+                        if net is None or net == low or self.driven_by_cell(net) is None:
+                            self.fail("used", "%s CLK is on %s, which no cell drives" % (name, shown))
+                    else:
+                        self.fail("used", "%s %s is not listed (%s)" % (name, pin, shown))
+                elif net != listed:
+                    if net == low:
+                        self.fail("used", "%s %s is still on its tie net %s, not on %s" % (name, pin, low, listed))
+                    else:
+                        self.fail("used", "%s %s is on %s, not on %s" % (name, pin, shown, listed))
+                elif net == low:
+                    tied += 1
+            for pin in sorted(master.outputs()):
+                net = design.connection.get((name, pin))
+                listed = entry["pins"].get(pin)
+                loads = [] if net is None else [item for item in design.nets[net] if item != (name, pin)]
+                if listed is None:
+                    if loads:
+                        self.fail("used", "%s %s is not listed but drives %d pins on %s" % (name, pin, len(loads), net))
+                elif net != listed:
+                    self.fail("used", "%s %s is on %s, not on %s" % (name, pin, "no net" if net is None else net, listed))
+                elif not loads:
+                    self.fail("used", "%s %s drives nothing on %s" % (name, pin, net))
+        self.details["used"] = "%d listed, %d of their inputs tied as listed" % (len(self.used), tied)
+
+    # reach from the complete clusters, for the record, since a cluster that lost a cell may no longer
+    # serve the next ECO
+    def complete_reach(self):
+        broken = sorted(set(self.cluster_of(name) for name in self.used if name in self.kinds))
+        names = [cluster for cluster in sorted(self.boxes) if cluster not in broken]
+        record = {"broken": ["spare_" + cluster for cluster in broken], "complete": len(names), "runs": []}
+        if not names or not hasattr(self, "site_xs"):
+            return record
+        nearest, which = self.nearest(names)
+        worst = int(np.argmax(nearest))
+        record["reach"] = float(nearest[worst])
+        record["site"] = (float(self.site_xs[worst]), float(self.site_ys[worst]))
+        record["cluster"] = "spare_" + names[which[worst]]
+        beyond = nearest > LIMIT
+        record["beyond"] = int(np.count_nonzero(beyond))
+
+        # runs of neighbouring sites beyond the limit along each row
+        xs, ys, far = self.site_xs[beyond], self.site_ys[beyond], nearest[beyond]
+        order = np.lexsort((xs, ys))
+        xs, ys, far = xs[order], ys[order], far[order]
+        start = 0
+        for index in range(1, len(xs) + 1):
+            if index < len(xs) and ys[index] == ys[start] and xs[index] - xs[index - 1] < 1.0:
+                continue
+            record["runs"].append((float(ys[start]), float(xs[start]), float(xs[index - 1]), index - start,
+                                   float(far[start:index].max())))
+            start = index
+        return record
+
     def run(self):
         self.check_clusters()
         if not self.kinds:
@@ -522,19 +637,24 @@ class Level:
         self.check_fixed()
         self.check_inputs()
         self.check_outputs()
+        if self.used:
+            self.check_used()
         self.check_reach()
 
     def passed(self):
         return not any(self.failures.values())
 
 
-def check_level(name, path, masters, sites):
+def check_level(name, path, masters, sites, used=None):
     started = time.time()
     progress("%s reading %s" % (name, path))
     design = read_def(path)
     progress("%s %d components, %d nets, %d rows read in %.1f s" % (
         name, len(design.components), len(design.nets), len(design.rows), time.time() - started))
     level = Level(name, design, masters, sites)
+    if used:
+        level.read_used(used)
+        progress("%s %d used spares listed in %s" % (name, len(level.used), used))
     level.run()
     progress("%s checked in %.1f s" % (name, time.time() - started))
     return level
@@ -545,7 +665,7 @@ def report(level):
         progress("%s cells by master" % level.name)
         for master, count in sorted(level.by_master.items()):
             print("    %-22s %4d" % (master, count))
-    for item in ITEMS:
+    for item in level.items:
         messages = level.failures[item]
         for message in messages[:SHOWN]:
             progress("%s %s: %s" % (level.name, item, message))
@@ -554,13 +674,38 @@ def report(level):
     print()
     print("%-12s %-9s %-6s %s" % ("Level", "Item", "Result", "Detail"))
     print("%s %s %s %s" % ("-" * 12, "-" * 9, "-" * 6, "-" * 50))
-    for item in ITEMS:
+    for item in level.items:
         messages = level.failures[item]
         result = "FAIL" if messages else ("PASS" if level.details[item] else "-")
         detail = level.details[item] or (messages[0] if messages else "not checked")
         if messages and level.details[item]:
             detail += ", %d failures" % len(messages)
         print("%-12s %-9s %-6s %s" % (level.name, item, result, detail))
+    print(flush=True)
+
+
+def report_used(level):
+    progress("%s used spares" % level.name)
+    for name in sorted(level.used):
+        entry = level.used[name]
+        print("    %-20s %-22s %-10s %s" % (name, entry["master"], entry.get("role", "-"),
+                                           " ".join("%s=%s" % pin for pin in sorted(entry["pins"].items()))))
+    record = level.complete_reach()
+    progress("%s %d complete clusters, as %s hold%s used cells" % (
+        level.name, record["complete"], ", ".join(record["broken"]) or "none",
+        "s" if len(record["broken"]) == 1 else ""))
+    if "reach" not in record:
+        progress("%s the reach from complete clusters was not measured" % level.name)
+        return
+    progress("%s the farthest site from a complete cluster is (%.2f, %.2f), %.2f um from %s" % (
+        (level.name,) + record["site"] + (record["reach"], record["cluster"])))
+    if not record["beyond"]:
+        progress("%s every site lies within %g um of a complete cluster" % (level.name, LIMIT))
+    else:
+        progress("%s %d sites lie beyond %g um of a complete cluster, in %d runs along the rows" % (
+            level.name, record["beyond"], LIMIT, len(record["runs"])))
+        for y, first, last, count, farthest in record["runs"]:
+            print("    row at y %.3f um, x %.3f to %.3f um: %d sites, up to %.2f um" % (y, first, last, count, farthest))
     print(flush=True)
 
 
@@ -580,14 +725,16 @@ def command_check(args):
         return 1
     failed = []
     for name in args.levels:
-        path = os.path.join(args.build, name, args.stage + ".def")
+        path = args.definitions.get(name, os.path.join(args.build, name, args.stage + ".def"))
         try:
-            level = check_level(name, path, masters, sites)
+            level = check_level(name, path, masters, sites, args.used if name == USED_LEVEL else None)
         except CheckError as error:
             progress("%s FAIL %s" % (name, error))
             failed.append(name)
             continue
         report(level)
+        if level.used:
+            report_used(level)
         if not level.passed():
             failed.append(name)
     if failed:
@@ -656,6 +803,11 @@ def build_map(level):
                 "inputs": {pin: design.connection.get((name, pin)) for pin in sorted(master.inputs())},
                 "output": outputs[0] if len(outputs) == 1 else outputs,
             })
+            if level.used:
+                cells[-1]["used"] = name in level.used
+                if name in level.used:
+                    cells[-1]["role"] = level.used[name].get("role")
+                    cells[-1]["output_nets"] = {pin: design.connection.get((name, pin)) for pin in outputs}
         clusters.append({
             "name": "spare_" + cluster,
             "box": rounded(box),
@@ -665,6 +817,8 @@ def build_map(level):
             "clock": clock,
             "cells": cells,
         })
+        if level.used:
+            clusters[-1]["complete"] = not any(cell["used"] for cell in cells)
 
     spare_map = {
         "generated_by": " ".join([sys.argv[0]] + sys.argv[1:]),
@@ -676,6 +830,12 @@ def build_map(level):
         "cells_by_master": dict(sorted(level.by_master.items())),
         "clusters": clusters,
     }
+    if level.used:
+        record = level.complete_reach()
+        spare_map["used_from"] = level.used_from
+        spare_map["used"] = sorted(level.used)
+        spare_map["complete_reach_um"] = round(record["reach"], 3) if "reach" in record else None
+        spare_map["sites_beyond_complete"] = record.get("beyond")
 
     # hardened blocks, whose own maps hold their spares
     blocks = []
@@ -697,14 +857,16 @@ def build_map(level):
 
 
 def command_map(args):
-    path = os.path.join(args.build, args.level, "6_final.def")
+    path = args.definition or os.path.join(args.build, args.level, "6_final.def")
     try:
         masters, sites = load_masters()
-        level = check_level(args.level, path, masters, sites)
+        level = check_level(args.level, path, masters, sites, args.used)
     except CheckError as error:
         progress("%s FAIL %s" % (args.level, error))
         return 1
     report(level)
+    if level.used:
+        report_used(level)
     if not level.passed():
         progress("FAIL at %s, so no map is written" % args.level)
         return 1
@@ -726,6 +888,134 @@ def command_map(args):
     return 0
 
 
+# The scan chain of each used spare flop
+
+def chain_step(level, net, pin_of_flop):
+    """The cell or port that drives NET, and the next net back along the chain."""
+    design = level.design
+    driver = level.driven_by_cell(net)
+    if driver is None:
+        ports = [pin for instance, pin in design.nets.get(net, []) if instance == "PIN"]
+        blocks = [(instance, pin) for instance, pin in design.nets.get(net, [])
+                  if instance != "PIN" and instance in design.components and level.master(instance) is None]
+        if ports:
+            return ("port", ports[0]), None
+        if len(blocks) == 1:
+            return ("block", "%s %s" % blocks[0]), None
+        raise CheckError("net %s on the chain has no driver" % net)
+    instance, pin = driver
+    master = level.master(instance)
+    if SCAN_FLOP.match(master.name) and pin == "QN":
+        return ("flop", instance), design.connection.get((instance, pin_of_flop))
+    inputs = master.inputs()
+    if CHAIN_STAGE.match(master.name) and len(inputs) == 1:
+        return ("stage", instance), design.connection.get((instance, inputs[0]))
+    raise CheckError("net %s on the chain is driven by %s (%s), no flop, buffer or inverter" % (net, instance, master.name))
+
+
+def chain_loads(level, net):
+    """The SI pins and ports that NET reaches through buffers and inverters."""
+    design = level.design
+    found = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.nets.get(net, []):
+            if instance == "PIN":
+                if level.driven_by_cell(net) is not None:
+                    found.append(("port", pin, None))
+                continue
+            master = level.master(instance)
+            if master is None:
+                if pin.startswith("scan_in") or pin.startswith("scan_ret_in"):
+                    found.append(("block", "%s %s" % (instance, pin), None))
+                continue
+            if master.pins.get(pin) != "INPUT":
+                continue
+            if SCAN_FLOP.match(master.name) and pin == "SI":
+                found.append(("flop", instance, design.connection.get((instance, "QN"))))
+            elif CHAIN_STAGE.match(master.name) and len(master.inputs()) == 1:
+                outputs = master.outputs()
+                following = design.connection.get((instance, outputs[0])) if outputs else None
+                if following:
+                    frontier.append(following)
+    return [item for item in found if item[0] != "port" or item[1].startswith("scan_")]
+
+
+def trace_used_flop(level, name):
+    design = level.design
+    before = []
+    net = design.connection.get((name, "SI"))
+    low = level.low_net(level.cluster_of(name))
+    if net is None or net == low:
+        raise CheckError("%s SI is on %s, off every chain" % (name, net or "no net"))
+    start = None
+    for _ in range(100000):
+        (kind, item), net = chain_step(level, net, "SI")
+        if kind in ("port", "block"):
+            start = item
+            break
+        if kind == "flop":
+            before.append(item)
+        if net is None:
+            raise CheckError("%s, on the chain before %s, has no scan input net" % (item, name))
+    else:
+        raise CheckError("the chain before %s turns in a loop" % name)
+    after = []
+    net = design.connection.get((name, "QN"))
+    finish = None
+    for _ in range(100000):
+        if net is None:
+            raise CheckError("the chain after %s ends on a flop without QN" % (after[-1] if after else name))
+        found = chain_loads(level, net)
+        if len(found) != 1:
+            raise CheckError("the chain after %s reaches %d scan inputs or outputs, not one: %s" % (
+                after[-1] if after else name, len(found), ", ".join(item[1] for item in found[:4]) or "none"))
+        kind, item, net = found[0]
+        if kind in ("port", "block"):
+            finish = item
+            break
+        after.append(item)
+    else:
+        raise CheckError("the chain after %s turns in a loop" % name)
+    return start, list(reversed(before)), after, finish
+
+
+def command_chain(args):
+    try:
+        masters, sites = load_masters()
+        level = check_level(args.level, args.definition, masters, sites, args.used)
+    except CheckError as error:
+        progress("%s FAIL %s" % (args.level, error))
+        return 1
+    flops = [name for name in sorted(level.used) if level.kinds.get(name) == "flop"]
+    if not flops:
+        progress("%s FAIL %s lists no spare flop" % (args.level, args.used))
+        return 1
+    failed = 0
+    for name in flops:
+        try:
+            start, before, after, finish = trace_used_flop(level, name)
+        except CheckError as error:
+            progress("%s FAIL %s" % (args.level, error))
+            failed += 1
+            continue
+        length = len(before) + 1 + len(after)
+        progress("%s %s is flop %d of %d on the chain from %s to %s" % (
+            args.level, name, len(before) + 1, length, start, finish))
+        print("    before  %s" % (before[-1] if before else start))
+        print("    after   %s" % (after[0] if after else finish))
+    if failed:
+        progress("FAIL, %d of %d used flops on no chain" % (failed, len(flops)))
+        return 1
+    progress("PASS, %d used flop%s on %s chains" % (len(flops), "" if len(flops) == 1 else "s", args.level))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of each level and write their map")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -733,13 +1023,27 @@ def main():
     check.add_argument("--build", default="build")
     check.add_argument("--stage", default="3_place")
     check.add_argument("--levels", nargs="+", default=LEVELS)
+    check.add_argument("--def", dest="definitions", type=level_file, action="append", default=[],
+                       metavar="LEVEL=FILE", help="read this DEF for a level")
+    check.add_argument("--used", help="JSON list of the spares of %s that an ECO used" % USED_LEVEL)
     spare_map = commands.add_parser("map", help="check a level's final DEF and write its spare map")
     spare_map.add_argument("--build", default="build")
     spare_map.add_argument("--level", required=True)
     spare_map.add_argument("--out", required=True)
+    spare_map.add_argument("--def", dest="definition", help="read this DEF, not BUILD/LEVEL/6_final.def")
+    spare_map.add_argument("--used", help="JSON list of the used spares, marked in the map")
+    chain = commands.add_parser("chain", help="trace the scan chain of every used spare flop")
+    chain.add_argument("--def", dest="definition", required=True)
+    chain.add_argument("--used", required=True)
+    chain.add_argument("--level", default=USED_LEVEL)
     args = parser.parse_args()
     if args.command == "check":
+        args.definitions = dict(args.definitions)
+        if args.used and USED_LEVEL not in args.levels:
+            parser.error("--used lists spares of %s, which is not among the levels" % USED_LEVEL)
         return command_check(args)
+    if args.command == "chain":
+        return command_chain(args)
     return command_map(args)
 
 
