@@ -405,3 +405,191 @@ U5
    ``ppht_accum`` had 28,528 cells at placement. One cluster per 100 cells would make 286
    clusters. The script made 17, the ceiling of 1 % of 28,528 over 17 cells a cluster, and
    the table gives that as a share of 1.0 %.
+
+Release 1.5 ECO
+---------------
+
+Findings V1 to V9 come from the review of release 1.5's metal-only ECO of STATUS bit 7
+(*output held*), by a reviewer with no part in the plan. It was worked from the sections
+Spare cells and Release 1.5 ECO plan of ``doc/integration.rst``, the RTL patch, the ECO
+script and the trial run in ``build/keady_ppht_eco2/``. The flag's next state and the D of
+``u_register_file.read_data_q[7]`` were evaluated on the routed netlist's cones with the
+kit's cell functions, on 16,384 random patterns each, against the patched RTL. Chain 10 was
+traced in both netlists. Release 1.4's database and the ECO's were timed in the same
+session at SS and FF in functional mode, with each one's own parasitics, so that every
+before-and-after figure below comes from one script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The stall gate taps ``net192`` between the OA21 and the output buffer, and
+       ``m_axis_tvalid`` loses 23.5 ps of setup at SS, which the plan's timing table does
+       not list
+     - moderate
+     - Take the valid from the port net behind ``output192``, or from a spare nearer the
+       OA21, and compare both taps at SS. List the existing paths through every tapped net
+       in the plan's timing table, and give the new output timing in the top's timing models
+     - the ECO's report script with ``report_checks -to m_axis_tvalid`` on release 1.4 and
+       on the ECO, at SS
+   * - V2
+     - The ready tap behind ``input1`` slows the output queue's own ready paths by 7 to
+       8 ps at SS, and ``count_q[0]`` comes within 0.4 ps of the top's worst path
+     - minor
+     - Record the loss with V1's in the plan's timing table and the release record
+     - the same script, ``report_checks -through`` the pins of ``net1``
+   * - V3
+     - The plan compares the trial's +21.8 ps (SS) and +7.1 ps (FF) with release 1.4's
+       sign-off figures, where the same session on release 1.4 gives +23.4 and +9.8 ps. The
+       whole ``clk`` tree also runs 5 to 6 ps later in the ECO's database, though no clock
+       net changed
+     - minor
+     - Time release 1.4's DEF read and extracted as ``finish.tcl`` reads the ECO's, use that
+       as the baseline, and find the cause of the clock shift before sign-off
+     - the report script on both databases, with ``-format full_clock_expanded`` on the
+       worst path
+   * - V4
+     - Chain 10 turns from inverting to non-inverting. Its order and scan enable are right,
+       and the shift test passes it, but a test program made for release 1.4 reads every bit
+       of chain 10 inverted
+     - minor
+     - Drive the SI of ``read_data_q[4]`` from ``eco2_held`` (the output of
+       ``spare_c10_inv_1``) instead of ``eco2_held_n``, which keeps the parity with no
+       further cell. Otherwise give the chain's new length and inversions in the release
+       record
+     - ``make scan-shift-eco2``, which prints length and inversions (not yet run on the
+       trial)
+   * - V5
+     - The plan says that the reset, the access strobe and the decode were routed in the
+       second pass. The access strobe ``net655`` reaches only M4, so it went in the first
+     - minor
+     - Name only ``net697`` (M6) and ``_03456_`` (M5) for the second pass
+     - ``eco_nets.txt``, ``6_final_changes.rpt``
+   * - V6
+     - Passes: the mapped flag and read bit equal the patched RTL at the set, the clear,
+       both at one edge, a ``clk`` reset and a STATUS read
+     - none
+     - None
+     - the cone comparison above, then the separate equivalence proof
+   * - V7
+     - Passes: hold at FF on every new path, with the ready path the top's worst at +7.1 ps
+     - none
+     - None
+     - sign-off ``slack`` on the ECO
+   * - V8
+     - Passes: the reset, access strobe, decode and frame start nets keep wide margins with
+       their new loads
+     - none
+     - None
+     - the report script
+   * - V9
+     - Passes: spare reach, tie nets, nets that lose pins and layers
+     - none
+     - None
+     - ``make check-spares-eco2``, sign-off ``frozen``
+
+Failing cases of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+V1
+   ``m_axis_tvalid`` is ``head_valid_q`` through ``_09742_`` (INV) and ``_09743_``
+   (OA21x2, with the ``clk`` reset and ``scan_en``) onto ``net192``, then ``output192``
+   (BUFx2) to the port. ``spare_c09_nand2_0`` sits 14 um from the OA21, and its wire
+   takes ``net192`` from 0.98 to 3.59 fF.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - At SS, head_valid_q to m_axis_tvalid
+        - Release 1.4
+        - ECO
+      * - ``_09743_`` delay and output slew
+        - 43.6 ps, 20.3 ps
+        - 57.2 ps, 46.0 ps
+      * - ``output192`` delay
+        - 49.2 ps
+        - 57.9 ps
+      * - Slack against the 320 ps output delay
+        - +78.5 ps
+        - +55.0 ps
+
+   At FF the same path goes from +205.4 to +195.8 ps. The port still meets its constraint,
+   but the output's timing changes, and the plan's timing table leaves it out.
+
+V2
+   ``net1`` (``input1``, BUFx3, to the queue's INV and AND) goes from 1.89 to 4.18 fF with
+   the wire to ``spare_c09_buf_0``, 12.5 um from its nearest pin. At SS ``m_axis_tready`` to
+   ``u_output_queue.count_q[0]`` goes from +29.4 to +22.2 ps and to ``head_last_q`` from
+   +36.3 to +28.2 ps. The top's worst path (``s_axis_tvalid`` to
+   ``u_loader.fifo_count_q[1]``) is +21.8 ps.
+
+V3
+   On the worst path the data arrives 0.9 ps later than in release 1.4 and the clock
+   under the input delay 6.1 ps later, while the capture clock comes 5.2 ps later. Every
+   stage of the tree from ``clkbuf_0_clk_root_net`` (33.5 to 34.3 ps) to
+   ``clkbuf_leaf_62`` (34.4 to 35.2 ps) is slower, although 19 clock nets differ in
+   capacitance, by at most 0.22 fF (``clknet_11_5__f_clk_root_net``). Release 1.4's
+   parasitics come from the flow's own database, and the ECO's from a database read back
+   from DEF, so the two extractions may differ in more than the changed nets.
+
+V4
+   In release 1.4 chain 10 holds 2,069 flops with 2,069 inversions. The ECO puts the flag
+   at position 389, between ``read_data_q[20]`` and ``read_data_q[4]``, and the chain
+   holds 2,070 flops with 2,070 inversions. All three flops take
+   ``scan_enable_0_38_net``. The neighbours are on ``clknet_leaf_59`` and the flag on
+   ``clknet_leaf_58``, and the two links keep +19.4 and +25.0 ps of hold at FF. A pattern
+   shifted in at ``scan_in[10]`` therefore leaves ``scan_out[10]`` true where release 1.4
+   gave it inverted.
+
+V5
+   ``eco_nets.txt`` gives ``net655 40 M4``, ``net697 30 M6`` and ``_03456_ 9 M5``, and the
+   hold step puts a net in the second pass only when its top layer is above M4. The changes
+   report lists V1 60, M2 100, V2 79, M3 81, V3 33 and M4 21 changed shapes and nothing
+   on other layers, so the claim of six masks holds.
+
+V6
+   The flag is stored true in ``spare_c10_flop_0`` (D is ``eco2_next``, QN is
+   ``eco2_held_n``). ``net192`` already carries the ``clk`` reset, so the stall term is
+   low during a reset. ``net1187`` is ``starting`` ANDed with that reset behind
+   ``hold1431``. These cases matched the RTL in every pattern: a stall sets the flag
+   (2,999 patterns), an accepted first beat without a stall clears it (420), both at one
+   edge set it (82), and a ``clk`` reset clears it whatever else is high (4,083, with
+   ``scan_en`` random). ``rst_n`` low asserts the synchronizer output at once, so the set
+   flag clears at the first ``clk`` edge of the reset and stays clear after the release
+   until the next stall. The read term is ``access & (address is 1) & held`` ORed into the
+   old D, which equals the RTL in all 2,010 STATUS reads among the patterns. Release 1.4's
+   old D is 0 at every STATUS read, so no old term leaks into bit 7. A read whose access
+   edge is the set edge returns the flag's old value, as the RTL does. After a reset the
+   request synchronizer holds ``access`` low for two edges, so no read falls in the first
+   cycle, and the flag is 0 then in any case. With ``scan_en`` high the reset is held
+   released and SE selects the chain, as for every other flop (T5).
+
+V7
+   At FF ``m_axis_tready`` to the flag's D has +7.1 ps after ``spare_c09_buf_0``, against
+   the plan's -3.9 ps without it, and is now the top's worst hold path (release 1.4 had
+   +9.8 ps in the same session). The ``s_axis`` ports reach D through ``hold1431``, whose
+   extra load moves ``frame_start_q`` hold from +25.9 to +29.7 ps. The flag's QN to
+   ``read_data_q[7]`` has +40.0 ps and the scan links +19.4 and +25.0 ps.
+
+V8
+   At SS, with their new pins: ``net697`` (reset, 13.15 to 13.85 fF) keeps over +197 ps on
+   every path through ``_16342_``, ``net655`` (access strobe, 5.93 to 6.09 fF) goes from
+   +209.6 to +204.6 ps, and ``_03456_`` (decode, 5.86 to 7.73 fF) from +144.3 to +122.4 ps
+   on the read mux's 666 ps path, where the top's worst of that group is +101.4 ps.
+   ``eco2_stall_n`` (21 um, 3.03 fF on a NAND2x1) has a 34.4 ps transition at the flag's
+   OAI21, and no transition, load or fanout limit is broken at either corner.
+
+V9
+   The ten spares have every input on a new net, and every unused input of ``spare_c08``,
+   ``spare_c09`` and ``spare_c10`` is still on its cluster's low net. ``spare_c08`` loses
+   its only OAI21, ``spare_c09`` its only buffer and ``spare_c10`` its AOI21 and both
+   inverters, but every kind still has a free copy in one of the three clusters, and
+   ``spare_c08_flop_0`` and ``_1`` (``clknet_leaf_59``) and ``spare_c10_flop_1`` stay free
+   on ``clk``. ``_00053_`` keeps ``_10417_`` and gains the flag's SI, and ``_03569_``
+   drives only the AOI21, so no net is left without a driver or a load.
