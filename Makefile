@@ -52,8 +52,54 @@ spare-join: $(BUILD)/ppht_accum/3_place.odb
 	@$(SCAN_SHIFT_RUN) python3 tests/faults/spare_join.py
 
 # Continuous integration
-ci: bench mutants unit final-all early check spare-join equiv-all layout-checks views check-views check-views-faults \
-    check-views-sdc-faults compare-pins compare-pins-faults
+CI_TARGETS := bench mutants unit final-all early check spare-join equiv-all layout-checks views check-views \
+    check-views-faults check-views-sdc-faults compare-pins compare-pins-faults
+
+# The layouts are built first, alone. The other targets then run in lanes side by side, one target at a
+# time in each, so that at most 8 threads run at once: a sign-off run takes 4 (-j 4), and the views, the
+# unit benches, the placed-design checks and the equivalence checker take 2 each. A target of CI_TARGETS
+# that no lane names runs last, alone.
+CI_FIRST := final-all
+CI_FUNCTION := bench mutants early
+CI_LAYOUT := layout-checks
+CI_VIEWS := views check-views check-views-faults check-views-sdc-faults compare-pins compare-pins-faults
+CI_CHECKS := unit check spare-join equiv-all
+CI_LAST := $(filter-out $(CI_FIRST) $(CI_FUNCTION) $(CI_LAYOUT) $(CI_VIEWS) $(CI_CHECKS),$(CI_TARGETS))
+
+# Each target's make runs serially, outside the lanes' job server. After the layouts it takes every flow
+# stamp as old (-o), because two makes that refresh one stamp at once can empty it and start a layout
+# again.
+CI_FLAGS = $(filter-out -j% --jobserver%,$(MAKEFLAGS))
+CI_DONE = $(foreach stamp,$(wildcard $(BUILD)/*/*.stamp),-o $(stamp))
+
+# Make each target in turn, with its lines marked by its name, and print its time
+# $(1) targets, $(2) further options of the make
+define ci_run
+	@set -o pipefail; for target in $(1); do \
+	    echo "ci: $$target started"; start=$$SECONDS; \
+	    MAKEFLAGS='$(CI_FLAGS)' $(MAKE) $(2) $$target 2>&1 | sed -u "s/^/[$$target] /" \
+	        || { echo "ci: $$target failed after $$((SECONDS - start)) s"; exit 1; }; \
+	    echo "ci: $$target passed in $$((SECONDS - start)) s"; \
+	done
+endef
+
+.PHONY: ci-function ci-layout ci-views ci-checks
+ci:
+	$(call ci_run,$(CI_FIRST))
+	@$(MAKE) -j3 ci-function ci-views ci-checks
+	$(call ci_run,$(CI_LAST),$(CI_DONE))
+
+ci-function:
+	$(call ci_run,$(CI_FUNCTION),$(CI_DONE))
+
+ci-layout:
+	$(call ci_run,$(CI_LAYOUT),$(CI_DONE))
+
+ci-views: ci-layout
+	$(call ci_run,$(CI_VIEWS),$(CI_DONE))
+
+ci-checks: ci-layout
+	$(call ci_run,$(CI_CHECKS),$(CI_DONE))
 
 # Hold each routed level to sign-off's macro, grid, routing and slack checks
 layout-checks: final-all
