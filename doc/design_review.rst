@@ -593,3 +593,30 @@ V9
    ``spare_c08_flop_0`` and ``_1`` (``clknet_leaf_59``) and ``spare_c10_flop_1`` stay free
    on ``clk``. ``_00053_`` keeps ``_10417_`` and gains the flag's SI, and ``_03569_``
    drives only the AOI21, so no net is left without a driver or a load.
+
+Fixes of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+V1 and V2
+   The taps stay where they are. The valid has no spare nearer than ``spare_c09``, 14 um
+   from the OA21, and a tap behind ``output192`` would load the port net itself. With the
+   taps the output keeps +55.0 ps against its 320 ps budget and the ready paths +22.2 ps.
+   The plan's timing section now lists the worst existing path through every tapped net
+   before and after, and the top's timing models of release 1.5 are written from the
+   ECO's database.
+
+V3
+   ``finish.tcl`` and the report script were run on release 1.4's DEF as the baseline.
+   They give +21.8 ps of setup at SS and +9.5 ps of hold at FF, against +21.8 and +6.0 ps
+   on the ECO (after V4's change), and the same clock latency to 0.2 ps at both corners
+   (96.4 to 374.4 ps at SS). The clock shift seen in the review therefore comes from
+   comparing the flow's own extraction with one of a database read back from DEF, not from
+   the ECO. The plan now compares with that baseline.
+
+V4
+   ``scripts/eco/spare_eco.py`` drives the SI of the next flop from ``eco2_held``, so chain
+   10 keeps its parity with no further cell. The re-run of the stage kept +27.7 ps of hold
+   on that link at FF and moved the ready path's hold from +7.1 to +6.0 ps.
+
+V5
+   The plan names ``net697`` and ``_03456_`` alone for the second pass.

@@ -567,18 +567,23 @@ Masks
 The changed nets are routed in a scratch session in which every other net is special
 wiring with its own shapes, so that the router can move none of them, and their wires
 are then spliced into the patched DEF. Nets whose wires stay below M5 are routed with M4
-as the top layer. The three nets that already have wires above M4 (the reset, the access
-strobe and the decode) keep those wires and take their new branches in a second pass,
-with their layers held to M2 to M4 as far as the router can. The trial changed wires on
-M2, M3 and M4 and vias on V1, V2 and V3 only, and M1 only by the landings of the new V1
-vias on cell pins. The ECO therefore needs seven masks (M1 to M4 and V1 to V3), and M5 to
-M9 and V4 to V9 stay as in release 1.4. The sign-off configuration holds those layers as
-frozen.
+as the top layer. The two nets that already have wires above M4 (the reset ``net697`` on
+M6 and the decode ``_03456_`` on M5) keep those wires and take their new branches in a
+second pass, with their layers held to M2 to M4 as far as the router can. The trial
+changed wires on M2, M3 and M4 and vias on V1, V2 and V3 only, and M1 only by the
+landings of the new V1 vias on cell pins. The ECO therefore needs seven masks (M1 to M4
+and V1 to V3), and M5 to M9 and V4 to V9 stay as in release 1.4. The sign-off
+configuration holds those layers as frozen.
 
 Timing
 ~~~~~~
 
-.. list-table:: New paths in the trial run, extracted, one corner a session
+The figures below come from the trial of the stage, extracted and timed one corner a
+session by its own report script. The baseline is release 1.4's DEF read, extracted and
+timed by the same scripts, which give it +21.8 ps of setup at SS and +9.5 ps of hold at
+FF, with the same clock arrivals as the ECO to 0.2 ps.
+
+.. list-table:: New paths
    :header-rows: 1
 
    * - Path
@@ -587,39 +592,72 @@ Timing
      - Hold at FF
    * - ``s_axis`` ports to the flag register D
      - 17 um
-     - +57.8 ps
-     - over +7.1 ps
+     - +59.8 ps
+     - over +6.0 ps
    * - ``m_axis_tready`` to the flag register D
      - 54 um and the buffer
-     - over +57.8 ps
-     - +7.1 ps
+     - over +59.8 ps
+     - +6.0 ps
    * - Flag QN to ``read_data_q[7]`` D
      - 11 um
      - over +100 ps
-     - +40.0 ps
+     - +37.0 ps
    * - ``read_data_q[20]`` QN to the flag SI (scan)
      - 1.4 um
-     - +513.6 ps
-     - +19.4 ps
-   * - Flag QN to ``read_data_q[4]`` SI (scan)
-     - 2.8 um
-     - +492.6 ps
-     - +25.0 ps
+     - +513.3 ps
+     - +19.5 ps
+   * - Flag, through ``held``, to ``read_data_q[4]`` SI (scan)
+     - 5 um
+     - +481.2 ps
+     - +27.7 ps
+
+.. list-table:: Existing paths through the tapped nets, setup at SS
+   :header-rows: 1
+
+   * - Net and worst path through it
+     - Release 1.4
+     - ECO
+   * - ``net192``, ``u_output_queue.head_valid_q`` to the ``m_axis_tvalid`` output
+     - +77.6 ps
+     - +55.0 ps
+   * - ``net1``, ``m_axis_tready`` to ``u_output_queue.count_q[0]``
+     - +28.4 ps
+     - +22.2 ps
+   * - ``net697`` (clk reset), to ``u_dispatcher.pop_gap_q[0]``
+     - +103.5 ps
+     - +99.4 ps
+   * - ``net655`` (access strobe), to ``read_data_q[8]``
+     - +207.9 ps
+     - +204.2 ps
+   * - ``_03456_`` (decode), on the 666 ps read path to ``read_data_q[3]``
+     - +144.0 ps
+     - +122.6 ps
+   * - ``net1187`` (accepted first beat), to the frame start register or the flag
+     - +94.7 ps
+     - +59.8 ps
 
 Without the buffer the ready path missed hold at FF by 3.9 ps, because the port's minimum
-input delay is 0 and the flag register's clock arrives 30 ps after the port's. The
-longest new wire is ``stall_n`` (21 um), from the cluster beside the output port to the
-flag register. The whole top kept +21.8 ps of setup at SS and +7.1 ps of hold at FF in
-the trial, the latter on the ready path above.
+input delay is 0 and the flag register's clock arrives 30 ps after the port's. With it
+the path is the top's worst hold path, at +6.0 ps against the baseline's +9.5 ps. The
+valid is tapped ahead of its port buffer, where the wire to the nearest cluster (14 um)
+takes the OA21's load from 1.0 to 3.6 fF and costs the output 22.6 ps of its margin. No
+spare lies nearer, and a tap behind the buffer would load the port net itself. The
+longest new wire is ``stall_n`` (21 um, 34 ps of slew at SS), from the cluster beside the
+output port to the flag register. Setup at SS stays +21.8 ps, on a path that the ECO does
+not touch. The top's timing models of release 1.5 are written from the ECO's database, so
+they carry the new output timing.
 
 Scan join
 ~~~~~~~~~
 
 The flag register joins the ``clk`` chain (``scan_in[10]``) at its nearest link, between
 ``u_register_file.read_data_q[20]`` and ``u_register_file.read_data_q[4]``, as ``make
-spare-join`` joins a spare in the accumulator. Its SI takes the link net, its QN drives
-the SI of ``read_data_q[4]``, and its SE moves from the tie net to that register's scan
-enable leaf (``scan_enable_0_38_net``). The chain grows by one flop.
+spare-join`` joins a spare in the accumulator. Its SI takes the link net, and its SE moves from the tie net to that
+register's scan enable leaf (``scan_enable_0_38_net``). The SI of ``read_data_q[4]`` takes
+the flag through ``spare_c10_inv_1`` (``eco2_held``) rather than the flag's QN, so the
+chain keeps its inversion parity. It grows from 2,069 flops with 2,069 inversions to
+2,070 flops with 2,071 inversions, and a pattern leaves ``scan_out[10]`` with the
+polarity of release 1.4.
 
 Estimates
 ---------

@@ -358,7 +358,8 @@ def patch(args):
                      "wire_um": round(cost(gate, spare), 2)})
         say("gate %-6s -> %-24s %-22s %s" % (gate[0], spare.name, spare.component.master,
                                              " ".join("%s=%s" % item for item in sorted(nets.items()))))
-    connect[link_second] = {"SI": PREFIX + "held_n"}
+    # The next flop takes the flag through its inverter, so that the chain keeps its inversion parity.
+    connect[link_second] = {"SI": PREFIX + "held"}
 
     # the read data register of bit 7 takes the new bit
     connect.setdefault(found["READ7_FLOP"], {})["D"] = PREFIX + "read7"
