@@ -31,6 +31,20 @@ for target in views check-views compare-pins; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
+# Release 1.5: the metal-only ECO on release 1.4's routed top, its sign-off, which reads the partitions'
+# runs above, and the checks across the levels and the views on its layout. The IR sum reads the ECO's
+# sign-off run.
+steps+=("eco2-layout|$make_command --no-print-directory BUILD=$build eco2-layout")
+steps+=("keady_ppht_eco2|$signoff_command run signoff/keady_ppht_eco2.toml -j 4 $signoff_flags")
+for target in check-spares-eco2 scan-shift-eco2 four-state-eco2 equiv-keady_ppht_eco2 flat-timing-eco2 \
+        clock-report-eco2 ir-sum-eco2 views-eco2 check-views-eco2 compare-pins-eco2; do
+    steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
+done
+
+# The ECO must leave every level's base layers as release 1.4 signed them off, so the final DEFs that
+# the steps above rebuilt must still be the release's.
+steps+=("release-defs|$make_command --no-print-directory BUILD=$build release-defs")
+
 # The measurement reads the flat timing and the clock report, so it comes last.
 steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
 
