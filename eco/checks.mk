@@ -115,3 +115,9 @@ release-defs:
 	if [ $$count -ne 3 ]; then echo "release: $(RELEASE_DEFS) gives $$count levels, not 3"; failed=$$((failed + 1)); fi; \
 	if [ $$failed -ne 0 ]; then echo "release: FAIL, the build's final DEFs are not release 1.4's"; exit 1; fi; \
 	echo "release: PASS, every level's final DEF is release 1.4's"
+
+# the figures of the final layouts with the ECO's top, and its flat timing and clock report
+.PHONY: measure-eco2
+measure-eco2:
+	python3 scripts/measure/measure.py --build $(BUILD) --def keady_ppht=$(ECO2_FINAL_DEF) --hier $(ECO2_HIER) \
+	    --out $(ECO2_HIER)/measure

@@ -54,16 +54,16 @@ def read_rst_table(path):
     return [dict(zip(header, cells(line))) for line in lines[rules[1] + 1:rules[2]] if line.strip()]
 
 
-def check_inputs(build):
+def check_inputs(build, definitions, hier):
     """Every input, missing or older than the final layouts that it was made from, as a list of problems."""
-    layouts = [os.path.join(build, level, "6_final.def") for level in LEVELS]
+    layouts = [definitions[level] for level in LEVELS]
     problems = ["%s is missing; make final-all writes it" % path for path in layouts if not os.path.isfile(path)]
     for level in PARTITIONS:
         for path in (os.path.join(build, level, "2_floorplan.def"), os.path.join(build, level, level + ".lef")):
             if not os.path.isfile(path):
                 problems.append("%s is missing; make final-all writes it" % path)
-    reports = [(os.path.join(build, "hier", "clock", name), "make clock-report") for name in ("insertion.rst", "boundaries.rst")]
-    reports += [(os.path.join(build, "hier", "flat", name), "make flat-timing") for name in ("summary.json", "bus_plan.rst")]
+    reports = [(os.path.join(hier, "clock", name), "make clock-report") for name in ("insertion.rst", "boundaries.rst")]
+    reports += [(os.path.join(hier, "flat", name), "make flat-timing") for name in ("summary.json", "bus_plan.rst")]
     present = [path for path in layouts if os.path.isfile(path)]
     newest = max(present, key=os.path.getmtime) if present else None
     for path, remedy in reports:
@@ -76,11 +76,11 @@ def check_inputs(build):
 
 # Floorplan figures of the final layouts
 
-def layout_figures(build, targets):
+def layout_figures(build, targets, definitions):
     rows = []
     counts = {}
     for level in LEVELS:
-        definition = os.path.join(build, level, "6_final.def")
+        definition = definitions[level]
         options = SimpleNamespace(build=build, def_path=definition, interface=None, before_stitch=False)
         library = floorplan.read_library(floorplan.DEFAULT_PLATFORM, targets["macros"][level])
         checker = floorplan.LevelCheck(level, options, targets, floorplan.Report(), library)
@@ -199,25 +199,35 @@ def main():
     parser = argparse.ArgumentParser(description="Measured figures of the final layouts and the checks across the levels")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default=None, help="folder of the table, by default BUILD/measure")
+    parser.add_argument("--def", dest="definitions", action="append", default=[], metavar="LEVEL=FILE",
+                        help="take this final DEF for a level")
+    parser.add_argument("--hier", default=None, help="folder of the flat timing and clock report, by default BUILD/hier")
     args = parser.parse_args()
     out = args.out or os.path.join(args.build, "measure")
+    hier = args.hier or os.path.join(args.build, "hier")
+    definitions = {level: os.path.join(args.build, level, "6_final.def") for level in LEVELS}
+    for item in args.definitions:
+        level, _, path = item.partition("=")
+        if level not in LEVELS or not path:
+            parser.error("--def takes LEVEL=FILE with a level of %s" % ", ".join(LEVELS))
+        definitions[level] = path
     started = time.time()
 
     try:
         with open(os.path.join(SCRIPTS, "floorplan_targets.json")) as handle:
             targets = json.load(handle)
-        problems = check_inputs(args.build)
+        problems = check_inputs(args.build, definitions, hier)
         if problems:
             for problem in problems:
                 say("missing input: " + problem)
             raise MeasureError("%d inputs are missing or stale" % len(problems))
 
         say("floorplan figures of the final layouts")
-        rows, counts = layout_figures(args.build, targets)
+        rows, counts = layout_figures(args.build, targets, definitions)
         say("clock figures from the clock report")
-        rows += clock_figures(os.path.join(args.build, "hier", "clock"))
+        rows += clock_figures(os.path.join(hier, "clock"))
         say("bus slack from the flat timing")
-        rows += bus_figures(os.path.join(args.build, "hier", "flat"))
+        rows += bus_figures(os.path.join(hier, "flat"))
     except (MeasureError, OSError, ValueError, KeyError) as error:
         say("FAIL %s" % error)
         return 1
