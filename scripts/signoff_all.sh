@@ -47,6 +47,7 @@ steps+=("release-defs|$make_command --no-print-directory BUILD=$build release-de
 
 # The measurement reads the flat timing and the clock report, so it comes last.
 steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
+steps+=("measure-eco2|$make_command --no-print-directory BUILD=$build measure-eco2")
 
 # Run each step with its log and keep its verdict, its time and the line that gives it
 names=()
