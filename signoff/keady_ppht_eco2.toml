@@ -131,3 +131,54 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 22
+
+# The ECO changes ppht_register_file and keady_ppht, and gives ppht_loader one port that brings out its own
+# starting. Every other module is as in release 1.4, whose mutant check drew over all of them, so the draw here
+# is kept to the two changed modules and reaches the new flag and its wiring.
+[[mutants.keep]]
+module = "ppht_loader"
+reason = "its one change is the port frame_accepted, a copy of starting, whose mutants are drawn where ppht_register_file reads it"
+
+[[mutants.keep]]
+module = "ppht_accum"
+reason = "partition unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_walker"
+reason = "partition unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_dispatcher"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_pool"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_peak_station"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_output_queue"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_register_bridge"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_event_counter"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_reset_sync"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_sync2"
+reason = "unchanged since release 1.4"
+
+[[mutants.keep]]
+module = "ppht_clock_gate"
+reason = "unchanged since release 1.4"
