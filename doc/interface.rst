@@ -434,9 +434,21 @@ UPDATE_CYCLES and MAX_LATENCY are defined in plan.rst.
    * - 6
      - long frame
      - the current or last frame lacked its last ``s_axis_tlast``
+   * - 7
+     - output held
+     - from release 1.5: from a ``clk`` edge at which ``m_axis_tvalid`` is high and
+       ``m_axis_tready`` low until the next accepted first beat
 
 Bits 0 to 3 are all 0 during a ``clk`` reset and its reset hold, and exactly one is set
 otherwise. Bits 4 to 6 clear at a frame's first beat.
+
+Bit 7 tells you that the block had a beat waiting on ``m_axis`` while you held
+``m_axis_tready`` low, at any time since the current or last frame's first beat was
+accepted. It is set at every such edge and clears at the edge that accepts a first beat,
+except where that edge also holds a beat back, in which case it stays set. A ``clk``
+reset clears it. A STATUS read returns the bit as it stood before the ``clk`` edge at
+which the register file performs the read, so a read performed at the edge that sets or
+clears bit 7 returns the old value. Release 1.4 and earlier read bit 7 as 0.
 
 THRESHOLD, MIN_LENGTH, MAX_GAP and SEED are copied into shadow registers one ``clk``
 edge after a frame's first beat is accepted, and the frame uses only the copies. A write
@@ -502,7 +514,9 @@ unspecified.
 An access in the first cycle after a reset ends waits and is not lost. A beat presented
 then is accepted after the reset hold. A request raised then is performed, with
 ``reg_ack``, once the port accepts requests. After ``rst_n`` that is after the reset hold,
-so the first read of STATUS shows the block idle. After ``reg_rst_n`` with a captured
+so the first read of STATUS shows the block idle. From release 1.5 it also shows bit 7
+(output held) at 0, even where ``rst_n`` came while a beat was held on ``m_axis``, because
+the reset clears the bit and drops the beats in the output queue. After ``reg_rst_n`` with a captured
 request still completing inside, the next request waits for it and may take up to
 10 ``reg_clk`` cycles to its ``reg_ack``. If ``reg_req`` is still high when the port leaves
 reset, it is taken as a new request. After ``reg_rst_n`` alone, such a request is performed
