@@ -516,9 +516,9 @@ then is accepted after the reset hold. A request raised then is performed, with
 ``reg_ack``, once the port accepts requests. After ``rst_n`` that is after the reset hold,
 so the first read of STATUS shows the block idle. From release 1.5 it also shows bit 7
 (output held) at 0, even where ``rst_n`` came while a beat was held on ``m_axis``, because
-the reset clears the bit and drops the beats in the output queue. After ``reg_rst_n`` with a captured
-request still completing inside, the next request waits for it and may take up to
-10 ``reg_clk`` cycles to its ``reg_ack``. If ``reg_req`` is still high when the port leaves
+the reset clears the bit and drops the beats in the output queue. After ``reg_rst_n`` with
+a captured request still completing inside, the next request waits for it and may take up
+to 10 ``reg_clk`` cycles to its ``reg_ack``. If ``reg_req`` is still high when the port leaves
 reset, it is taken as a new request. After ``reg_rst_n`` alone, such a request is performed
 a second time, so drop ``reg_req`` during the reset.
 
