@@ -182,3 +182,43 @@ reason = "unchanged since release 1.4"
 [[mutants.keep]]
 module = "ppht_clock_gate"
 reason = "unchanged since release 1.4"
+
+# Faults that the ECO's own checks must catch
+
+# The damage script edits the ECO's files of the fault's copy in place and names each change it makes.
+[[fault]]
+name = "eco2_unlisted_spare"
+build = "python3 tests/faults/eco2_damage.py unlisted_spare"
+command = "make check-spares-eco2"
+says = "SI is not on spare_c"
+needs = ["build/*/6_final.def", "build/keady_ppht_eco2/spares_used.json"]
+
+[[fault]]
+name = "eco2_spare_left_tied"
+build = "python3 tests/faults/eco2_damage.py spare_left_tied"
+command = "make check-spares-eco2"
+says = "SI is still on its tie net"
+needs = ["build/*/6_final.def", "build/keady_ppht_eco2/spares_used.json"]
+
+[[fault]]
+name = "eco2_flop_off_chain"
+build = "python3 tests/faults/eco2_damage.py flop_off_chain"
+command = "make scan-shift-eco2 SIMULATION_THREADS=1"
+says = "scan flops on no chain, the first spare_c"
+needs = ["build/*/6_final.def", "build/*/6_final.odb", "build/keady_ppht_eco2/6_final.v", "build/keady_ppht_eco2/spares_used.json"]
+
+# Release 1.4's routed top in the ECO's place must fail the proof against the patched synthesis.
+[[fault]]
+name = "eco2_equiv_old_top"
+build = "cp build/keady_ppht/6_final.odb build/keady_ppht_eco2/6_final.odb"
+command = "make equiv-keady_ppht_eco2 EQUIV_THREADS=1"
+says = "layout NOT equivalent"
+needs = ["build/keady_ppht/6_final.odb", "build/keady_ppht_eco2/design.json", "build/keady_ppht_eco2/src/*", "build/keady_ppht_eco2/1_synth.v", "build/keady_ppht_eco2/1_synth_stages/*", "build/keady_ppht_eco2/6_final.odb", "build/*/*_ss.lib"]
+
+# A rebuilt final DEF that differs from release 1.4's must fail the comparison.
+[[fault]]
+name = "eco2_release_def_changed"
+build = "sed -i '1s/$/ /' build/ppht_walker/6_final.def"
+command = "make release-defs"
+says = "DIFFERS"
+needs = ["build/*/6_final.def"]
