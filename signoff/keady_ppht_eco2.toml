@@ -179,10 +179,6 @@ reason = "unchanged since release 1.4"
 module = "ppht_sync2"
 reason = "unchanged since release 1.4"
 
-[[mutants.keep]]
-module = "ppht_clock_gate"
-reason = "unchanged since release 1.4"
-
 # Faults that the ECO's own checks must catch
 
 # The damage script edits the ECO's files of the fault's copy in place and names each change it makes.
