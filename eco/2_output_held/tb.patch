@@ -1,5 +1,5 @@
 diff --git a/tb/keady_ppht_tb.sv b/tb/keady_ppht_tb.sv
-index 45e30ec..9606a58 100644
+index 45e30ec..222e8fe 100644
 --- a/tb/keady_ppht_tb.sv
 +++ b/tb/keady_ppht_tb.sv
 @@ -195,6 +195,19 @@ module keady_ppht_tb;
@@ -143,7 +143,7 @@ index 45e30ec..9606a58 100644
      if (frames_ended != 0) begin
        fail($sformatf("%s: the frame ended before the reset could be placed inside it", case_name));
        return;
-@@ -1504,12 +1596,129 @@ module keady_ppht_tb;
+@@ -1504,12 +1596,159 @@ module keady_ppht_tb;
      assert_rst_n();
      wait_cycles(random_range(STREAM_MAIN, 2, 6));
      release_rst_n();
@@ -256,11 +256,41 @@ index 45e30ec..9606a58 100644
 +    write_config(0);
 +    feed_stop = 0;
 +    read_status_at_first_beat();
++    note("writing THRESHOLD, MIN_LENGTH and MAX_GAP inside the frame, which keeps its shadow copies");
++    write_register(ADDR_THRESHOLD, 32'd255);
++    write_register(ADDR_MIN_LENGTH, 32'd1023);
++    write_register(ADDR_MAX_GAP, 32'd0);
 +    wait_frame_end(0);
 +    check_frame(0);
 +    wait_feed(input_count);
 +    check_dropped();
 +    expect_output_held(1'b0, "after a frame with m_axis_tready always high");
++    check_register_aliases();
++  endtask
++
++  // With the block idle, read every register, then every address one word-address bit away from each
++  task automatic check_register_aliases();
++    logic [31:0] values [0:18];
++    logic [31:0] value;
++    logic [31:0] expected;
++    int word;
++    int differ;
++    for (int k = 0; k < 19; k++)
++      read_register(12'(4 * k), values[k]);
++    differ = 0;
++    for (int k = 0; k < 19; k++)
++      for (int b = 0; b < 10; b++) begin
++        word = k ^ (1 << b);
++        expected = word < 19 ? values[word] : 32'd0;
++        read_register(12'(4 * word), value);
++        if (value !== expected) begin
++          if (differ < 3)
++            fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h, after 0x%03h read 0x%08h", 4 * word, value,
++                           expected, 4 * k, values[k]));
++          differ++;
++        end
++      end
++    note($sformatf("read 190 addresses one bit away from the 19 registers, %0d differ", differ));
 +  endtask
 +
 +  task automatic finish_output_held();
@@ -273,7 +303,7 @@ index 45e30ec..9606a58 100644
    task automatic run_resets();
      int offsets [0:4];
      offsets[0] = 60;
-@@ -2084,6 +2293,12 @@ module keady_ppht_tb;
+@@ -2084,6 +2323,12 @@ module keady_ppht_tb;
        end
        "resets": begin
          run_resets();
@@ -286,7 +316,7 @@ index 45e30ec..9606a58 100644
          print_figures(1'b0);
        end
        "reg_resets": begin
-@@ -2098,6 +2313,7 @@ module keady_ppht_tb;
+@@ -2098,6 +2343,7 @@ module keady_ppht_tb;
      endcase
  
      wait_cycles(MAP_WAIT + 4);
