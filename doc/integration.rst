@@ -340,7 +340,11 @@ None of them is committed.
 Views belong to the release whose commit wrote them. ``make views`` at a release's commit
 writes that release's views, and you rebuild an earlier release by checking out its commit:
 ``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2), ``474a0e5`` (1.3) and
-``cec7dcc`` (1.4). The LEF abstracts, the outline, the pins and the south-edge pin order are the
+``cec7dcc`` (1.4). Release 1.5 changes the top alone, by its metal-only ECO, so its
+partitions' views are release 1.4's, and ``make views-eco2`` writes the top's views of release
+1.5 from the ECO's database under ``build/views_eco2/keady_ppht/``: the GDS with both
+partitions merged, the LEF, the Liberty model at SS, TT and FF, the netlist, the SPEF, the SDC
+files and the spare map with the used spares marked. The LEF abstracts, the outline, the pins and the south-edge pin order are the
 same from release 1.1 on (``make compare-pins``), so a chip floorplan made with release 1.1 or
 1.2 stays valid with releases 1.3 and 1.4. The GDS, the Liberty models, netlists, SPEF and SDC
 change with each release's layouts. Those of releases 1.3 and 1.4 describe the 1.5 GHz grade:
@@ -405,34 +409,46 @@ synchronizers, which are not scanned.
      - Clock
      - Flops of
      - Passes through
+     - Length
    * - 0, 1
      - ``clk``
      - ``u_accum0``
      -
+     - 2,494 each
    * - 2, 3
      - ``clk``
      - ``u_accum1``
      - ``u_accum0``
+     - 2,494 each
    * - 4, 5
      - ``clk``
      - ``u_accum2``
      - ``u_accum0``, ``u_accum1``
+     - 2,494 each
    * - 6, 7
      - ``clk``
      - ``u_accum3``
      - ``u_accum0`` to ``u_accum2``
+     - 2,494 each
    * - 8, 9
      - ``clk``
      - ``u_walker``
      -
+     - 1,095 and 1,096
    * - 10
      - ``clk``
      - top
      -
+     - 2,069 (2,070 from release 1.5)
    * - 11
      - ``reg_clk``
      - top
      -
+     - 80
+
+A length counts the scan flops on the chain. Release 1.5's ECO puts the flag register of
+STATUS bit 7 on chain 10 and keeps the chain's inversion parity, so every chain shifts
+with the polarity of release 1.4.
 
 Shift with ``scan_en`` at 1 and both clocks at 10 ns. The scan flops have an inverting
 output only, and a chain may invert the data that it carries. ``make scan-shift
@@ -728,8 +744,8 @@ Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2 (``7583
      - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``
      - clean ``make signoff`` and ``--release`` at ``cec7dcc``
 
-Use the views of one release together: release 1.4's top views with release 1.4's partition
-views.
+Use the views of one release together: release 1.5's top views or release 1.4's, each with
+release 1.4's partition views.
 
 Releases 1.1 to 1.4 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
 1.0 needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
