@@ -132,32 +132,50 @@ mutant check left the same five survivors in all three runs.
 ECO stage of release 1.5
 ------------------------
 
-The targets ``eco2-layout`` and ``equiv-keady_ppht_eco2`` exist at ``160cb44``, and
-``eco2-bench`` does not. The first three were timed in the ci15a clone after its CI run, on its
-build, at a load of 5.2 to 7.1:
+From ``2056637`` the views lane goes on with release 1.5's ECO once the views are written, since
+the ECO starts from their copy of the top DEF: ``eco2-layout``, ``eco2-synth``,
+``equiv-keady_ppht_eco2``, ``check-spares-eco2``, ``scan-shift-eco2``, ``eco2-bench`` and
+``eco2-bench-old``, which passes only when the patched testbench fails on release 1.4's RTL.
+``.ci/run`` in a clean clone of ``dd0cfbf`` (ci15c, /work/ci15c, ``ci15c_build``, with no
+``HOME``) exited 0 after 1335 s (22 min 15 s), while a clean ``make signoff`` ran beside it at
+4 threads (load 10 to 14). Its final DEFs, the ECO's included, equal those of the main
+checkout.
 
-.. table:: ECO targets
+.. table:: Split of ci15c, in seconds
 
-   =====================  ========  =======  =====================================  ==========
-   Target                 Time (s)  Threads  Place in make ci                       Adds (s)
-   =====================  ========  =======  =====================================  ==========
-   eco2-layout            75        8        ``CI_FIRST``, after final-all          75
-   eco2-synth             2         4        ``CI_FIRST``, after eco2-layout        2
-   equiv-keady_ppht_eco2  14        2        checks lane, after equiv-all           0
-   eco2-bench             not run   4        function lane, after early             about 100
-   =====================  ========  =======  =====================================  ==========
+   ==================================  ========  ========
+   Target                              Lane      ci15c (s)
+   ==================================  ========  ========
+   final-all                           alone     188
+   bench                               function  113
+   mutants                             function  586
+   early                               function  147
+   layout-checks                       layout    424
+   views                               views     430
+   check-views to compare-pins-faults  views     7
+   eco2-layout                         views     64
+   eco2-synth                          views     1
+   equiv-keady_ppht_eco2               views     11
+   check-spares-eco2                   views     6
+   scan-shift-eco2                     views     16
+   eco2-bench                          views     115
+   eco2-bench-old                      views     70
+   unit                                checks    330
+   check                               checks    19
+   spare-join                          checks    9
+   equiv-all                           checks    22
+   total with packages                           1335
+   ==================================  ========  ========
 
-``equiv-keady_ppht_eco2`` reads the ECO's synthesized netlist without building it, so
-``eco2-synth`` must run before it. ``eco2-layout`` copies the top's final DEF into the views
-itself, so it can follow ``final-all``. The row of ``eco2-bench`` assumes a sign-off run like
-``bench``, at 4 threads and 125 s as in ci15a, less the function lane's 26 s of slack. The three would bring
-ci15a to about 22 min, or about 23 min if they run after the lanes, and ci15b to about 21 min.
+The views lane now ends last, and the ECO adds about 280 s to it. ``eco2-gates`` and
+``eco2-gates-old`` (the patched testbench on the gate-level netlists, about 200 s each) are not
+in CI: they run the sign-off gatesim check, which the ECO's whole sign-off run in ``make
+signoff`` repeats.
 
 Not run
 -------
 
 The old serial ``make ci`` of ``6081e9b`` did not run as one command: its targets ran one by one
-in the same order. No run was made on the CI machine itself. The ECO targets were not added to
-``make ci``, and ``eco2-bench`` was not timed because it does not exist yet. The views' SDC
-sessions still run two at a time, since their count is ``VIEWS_THREADS`` of ``flow/views.mk``,
-which also sets the threads of the views' extraction and timing models.
+in the same order. No run was made on the CI machine itself. The views' SDC sessions still run
+two at a time, since their count is ``VIEWS_THREADS`` of ``flow/views.mk``, which also sets the
+threads of the views' extraction and timing models.
