@@ -169,8 +169,9 @@ checkout.
 
 The views lane now ends last, and the ECO adds about 280 s to it. ``eco2-gates`` and
 ``eco2-gates-old`` (the patched testbench on the gate-level netlists, about 200 s each) are not
-in CI: they run the sign-off gatesim check, which the ECO's whole sign-off run in ``make
-signoff`` repeats.
+in CI. The ECO's whole sign-off run in ``make signoff`` repeats the first as its gatesim check,
+and the second, which must see the new check fail on release 1.4's netlists, was run by hand
+(runs/mutants.rst, section Release 1.5).
 
 Not run
 -------
