@@ -171,7 +171,7 @@ The views lane now ends last, and the ECO adds about 280 s to it. ``eco2-gates``
 ``eco2-gates-old`` (the patched testbench on the gate-level netlists, about 200 s each) are not
 in CI. The ECO's whole sign-off run in ``make signoff`` repeats the first as its gatesim check,
 and the second, which must see the new check fail on release 1.4's netlists, was run by hand
-(runs/mutants.rst, section Release 1.5).
+(runs/release_1.5.rst).
 
 Not run
 -------
