@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels measure measure-faults clean
-all: final-all eco2-layout
+all: final-all eco2-synth eco2-layout
 
 include tools/tools.mk
 include tools/sim.mk

@@ -34,6 +34,9 @@ done
 # Release 1.5: the metal-only ECO on release 1.4's routed top, its sign-off, which reads the partitions'
 # runs above, and the checks across the levels and the views on its layout. The IR sum reads the ECO's
 # sign-off run.
+# The ECO's sign-off reads the patched RTL's synthesis as its [files] synth, which the layout does not
+# need, so it has a step of its own.
+steps+=("eco2-synth|$make_command --no-print-directory BUILD=$build eco2-synth")
 steps+=("eco2-layout|$make_command --no-print-directory BUILD=$build eco2-layout")
 steps+=("keady_ppht_eco2|$signoff_command run signoff/keady_ppht_eco2.toml -j 4 $signoff_flags")
 for target in check-spares-eco2 scan-shift-eco2 four-state-eco2 equiv-keady_ppht_eco2 flat-timing-eco2 \
