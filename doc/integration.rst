@@ -744,6 +744,17 @@ Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2 (``7583
      - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``
      - clean ``make signoff`` and ``--release`` at ``cec7dcc``
 
+   * - ``keady_ppht_eco2``
+     - 1.5
+     - not signed off: in the clean ``make signoff`` at ``d814dc5`` 27 checks passed and
+       ``size``, ``equiv``, ``gatesim`` and one fault had no synthesized netlist to read; those
+       four passed in a run of their own at ``13fbe06``; no ``--release`` run yet
+     - run record *Release 1.5 sign-off*
+
+Release 1.5 is the ECO of release 1.4's top above, with release 1.4's partitions. Its views are
+written by ``make views-eco2`` under ``build/views_eco2/``, from the ECO's database; they are
+those of a release in progress until its top gives ``SIGNOFF PASS``.
+
 Use the views of one release together: release 1.5's top views or release 1.4's, each with
 release 1.4's partition views.
 

@@ -56,6 +56,20 @@ Sign-off's setup slack at SS is +20.6 ps in the accumulator, +25.8 ps in the wal
 at the top, and flat timing gives +19.2 ps. Power at the top is 231.6 mW against 231.1 mW in
 release 1.3, of which the spares take 1.19 mW.
 
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 adds STATUS bit 7, *output held*, by a metal-only ECO on release 1.4's routed top,
+built from the top's spare cells alone: ten spares of three clusters near the register file and
+the output port, 22 nets changed, wires and vias on M1 to M4 and V1 to V3 only, and no cell
+added, removed, moved or resized. The partitions, the outline, the pins and the 666 ps grade are
+release 1.4's. The plan is the section Release 1.5 ECO plan of ``doc/integration.rst``, its
+review is V1 to V9 in ``doc/design_review.rst``, and the patches are in
+``eco/2_output_held/``. Its record so far is :doc:`release_1.5`: a clean ``make signoff`` at
+``d814dc5`` rebuilt release 1.4 with identical DEFs and passed every step but the ECO's sign-off
+and proof, which lacked the patched RTL's synthesis; ``13fbe06`` adds that step. It is not
+signed off yet.
+
 Changes since release 1.0
 -------------------------
 

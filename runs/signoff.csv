@@ -15,6 +15,21 @@ keady_ppht,setup_slack_ns,0.024265
 keady_ppht,synth_cells,9038
 keady_ppht,timed_endpoints,9935
 keady_ppht,wire_length_um,99299.8
+keady_ppht_eco2,bench_cycles,39548
+keady_ppht_eco2,bench_decision_latency,21
+keady_ppht_eco2,bench_update_cycles,8
+keady_ppht_eco2,cell_area_um2,1636.79
+keady_ppht_eco2,core_area_um2,154529
+keady_ppht_eco2,die_area_um2,154679
+keady_ppht_eco2,excepted_endpoints,540
+keady_ppht_eco2,exceptions,32
+keady_ppht_eco2,hold_slack_ns,0.005825
+keady_ppht_eco2,max_delays_ns,0.666
+keady_ppht_eco2,period_ns,0.666
+keady_ppht_eco2,power_mw,231.605
+keady_ppht_eco2,setup_slack_ns,0.022958
+keady_ppht_eco2,timed_endpoints,9939
+keady_ppht_eco2,wire_length_um,99400.5
 ppht_accum,bench_cycles,39548
 ppht_accum,bench_decision_latency,21
 ppht_accum,bench_update_cycles,8

@@ -7,8 +7,9 @@ accumulator partitions, walks each line whose bin reaches the threshold, and sen
 segment long enough as one 64-bit AXI4-Stream beat. It is built in ASAP7 as one top,
 `keady_ppht`, with four copies of the accumulator partition `ppht_accum` and one walker partition
 `ppht_walker`, and 78 SRAM macros. The specification's clock is 1.4 GHz (714 ps at most), and
-releases 1.3 and 1.4 are a 1.5 GHz grade (666 ps) of the same design. Release 1.4 adds spare cells
-to every level for metal-only ECOs.
+releases 1.3 to 1.5 are a 1.5 GHz grade (666 ps) of the same design. Release 1.4 adds spare cells
+to every level for metal-only ECOs, and release 1.5, in progress, adds STATUS bit 7 (output held)
+by such an ECO on release 1.4's routed top.
 
 <img src="runs/img/keady_ppht_final.png" width="160" alt="Routed top level" align="right">
 
@@ -33,12 +34,21 @@ layout or a sign-off input.
 | `ppht_accum` | 1.4 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 22 min 24 s, 21 min 12 s |
 | `ppht_walker` | 1.4 | SIGNOFF PASS | 29 passed in `make signoff`, 30 passed with `--release` | 17 min 39 s, 15 min 42 s |
 | `keady_ppht` | 1.4 | SIGNOFF PASS | 30 passed in `make signoff`, 31 passed with `--release`, `levels` on both partitions' runs | 48 min 9 s, 38 min 16 s |
+| `keady_ppht_eco2` | 1.5 | not signed off | 27 passed in a clean `make signoff` at `d814dc5`; `size`, `equiv`, `gatesim` and one fault lacked the patched synthesis, and passed in a run of their own at `13fbe06`; no `--release` run | 52 min 53 s, not run |
+
+Release 1.5 is in progress ([runs/release_1.5.rst](runs/release_1.5.rst)). In a clean clone of
+`d814dc5`, `make signoff SIGNOFF_FLAGS=--record THREADS=8` passed 29 of its 31 steps in
+253 min 19 s: every release 1.4 level gave SIGNOFF PASS again, every rebuilt final DEF has release
+1.4's SHA-256, and the ECO's layout, spare, scan, four-state, flat timing, clock, IR, views and
+pin checks passed. The ECO's sign-off and its proof failed only because `make signoff` did not
+synthesize the patched RTL, which `13fbe06` adds. A clean `make signoff` with that step and the
+`--release` runs at the four levels are still to run.
 
 Release 1.4 has release 1.3's RTL, testbench, outlines, pins, south-edge pin order, constraints
 and margins, with `clk` at 666 ps, and adds clusters of spare cells to every level for metal-only
 ECOs. `tb/` and `tests/cases/` are the specification's and unchanged since release 1.2, and
 sign-off's `lock` check compares them. The figures below are release 1.4's, from the runs above,
-unless a row names another release.
+unless a row names another release; release 1.5's figures come from the clean `make signoff` at `d814dc5`.
 
 Every release with its commit, its record and what it changed is listed in
 [runs/releases.rst](runs/releases.rst), which also holds the longer notes on the spare cells, the
@@ -50,15 +60,15 @@ are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 714 ps at most; 666 ps for the 1.5 GHz grade | setup slack at 666 ps: accumulator +20.6 ps, walker +25.8 ps, top +24.3 ps; flat across the levels +19.2 ps | sign-off runs, `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.4 ps, walker +11.9 ps, top +10.1 ps; flat +9.4 ps at FF | sign-off runs, `make flat-timing` |
+| Main clock at SS, 0.63 V, 100 C | 714 ps at most; 666 ps for the 1.5 GHz grade | setup slack at 666 ps: accumulator +20.6 ps, walker +25.8 ps, top +24.3 ps; flat across the levels +19.2 ps; release 1.5's top +23.0 ps, flat +19.2 ps | sign-off runs, `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | hold slack: accumulator +9.4 ps, walker +11.9 ps, top +10.1 ps; flat +9.4 ps at FF; release 1.5's top +5.8 ps, flat +5.9 ps at FF | sign-off runs, `make flat-timing` |
 | Register clock, scan shift, modes | 250 MHz asynchronous, 100 MHz, `func` and `shift` | every level timed in both modes at SS, TT and FF | sign-off runs |
 | Port delays | 290 ps in, 320 ps out, 1.8 ns on the register port | the top's `sdc` check passes; the top's Liberty model meets every budget at SS, TT and FF | sign-off run of the top, `make check-views` |
 | Outline | at most 154,680 um2 (278.1 x 556.2 um) | 154,679 um2 | sign-off `goals` |
 | Starting utilization | 62 % per partition | 62.4 % accumulator, 62.1 % walker | `make measure` |
 | Plain channels | at most 12 um | 6.6 um accumulator, 2.0 um walker | `make measure` |
 | Final utilization | not given; outlines fixed | 64.6 % accumulator (64.5 % without spares), 63.2 % walker (63.0 %) | `make measure` |
-| Spare cells | about 1 % of each level's cells, every site within 30 um of a cluster | 289, 272 and 364 cells (1.0 %, 3.0 %, 4.0 %) in 17, 16 and 22 clusters; farthest site 28.58, 28.46 and 29.34 um | `make check-spares`, `make views` |
+| Spare cells | about 1 % of each level's cells, every site within 30 um of a cluster | 289, 272 and 364 cells (1.0 %, 3.0 %, 4.0 %) in 17, 16 and 22 clusters; farthest site 28.58, 28.46 and 29.34 um; release 1.5 uses 10 of the top's, leaving 354 and a farthest site 32.24 um from a complete cluster | `make check-spares`, `make views` |
 | Routing layers | partitions M1 to M6, top M1 to M7 | signals on M2 to M6 in the partitions and M2 to M7 at the top, rails on M1 and M2 | sign-off `routing`, `make check` |
 | SLVT share | at most 35 % of cells | 11.4 % accumulator, 13.1 % walker, 7.6 % top's own cells, 11.3 % of the design as instantiated | `make measure` |
 | Static IR drop | 3 % per rail, 1.5 % per level | accumulator 0.30 %, walker 0.98 %, top 0.46 %; partition plus top at its worst feed via at most 1.05 % (`u_walker`, VDD) | sign-off runs, `make ir-sum` |
@@ -124,7 +134,7 @@ you want results to survive a fresh checkout.
 | `make unit` | runs the unit benches of the accumulator, the walker and the top |
 | `make bench` | runs the testbench through `signoff run --only lock,design,bench,coverage` |
 | `make final-all` | synthesizes, places and routes every level to GDS, with the partitions' views |
-| `make signoff` | builds every level, runs each level's whole sign-off and then every check across the levels, each even after an earlier failure, and prints one table of verdicts and run times (`build/signoff/summary/summary.rst`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | builds every level of release 1.4, runs each level's whole sign-off and the checks across the levels, then release 1.5's ECO with its own sign-off, its checks and views, each even after an earlier failure, and prints one table of verdicts and run times (`build/signoff/summary/summary.rst`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make early` | runs `signoff run --early` on each placed level |
 | `make check` | holds the levels to the floorplan and scan targets, shifts every scan chain, looks for unknowns after reset and checks the spares |
 | `make check-spares` | holds each level's spare cells to the plan in the DEFs as they stand (`SPARES_STAGE=6_final` for the final layouts; see [scripts/spares/README.rst](scripts/spares/README.rst)) |
@@ -135,6 +145,13 @@ you want results to survive a fresh checkout.
 | `make check-views` | reads the top's LEF and Liberty back and holds them to its ports, its south-edge pin order and its port budgets, and its SDC files to stand alone (see [scripts/check_views/README.rst](scripts/check_views/README.rst)) |
 | `make compare-pins` | holds every level's LEF to release 1.1's outline, pins and pin order |
 | `make measure` | gathers utilization, plain channels, SLVT share, clock latency and skew and each bus's worst flat slack from the final layouts into `build/measure/measure.rst` |
+| `make eco2-synth`, `make eco2-layout` | synthesis of release 1.5's patched RTL, which the ECO's sign-off reads; release 1.5's metal-only ECO on release 1.4's routed top, from the final top DEF that `make views` keeps, to GDS and its picture (`doc/integration.rst`, section Release 1.5 ECO plan) |
+| `make eco2-bench`, `make eco2-gates` | the patched testbench on the patched RTL, and on the ECO's synthesis and final netlist, through sign-off's function checks |
+| `make eco2-bench-old`, `make eco2-gates-old` | the patched testbench on release 1.4's RTL and netlists, which must fail at the bit 7 check and nowhere else |
+| `make check-spares-eco2`, `make scan-shift-eco2`, `make four-state-eco2`, `make equiv-keady_ppht_eco2` | the spare check with the ECO's used spares, scan shift through the joined flop, four-state and the proof on the ECO'd top |
+| `make flat-timing-eco2`, `make clock-report-eco2`, `make ir-sum-eco2` | the checks across the levels with the ECO'd top |
+| `make views-eco2`, `make check-views-eco2`, `make compare-pins-eco2` | release 1.5's hand-off views of the top under `build/views_eco2/`, their check and the pin comparison with release 1.1 |
+| `make release-defs` | holds every level's rebuilt final DEF to release 1.4's SHA-256 (`runs/release_1.4.sha256`) |
 | `make ci` | the test command that CI runs |
 
 Only `SIGNOFF PASS` from `signoff run` counts as signed off.
@@ -159,7 +176,22 @@ Only `SIGNOFF PASS` from `signoff run` counts as signed off.
   that net raised its drop from 0.44 % to 0.98 %, within its 1.5 %. A spare that joins a gated
   group holds its value through the cluster's AOI22 and an inverter, which no test has exercised
   yet (review finding U2).
-- The spare check asks every spare to be unused, so the ECO job must list the spares that it uses,
-  and `[frozen]` against the DEFs that `make views` keeps comes with that job (U1, U4).
+- Release 1.5 is not signed off: its clean `make signoff` needs a run with the synthesis step of
+  `13fbe06`, and `signoff run --release` has not run at any level for it
+  ([runs/release_1.5.rst](runs/release_1.5.rst)).
+- Release 1.5: no run steers a STATUS read to the very edge that sets bit 7, so that case rests
+  on the model and the interface text; no testbench run sets and clears the flag at one
+  edge (set wins), which only the review's random patterns on the ECO's gates matched; the loader's one new port is kept out of the
+  mutant draw.
+- Release 1.5's taps cost the `m_axis_tvalid` output 22.6 ps (+77.6 to +55.0 ps) and the ready
+  paths 6.2 ps (+28.4 to +22.2 ps), and the top's hold at FF is now +5.8 ps (flat +5.9 ps), on
+  the ready path through the spare buffer.
+- After release 1.5's ECO, 897 sites of the top lie more than 30 um from a complete spare
+  cluster, the farthest 32.24 um.
+- The floorplan stage is keyed to all of `doc/interface.rst`, so a text change there reruns it
+  (the DEFs stay release 1.4's, by `make release-defs`). Release 1.5's top LEF lists the power pins
+  `VDD` and `VSS` first, and release 1.4's lists them last, with the same 245 pins; `make
+  compare-pins-eco2` reads them by name and passes.
+- `make eco2-gates-old` and `make eco2-gates` are not in CI (about 200 s each on another machine).
 - The accumulator's port inputs, whose hold buffers come from their minimum input delay of 0, set
   its +5.7 ps in release 1.3. In release 1.4 they do not bind, and no budget was changed.
