@@ -187,6 +187,9 @@ has ended and its end-of-frame beat has been accepted. Within a frame,
 ``s_axis_tready`` may drop while the loader compacts a beat with many edge pixels, and
 the loading rate is not specified. ``s_axis_tready`` is low during a ``clk`` reset, the
 reset hold after it, and from the last beat of a frame until the block is idle again.
+While the block is idle, ``s_axis_tready`` is high and does not wait for
+``s_axis_tvalid``. Counted from the edge that accepts the end-of-frame beat as edge 0,
+it is high from edge 3, where the next frame's first beat can be accepted.
 
 Malformed frames are handled as follows. The short-frame and long-frame flags are
 STATUS bits 5 and 6 and bits 33 and 34 of the end-of-frame beat.
@@ -440,7 +443,8 @@ UPDATE_CYCLES and MAX_LATENCY are defined in plan.rst.
        ``m_axis_tready`` low until the next accepted first beat
 
 Bits 0 to 3 are all 0 during a ``clk`` reset and its reset hold, and exactly one is set
-otherwise. Bits 4 to 6 clear at a frame's first beat.
+otherwise. Bits 4 to 6 clear at a frame's first beat. Those of the running frame are
+set during its load, and hold their values from the end of the load.
 
 Bit 7 tells you that the block had a beat waiting on ``m_axis`` while you held
 ``m_axis_tready`` low, at any time since the current or last frame's first beat was
@@ -514,7 +518,9 @@ unspecified.
 An access in the first cycle after a reset ends waits and is not lost. A beat presented
 then is accepted after the reset hold. A request raised then is performed, with
 ``reg_ack``, once the port accepts requests. After ``rst_n`` that is after the reset hold,
-so the first read of STATUS shows the block idle. From release 1.5 it also shows bit 7
+so the first read of STATUS shows the block idle, or loading where a first beat was
+presented meanwhile, because that beat is accepted at edge 12, before the port can
+perform the read. From release 1.5 it also shows bit 7
 (output held) at 0, even where ``rst_n`` came while a beat was held on ``m_axis``, because
 the reset clears the bit and drops the beats in the output queue. After ``reg_rst_n`` with
 a captured request still completing inside, the next request waits for it and may take up

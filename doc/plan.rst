@@ -290,7 +290,8 @@ The frame ends at the first edge at which all of these hold:
 - the pool is empty (N = 0),
 - no pop is in progress and no update is ready,
 - no launched vote is waiting for its decision, discarded votes included,
-- the walker is idle, the un-vote queue is empty and the return step is done.
+- the walker is idle, the un-vote queue is empty and the return step is done,
+- no hit is being handled (the frame ends at R or later).
 
 The top then queues the end-of-frame beat behind the frame's segments, and the frame
 counters hold their values from that edge. The next frame's first beat is accepted only
@@ -461,7 +462,10 @@ also compares the SRAM, because slots 3 and 4 are in different SRAMs.
 
 The clear (op 2) writes zero to all 256 words of each lane SRAM, one word per cycle,
 starting at L + 7. By then the last write of a broadcast launched SPACING earlier is
-done. The clear returns no peak.
+done. The clear returns no peak. Its last write falls at L + 262, so the next broadcast
+must launch at L + 258 or later, when its first read (at L + 5 of its own) follows that
+write. A vote launched sooner is lost or miscounted. The top leaves far more, because a
+load takes at least 3,072 cycles.
 
 Launch spacing
 ~~~~~~~~~~~~~~
@@ -1100,6 +1104,23 @@ The budgets come from the paths around each pin.
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` (4), ``cfg_*``
        (18), ``pm_wr_*`` (142), ``ps_*`` (22), ``wk_*`` (28), ``uv_*`` (20),
        ``sg_*`` (56)
+
+The accumulator's broadcast and peak ports carry the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Content
+   * - ``bc_in_op``
+     - 0 vote, 1 un-vote, 2 clear. Code 3 is not used.
+   * - ``pk_out_*`` slot 0
+     - the partition's own peak, registered at L + 16 (L + 24 at 8 lanes) in every
+       position of the stack
+   * - ``pk_out_*`` slot s + 1
+     - ``pk_in_*`` slot s, registered one edge after it arrives
+   * - ``pk_out_angle``, each slot
+     - the global angle 64p + j of that slot's peak, not the partition's own 6-bit index
 
 Timing exceptions
 -----------------
