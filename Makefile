@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all model unit bench mutants early check ci layout-checks signoff signoff-levels measure measure-faults clean
-all: final-all eco2-synth eco2-layout
+all: final-all r16-layout
 
 include tools/tools.mk
 include tools/sim.mk
@@ -52,21 +52,21 @@ spare-join: $(BUILD)/ppht_accum/3_place.odb
 	@$(SCAN_SHIFT_RUN) python3 tests/faults/spare_join.py
 
 # Continuous integration
-# Release 1.5's ECO on the views' top DEF, its proof, its spare and scan checks, and the patched testbench
-# on the patched RTL and on release 1.4's, where it must fail
-CI_ECO := eco2-layout eco2-synth equiv-keady_ppht_eco2 check-spares-eco2 scan-shift-eco2 eco2-bench eco2-bench-old
+# Release 1.6's new run, its partitions against release 1.4's, its proof, spare and scan checks, and the
+# patched testbench and the change's own tests on the patched RTL and on release 1.5's, where they must fail
+CI_R16 := r16-layout r16-release-defs r16-equiv-keady_ppht r16-check-spares r16-scan-shift r16-bench \
+    r16-reg-capture r16-reg-capture-old
 CI_TARGETS := bench mutants unit final-all early check spare-join equiv-all layout-checks views check-views \
-    check-views-faults check-views-sdc-faults compare-pins compare-pins-faults $(CI_ECO)
+    check-views-faults check-views-sdc-faults compare-pins compare-pins-faults $(CI_R16)
 
 # The layouts are built first, alone. The other targets then run in lanes side by side, one target at a
 # time in each, so that at most 8 threads run at once: a sign-off run takes 4 (-j 4), and the views, the
-# unit benches, the placed-design checks and the equivalence checker take 2 each. The ECO follows the
-# views, whose copy of the top DEF it starts from, and its layout takes 8 threads for about a minute. A
-# target of CI_TARGETS that no lane names runs last, alone.
+# unit benches, the placed-design checks and the equivalence checker take 2 each. A target of CI_TARGETS
+# that no lane names runs last, alone, as release 1.6's targets do, since its layout takes 8 threads.
 CI_FIRST := final-all
 CI_FUNCTION := bench mutants early
 CI_LAYOUT := layout-checks
-CI_VIEWS := views check-views check-views-faults check-views-sdc-faults compare-pins compare-pins-faults $(CI_ECO)
+CI_VIEWS := views check-views check-views-faults check-views-sdc-faults compare-pins compare-pins-faults
 CI_CHECKS := unit check spare-join equiv-all
 CI_LAST := $(filter-out $(CI_FIRST) $(CI_FUNCTION) $(CI_LAYOUT) $(CI_VIEWS) $(CI_CHECKS),$(CI_TARGETS))
 

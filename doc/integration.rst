@@ -203,14 +203,15 @@ synchronizer in the domain that they reset. Each may be asserted alone.
      - ``s_axis_tready`` rises at the 12th ``clk`` edge after the release (two
        synchronizer edges, a reset hold of 8 cycles and one registered edge). The
        register port accepts requests from the third or fourth ``reg_clk`` edge after
-       ``rst_n`` rises, which is after the reset hold.
+       ``rst_n`` rises (from the fourth in release 1.6), which is after the reset hold.
    * - ``reg_rst_n``
      - Resets the ``reg_clk`` half of the register port only. ``reg_ack`` falls at once
        and stays low. A request that the port had captured is performed once without
        ``reg_ack``, and one not yet captured is ignored. The ``clk`` domain, the frame
        and the register values carry on.
      - The port accepts the next request from the third ``reg_clk`` edge after
-       ``reg_rst_n`` rises, once any captured request has completed inside.
+       ``reg_rst_n`` rises (the fourth in release 1.6), once any captured request has
+       completed inside.
 
 Keep both clocks running while a reset is asserted and after it ends. A pulse of any
 length takes full effect in the domain that it resets. With release 1.0, hold ``rst_n`` low

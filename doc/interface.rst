@@ -497,7 +497,7 @@ may be performed once after the reset ends, without ``reg_ack``, as after ``reg_
        synchronizer delay, a reset hold of 8 cycles and 1 edge for the registered
        ``s_axis_tready``.
      - The port accepts requests from the third or fourth ``reg_clk`` edge after
-       ``rst_n`` rises, which is after the reset hold.
+       ``rst_n`` rises (from the fourth in release 1.6), which is after the reset hold.
    * - ``reg_rst_n`` asserted
      - not affected
      - ``reg_ack`` falls at once and stays low. A request that the port had captured is
@@ -506,14 +506,20 @@ may be performed once after the reset ends, without ``reg_ack``, as after ``reg_
    * - ``reg_rst_n`` released
      - not affected
      - The port accepts the next request from the third ``reg_clk`` edge after
-       ``reg_rst_n`` rises, once any captured request has completed inside.
+       ``reg_rst_n`` rises (the fourth in release 1.6), once any captured request has
+       completed inside.
 
 A request is captured at the first ``reg_clk`` edge at which ``reg_req`` is high while
 the port accepts requests. ``reg_ack`` is gated by the output of the ``reg_clk`` reset
 synchronizer, which either reset clears at once, so it is low at every ``reg_clk`` edge
-from the assertion of a reset until the port accepts requests again. A reset asserted
-within one ``clk`` period before the edge that captures a request leaves that request's outcome
-unspecified.
+from the assertion of a reset until the port accepts requests again.
+
+In release 1.6 the port stops accepting requests at the first ``reg_clk`` edge after
+``reg_rst_n`` reaches it, which is up to one ``clk`` period after the pin. A request that
+is high at that edge is captured there, even one raised after the assertion, and is
+performed exactly once, without ``reg_ack``. Requests raised later are ignored. Either way
+no other register changes. In release 1.5 and earlier, a reset asserted within one ``clk``
+period before the edge that captures a request leaves that request's outcome unspecified.
 
 An access in the first cycle after a reset ends waits and is not lost. A beat presented
 then is accepted after the reset hold. A request raised then is performed, with

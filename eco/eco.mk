@@ -55,3 +55,4 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 -include eco/function.mk
 -include eco/checks.mk
 -include eco/views.mk
+-include eco/r16.mk

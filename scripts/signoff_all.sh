@@ -31,26 +31,24 @@ for target in views check-views compare-pins; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# Release 1.5: the metal-only ECO on release 1.4's routed top, its sign-off, which reads the partitions'
-# runs above, and the checks across the levels and the views on its layout. The IR sum reads the ECO's
-# sign-off run.
-# The ECO's sign-off reads the patched RTL's synthesis as its [files] synth, which the layout does not
-# need, so it has a step of its own.
-steps+=("eco2-synth|$make_command --no-print-directory BUILD=$build eco2-synth")
-steps+=("eco2-layout|$make_command --no-print-directory BUILD=$build eco2-layout")
-steps+=("keady_ppht_eco2|$signoff_command run signoff/keady_ppht_eco2.toml -j 4 $signoff_flags")
-for target in check-spares-eco2 scan-shift-eco2 four-state-eco2 equiv-keady_ppht_eco2 flat-timing-eco2 \
-        clock-report-eco2 ir-sum-eco2 views-eco2 check-views-eco2 compare-pins-eco2; do
+# Release 1.6: a new run of every level in a folder of its own, the top from the patched copy, its sign-off,
+# which reads the partitions' runs above, the checks across the levels on that folder, and the function
+# checks of the change. The IR sum reads the new top's sign-off run.
+steps+=("r16-layout|$make_command --no-print-directory BUILD=$build r16-layout")
+steps+=("r16-release-defs|$make_command --no-print-directory BUILD=$build r16-release-defs")
+steps+=("keady_ppht_r16|$signoff_command run signoff/keady_ppht_r16.toml -j 4 $signoff_flags")
+for target in r16-floorplan r16-check-spares r16-scan-shift four-state-r16 r16-equiv-keady_ppht r16-flat-timing \
+        r16-clock-report r16-ir-sum r16-views r16-check-views r16-compare-pins r16-reg-capture r16-reg-capture-old; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# The ECO must leave every level's base layers as release 1.4 signed them off, so the final DEFs that
-# the steps above rebuilt must still be the release's.
+# Release 1.4 stays as signed off, so the final DEFs that the steps above rebuilt must still be the
+# release's.
 steps+=("release-defs|$make_command --no-print-directory BUILD=$build release-defs")
 
 # The measurement reads the flat timing and the clock report, so it comes last.
 steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
-steps+=("measure-eco2|$make_command --no-print-directory BUILD=$build measure-eco2")
+steps+=("r16-measure|$make_command --no-print-directory BUILD=$build r16-measure")
 
 # Run each step with its log and keep its verdict, its time and the line that gives it
 names=()

@@ -15,7 +15,8 @@ def main():
     parser = argparse.ArgumentParser(description="Copy the RTL and testbench, apply an ECO's patches "
                                      "and write a design description for the copy.")
     parser.add_argument("--out", required=True, help="folder of the ECO, relative to the repository")
-    parser.add_argument("--plusargs", help="file of testbench runs to add, one line of plusargs each")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="file of testbench runs to add, one line of plusargs each; may be given again")
     parser.add_argument("patches", nargs="+", help="patches in order, made with paths from the repository")
     args = parser.parse_args()
 
@@ -50,11 +51,11 @@ def main():
     design["model"] = moved(design["model"])
 
     # add the patch's own testbench runs
-    if args.plusargs:
-        with open(os.path.join(REPOSITORY, args.plusargs)) as handle:
+    for plusargs in args.plusargs:
+        with open(os.path.join(REPOSITORY, plusargs)) as handle:
             runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
         design["bench"]["plusargs"] += runs
-        print(f"eco: added {len(runs)} testbench runs from {args.plusargs}")
+        print(f"eco: added {len(runs)} testbench runs from {plusargs}")
     with open(os.path.join(REPOSITORY, args.out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
