@@ -54,8 +54,8 @@ spare-join: $(BUILD)/ppht_accum/3_place.odb
 # Continuous integration
 # Release 1.6's new run, its partitions against release 1.4's, its proof, spare and scan checks, and the
 # patched testbench and the change's own tests on the patched RTL and on release 1.5's, where they must fail
-CI_R16 := r16-layout r16-release-defs r16-equiv-keady_ppht r16-check-spares r16-scan-shift r16-bench \
-    r16-reg-capture r16-reg-capture-old
+CI_R16 := r16-layout r16-release-defs r16-equiv-keady_ppht r16-check-spares r16-scan-shift r16-bench r16-bench-old \
+    r16-reg-capture r16-reg-capture-old r16-phase-probe r16-phase-probe-old
 CI_TARGETS := bench mutants unit final-all early check spare-join equiv-all layout-checks views check-views \
     check-views-faults check-views-sdc-faults compare-pins compare-pins-faults $(CI_R16)
 

@@ -106,11 +106,14 @@ r16-bench: $(R16_DIR)/design.json
 	signoff run signoff/$(R16).toml --only lock,design,bench,coverage -j 4 --out $(BUILD)/signoff/$(R16)_bench
 
 # The patched testbench must fail on release 1.5's RTL at the STATUS phase checks, where that release
-# breaks the rule. Sign-off's own verdict is FAIL there, so the target takes its verdict from the report.
+# breaks the rule, and at the write that reg_rst_n meets at its first reg_clk edge, which release 1.5
+# drops. Sign-off's own verdict is FAIL there, so the target takes its verdict from the report.
 R16_OLD := $(R16_DIR)/release_1.5
 R16_OLD_PATCHES := $(filter-out eco/3_status_phase/rtl.patch,$(R16_PATCHES))
 R16_OLD_BENCH := $(BUILD)/signoff/$(R16)_bench_old
-R16_OLD_MESSAGE := STATUS phase
+R16_OLD_MESSAGES := --fails-with 'STATUS bits 3 to 0 read' --fails-with 'not 0x82 (voting, output held)' \
+    --fails-with 'no STATUS read fell in a walk' \
+    --fails-with 'a write captured at the first reg_clk edge of reg_rst_n was not performed'
 
 $(R16_OLD)/src.stamp: $(R16_SOURCES) $(R16_OLD_PATCHES) FORCE
 	$(call refresh_stamp,$@,$(R16_SOURCES) $(R16_OLD_PATCHES),copy_design $(R16_OLD_PATCHES))
@@ -126,7 +129,7 @@ $(R16_OLD)/bench.toml: $(R16_OLD)/design.json signoff/$(R16).toml scripts/eco/be
 r16-bench-old: $(R16_OLD)/bench.toml
 	@rm -f $(R16_OLD_BENCH)/report.json
 	-signoff run $(R16_OLD)/bench.toml --only design,bench -j 4 --out $(R16_OLD_BENCH)
-	python3 scripts/eco/bench_verdict.py --run $(R16_OLD_BENCH) --check bench --fails-with '$(R16_OLD_MESSAGE)'
+	python3 scripts/eco/bench_verdict.py --run $(R16_OLD_BENCH) --check bench $(R16_OLD_MESSAGES)
 
 # The register port's capture at reg_rst_n with the capture enable's spread, on the patched RTL, and on
 # release 1.5's, where it must fail on a write of mixed fields
@@ -136,3 +139,16 @@ r16-reg-capture: $(R16_DIR)/design.json
 
 r16-reg-capture-old: $(R16_OLD)/design.json
 	bash eco/3_status_phase/reg_capture/run.sh --rtl $(R16_OLD)/src/rtl --work $(R16_OLD)/reg_capture --expect-fail
+
+# Bits 0 to 3 at every clk edge of three runs, from a probe bound into the top, on the patched RTL and on
+# release 1.5's, where it must fail
+.PHONY: r16-phase-probe r16-phase-probe-old
+r16-phase-probe: $(R16_DIR)/design.json
+	sh eco/3_status_phase/phase_probe.sh $(R16_DIR)/design.json $(R16_DIR)/phase_probe
+
+r16-phase-probe-old: $(R16_OLD)/design.json
+	@rm -f $(R16_OLD)/phase_probe.log
+	-sh eco/3_status_phase/phase_probe.sh $(R16_OLD)/design.json $(R16_OLD)/phase_probe 2>&1 | tee $(R16_OLD)/phase_probe.log
+	@grep -q "^PHASE PROBE FAIL: [0-9]* violations" $(R16_OLD)/phase_probe.log \
+	    || { echo "r16: the probe did not fail on release 1.5's RTL with phase violations"; exit 1; }
+	@echo "r16: PASS, the probe fails on release 1.5's RTL"

@@ -11,43 +11,39 @@ folder=$build/signoff/summary
 mkdir -p "$folder"
 rm -f "$folder"/*.log
 
-# Whole sign-off of each level, partitions first. The runs keep their own output folders, in which the
-# top's levels check reads the partitions' verdicts.
+# Release 1.6: the partitions of release 1.4 with their whole sign-off runs, in which the top's levels check
+# reads their verdicts, then a new run of every level in a folder of its own with the top from the patched
+# copy, the top's whole sign-off, the checks across the levels and the hand-off views on that folder, and
+# the function checks of the change. The IR sum reads the new top's sign-off run.
 steps=()
-for level in ppht_accum ppht_walker keady_ppht; do
+for level in ppht_accum ppht_walker; do
     steps+=("$level|$signoff_command run signoff/$level.toml -j 4 $signoff_flags")
 done
+steps+=("r16-layout|$make_command --no-print-directory BUILD=$build r16-layout")
+steps+=("r16-release-defs|$make_command --no-print-directory BUILD=$build r16-release-defs")
+steps+=("keady_ppht_r16|$signoff_command run signoff/keady_ppht_r16.toml -j 4 $signoff_flags")
 
 # Checks across the levels. Each level's equivalence runs on its own, so that one failure leaves the
 # others to run.
-steps+=("floorplan|python3 scripts/check_floorplan.py --build $build")
-steps+=("spares|$make_command --no-print-directory BUILD=$build check-spares SPARES_STAGE=6_final")
-for target in scan-shift four-state equiv-ppht_accum equiv-ppht_walker equiv-keady_ppht flat-timing clock-report ir-sum; do
+for target in r16-floorplan r16-check-spares r16-scan-shift four-state-r16 r16-equiv-ppht_accum \
+        r16-equiv-ppht_walker r16-equiv-keady_ppht r16-flat-timing r16-clock-report r16-ir-sum; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
 # Hand-off views of every level, their check and the comparison of each level's pins with release 1.1
-for target in views check-views compare-pins; do
+for target in r16-views r16-check-views r16-compare-pins; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# Release 1.6: a new run of every level in a folder of its own, the top from the patched copy, its sign-off,
-# which reads the partitions' runs above, the checks across the levels on that folder, and the function
-# checks of the change. The IR sum reads the new top's sign-off run.
-steps+=("r16-layout|$make_command --no-print-directory BUILD=$build r16-layout")
-steps+=("r16-release-defs|$make_command --no-print-directory BUILD=$build r16-release-defs")
-steps+=("keady_ppht_r16|$signoff_command run signoff/keady_ppht_r16.toml -j 4 $signoff_flags")
-for target in r16-floorplan r16-check-spares r16-scan-shift four-state-r16 r16-equiv-keady_ppht r16-flat-timing \
-        r16-clock-report r16-ir-sum r16-views r16-check-views r16-compare-pins r16-reg-capture r16-reg-capture-old; do
+# The change's own tests on the patched RTL, and on release 1.5's, where they must fail
+for target in r16-bench-old r16-reg-capture r16-reg-capture-old r16-phase-probe r16-phase-probe-old; do
     steps+=("$target|$make_command --no-print-directory BUILD=$build $target")
 done
 
-# Release 1.4 stays as signed off, so the final DEFs that the steps above rebuilt must still be the
-# release's.
+# Release 1.4 stays as signed off, so the final DEFs of the main build must still be the release's.
 steps+=("release-defs|$make_command --no-print-directory BUILD=$build release-defs")
 
 # The measurement reads the flat timing and the clock report, so it comes last.
-steps+=("measure|$make_command --no-print-directory BUILD=$build measure")
 steps+=("r16-measure|$make_command --no-print-directory BUILD=$build r16-measure")
 
 # Run each step with its log and keep its verdict, its time and the line that gives it

@@ -11,10 +11,11 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__f
 
 def main():
     parser = argparse.ArgumentParser(description="Pass when a sign-off run's bench or gatesim check failed, and "
-                                     "every failure line of every failing run holds the expected text.")
+                                     "every failure line of every failing run holds one of the expected texts.")
     parser.add_argument("--run", required=True, help="sign-off output folder, relative to the repository")
     parser.add_argument("--check", required=True, choices=["bench", "gatesim"])
-    parser.add_argument("--fails-with", required=True, help="text of every failure line")
+    parser.add_argument("--fails-with", required=True, action="append",
+                        help="text that a failure line must hold; may be given again for other texts")
     parser.add_argument("--netlists", nargs="+", default=["synth", "final"], help="gatesim netlists that must fail")
     args = parser.parse_args()
     folder = os.path.join(REPOSITORY, args.run)
@@ -68,7 +69,8 @@ def main():
             with open(log, errors="replace") as handle:
                 found = pattern.findall(handle.read())
             lines += len(found)
-            problems += [f"{name}: {os.path.basename(log)}: {line[:160]}" for line in found if args.fails_with not in line]
+            problems += [f"{name}: {os.path.basename(log)}: {line[:160]}" for line in found
+                         if not any(text in line for text in args.fails_with)]
         if lines == 0:
             problems.append(f"{name}: its logs hold no failure line")
         print(f"verdict: {name}: {lines} failure lines in {len(logs)} logs")
@@ -82,9 +84,10 @@ def main():
     for problem in problems:
         print(f"verdict: {problem}")
     if problems:
-        print(f"verdict: FAIL, {args.check} did not fail as expected, only with '{args.fails_with}'")
+        print(f"verdict: FAIL, {args.check} did not fail as expected, only with {' or '.join(map(repr, args.fails_with))}")
         return 1
-    print(f"verdict: PASS, {len(failing)} runs of {args.check} fail, each only with '{args.fails_with}'")
+    print(f"verdict: PASS, {len(failing)} runs of {args.check} fail, each only with "
+          f"{' or '.join(map(repr, args.fails_with))}")
     return 0
 
 
