@@ -620,3 +620,84 @@ V4
 
 V5
    The plan names ``net697`` and ``_03456_`` alone for the second pass.
+
+Release 1.6
+-----------
+
+Findings W1 to W8 come from the review of release 1.6's change to the STATUS phase bits and
+to the register port's capture, by a reviewer with no part in it. It was worked from the
+sections Register port and Resets of ``interface.rst``, the plan's sections on frame
+phases, hits, frame end, the ``reg_clk`` reset, crossings and scan, and the patched copy of
+the RTL. A monitor bound into the top checked bits 0 to 3 at every ``clk`` edge against a
+reference built from the rule's events, over the twelve testbench runs and ``reg_resets``
+seeds 1 to 30, and failed on release 1.5's RTL with 2,000 to 65,000 violations a run. The
+register port was simulated alone with the capture enable split between its loads, with
+``rst_n`` alone, both resets and 666 ps pulses, in Verilator and Icarus. The reviewer did not
+read the partitions, the pool or the peak station, and ran no synthesis, timing or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The RTL change alone fails the testbench's ``reg_resets`` runs (30 of 30 seeds),
+       whose lost-write case asserts ``reg_rst_n`` between a request's raise and its
+       capturing edge, which now captures
+     - major
+     - Change the case with the RTL, to expect the write performed once without
+       ``reg_ack``, and add a request raised after the assertion and before the first
+       edge
+     - ``reg_resets`` (seeds 7 and 8) with the patched testbench; the capture unit test's
+       sweep around the edge before the capturing one, where the request rises 2 ns after
+       the assertion and is performed (8 of 8 requests at each step)
+   * - W2
+     - The plan still said that only a request captured before ``reg_rst_n`` is
+       performed, and the interface did not say that a second edge can capture where the
+       reset falls less than one ``clk`` period before the first
+     - moderate
+     - Give the same rule in both documents
+     - reading
+   * - W3
+     - A smaller change would keep release 1.5's rule: load the hold registers without the
+       reset term and give it to the request level and owner flag alone
+     - moderate
+     - Not taken. The request level would still take a term that the reset asserts
+       asynchronously without clearing it, which the change was to remove, and the single
+       flop that decides could still resolve late
+     - none
+   * - W4
+     - ``port_open_q`` samples an asynchronously falling reset and is timed as a plain
+       ``reg_clk`` path, which the plan does not say
+     - minor
+     - Name it in the plan's Crossings section with its settling time
+     - reading
+   * - W5
+     - Both top scan chains shift with the other polarity than in release 1.4: chain 10 has
+       2,070 flops and 2,070 inversions, chain 11 81 and 81
+     - moderate
+     - Give the new lengths and inversions in the integration notes
+     - ``make r16-scan-shift SCAN_SHIFT_STAGE=6_final``
+   * - W6
+     - The plan's phase table starts the walk at a hit, and STATUS starts walking at the
+       walk's start
+     - minor
+     - The plan's table starts the walk at W, and the interface says that the cycles from
+       the hit's decision to W read voting
+     - the phase probe, whose reference starts walking at the walk's start
+   * - W7
+     - The interface has no note on how releases 1.4 and 1.5 read bits 0 to 3
+     - minor
+     - Add one sentence
+     - reading
+   * - W8
+     - At the first ``clk`` edge after ``rst_n`` falls, bits 0 to 3 still show the old
+       phase, because their registers reset at an edge, while the RTL's comment says none is
+       set in a reset. No read completes there
+     - minor
+     - Correct the comment
+     - reading

@@ -441,16 +441,19 @@ synchronizers, which are not scanned.
      - ``clk``
      - top
      -
-     - 2,069 (2,070 from release 1.5)
+     - 2,069 (2,070 in releases 1.5 and 1.6)
    * - 11
      - ``reg_clk``
      - top
      -
-     - 80
+     - 80 (81 in release 1.6)
 
 A length counts the scan flops on the chain. Release 1.5's ECO puts the flag register of
 STATUS bit 7 on chain 10 and keeps the chain's inversion parity, so every chain shifts
-with the polarity of release 1.4.
+with the polarity of release 1.4. Release 1.6's new run of the top stitches chain 10 with
+2,070 flops and 2,070 inversions and chain 11 with 81 and 81 (``port_open_q`` joins it), so
+both top chains shift with the other polarity than in release 1.4. The partitions' chains
+are release 1.4's.
 
 Shift with ``scan_en`` at 1 and both clocks at 10 ns. The scan flops have an inverting
 output only, and a chain may invert the data that it carries. ``make scan-shift

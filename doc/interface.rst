@@ -443,7 +443,10 @@ UPDATE_CYCLES and MAX_LATENCY are defined in plan.rst.
        ``m_axis_tready`` low until the next accepted first beat
 
 Bits 0 to 3 are all 0 during a ``clk`` reset and its reset hold, and exactly one is set
-otherwise. Bits 4 to 6 clear at a frame's first beat. Those of the running frame are
+otherwise. Walking starts with the walk itself, so the cycles between a hit's decision and
+its walk read voting. Releases 1.4 and 1.5 do not keep this rule. They read no phase in
+the cycle after a first beat and in the settle and end modes, idle during the reset hold,
+voting with walking during a walk, and voting alone in the return step. Bits 4 to 6 clear at a frame's first beat. Those of the running frame are
 set during its load, and hold their values from the end of the load.
 
 Bit 7 tells you that the block had a beat waiting on ``m_axis`` while you held
@@ -514,11 +517,12 @@ the port accepts requests. ``reg_ack`` is gated by the output of the ``reg_clk``
 synchronizer, which either reset clears at once, so it is low at every ``reg_clk`` edge
 from the assertion of a reset until the port accepts requests again.
 
-In release 1.6 the port stops accepting requests at the first ``reg_clk`` edge after
-``reg_rst_n`` reaches it, which is up to one ``clk`` period after the pin. A request that
-is high at that edge is captured there, even one raised after the assertion, and is
-performed exactly once, without ``reg_ack``. Requests raised later are ignored. Either way
-no other register changes. In release 1.5 and earlier, a reset asserted within one ``clk``
+In release 1.6, after ``reg_rst_n`` falls, the port still captures at the first ``reg_clk``
+edge that follows, and also at the next one where the reset falls less than one ``clk``
+period before the first. A request whose ``reg_req`` is high at such an edge, even one
+raised after the assertion, is performed exactly once, without ``reg_ack``. Any other
+request is ignored until the port accepts requests again, and no other register
+changes. In release 1.5 and earlier, a reset asserted within one ``clk``
 period before the edge that captures a request leaves that request's outcome unspecified.
 
 An access in the first cycle after a reset ends waits and is not lost. A beat presented

@@ -89,7 +89,7 @@ A frame passes through four phases.
      - edge V, the first launch edge after the load
      - a hit is decided, or the frame ends
    * - Walk
-     - a hit
+     - the walk's start at edge W (section Hits)
      - voting resumes at edge R
    * - Finish
      - the frame-end condition
@@ -724,11 +724,21 @@ reset while either reset is asserted. The ``clk`` domain, the frame in progress 
 register values carry on. ``reg_ack`` falls at once and stays low while ``reg_rst_n`` is
 asserted. The ``reg_clk`` half captures the write enable, address and data of a request
 into hold registers and raises an internal request level. The hold registers and that
-level are reset only by ``rst_n`` (through the reset synchronizer above), so a request
-captured before ``reg_rst_n`` is performed in the ``clk`` half exactly once, without a
-``reg_ack``. A request that was not yet captured is ignored. Without this a
-``reg_rst_n`` falling 1.5 ns into a THRESHOLD write would let the phase of the two
+level are reset only by ``rst_n`` (through the reset synchronizer above), so a captured
+request is performed in the ``clk`` half exactly once, without a ``reg_ack``. Without this
+a ``reg_rst_n`` falling 1.5 ns into a THRESHOLD write would let the phase of the two
 clocks decide whether the write lands or writes zero.
+
+In release 1.6 the capture enable takes the ``reg_clk`` reset from a flop of its own,
+``port_open_q``, which samples the synchronizer's output at every ``reg_clk`` edge, so the
+enable changes only at those edges and every flop of one capture loads together. After
+``reg_rst_n`` falls, the port therefore still captures at the first ``reg_clk`` edge that
+the reset reaches, which is up to one ``clk`` period after the pin. A request whose
+``reg_req`` is high at that edge, even one raised after the assertion, is performed
+exactly once without ``reg_ack``. Any other request is ignored until the port accepts
+requests again, from the fourth ``reg_clk`` edge after the release. In release 1.5 and
+earlier the enable takes the synchronizer's output directly, and a reset that falls
+between the enable's loads can split one capture between two requests.
 
 Clocking
 --------
@@ -917,6 +927,13 @@ qualifies it passes its two-stage synchronizer. Every crossing, in either direct
 bounded by a datapath-only maximum delay of one ``clk`` period (666 ps from release 1.3,
 714 ps before) and has no hold check. In shift mode ``scan_en`` holds the ``clk`` reset released where it enters the
 ``reg_clk`` half, so that crossing carries no path there and has no bound.
+
+In release 1.6 ``port_open_q`` samples the ``reg_clk`` reset synchronizer's output, which
+falls asynchronously when ``reg_rst_n`` or ``rst_n`` is asserted. The flop is therefore a
+sampling point of an asynchronous signal, timed as an ordinary ``reg_clk`` path. At the
+edge after an assertion it can resolve late, as a synchronizer stage can, and it has
+nearly one ``reg_clk`` period (4 ns) to settle before the capture flops sample the
+enable.
 
 The release of a reset is an ordinary clocked path. ``s_axis_tready`` and
 ``m_axis_tvalid`` are ANDed with the output of the ``clk`` reset synchronizer and
