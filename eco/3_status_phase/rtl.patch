@@ -1,7 +1,7 @@
 diff --git a/rtl/top/keady_ppht.v b/rtl/top/keady_ppht.v
 --- a/rtl/top/keady_ppht.v
 +++ b/rtl/top/keady_ppht.v
-@@ -122,10 +122,20 @@
+@@ -122,10 +122,21 @@
    wire voting;
    wire walking;
    wire waiting;
@@ -15,14 +15,15 @@ diff --git a/rtl/top/keady_ppht.v b/rtl/top/keady_ppht.v
 +  // frame's first beat to the end of the load; idle runs from the end of the reset hold, or from the edge
 +  // that accepts an end-of-frame beat (eof_sent, while the dispatcher still ends the frame), to the next
 +  // accepted first beat. With voting and walking from the dispatcher, exactly one phase bit is set at
-+  // every edge outside a clk reset and its hold, and none inside them.
++  // every edge outside a clk reset and its hold, and none from the first edge of the reset to the end
++  // of the hold, since these registers reset at an edge.
 +  wire phase_loading = resting & frame_busy;
 +  wire phase_idle = eof_sent | (resting & ~frame_busy & hold_done_q);
 +
    ppht_register_file u_register_file (
      .clk(clk),
      .rst_n(clk_reset_n),
-@@ -146,10 +156,10 @@
+@@ -146,10 +157,10 @@
      .update_cycle(update_cycle),
      .beat_dropped(beat_dropped),
      .max_latency(max_latency),
@@ -35,7 +36,7 @@ diff --git a/rtl/top/keady_ppht.v b/rtl/top/keady_ppht.v
      .status_overflow(overflow),
      .status_short(short_frame),
      .status_long(long_frame),
-@@ -199,6 +209,7 @@
+@@ -199,6 +210,7 @@
      .frame_start(frame_start),
      .frame_accepted(frame_accepted),
      .waiting(waiting),
@@ -43,7 +44,7 @@ diff --git a/rtl/top/keady_ppht.v b/rtl/top/keady_ppht.v
      .edgel_found(edgel_found),
      .edgel_overflow(edgel_overflow),
      .beat_dropped(beat_dropped),
-@@ -306,6 +317,7 @@
+@@ -306,6 +318,7 @@
      .eof_sent(eof_sent),
      .voting(voting),
      .walking(walking),
