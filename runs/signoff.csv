@@ -30,6 +30,22 @@ keady_ppht_eco2,power_mw,231.605
 keady_ppht_eco2,setup_slack_ns,0.022958
 keady_ppht_eco2,timed_endpoints,9939
 keady_ppht_eco2,wire_length_um,99400.5
+keady_ppht_r16,bench_cycles,39548
+keady_ppht_r16,bench_decision_latency,21
+keady_ppht_r16,bench_update_cycles,8
+keady_ppht_r16,cell_area_um2,1652.12
+keady_ppht_r16,core_area_um2,154529
+keady_ppht_r16,die_area_um2,154679
+keady_ppht_r16,excepted_endpoints,540
+keady_ppht_r16,exceptions,32
+keady_ppht_r16,hold_slack_ns,0.00968
+keady_ppht_r16,max_delays_ns,0.666
+keady_ppht_r16,period_ns,0.666
+keady_ppht_r16,power_mw,231.656
+keady_ppht_r16,setup_slack_ns,0.030398
+keady_ppht_r16,synth_cells,9204
+keady_ppht_r16,timed_endpoints,9942
+keady_ppht_r16,wire_length_um,99093
 ppht_accum,bench_cycles,39548
 ppht_accum,bench_decision_latency,21
 ppht_accum,bench_update_cycles,8
