@@ -79,10 +79,11 @@ four-state-r16: $(R16_DIR)/design.json
 	@$(FOUR_STATE_RUN) python3 scripts/four_state/four_state.py --design $(R16_DIR)/design.json \
 	    --macros $(R16_DIR)/src/tb/macros --work $(R16_DIR)/four_state
 
-# The IR sum reads the new top's sign-off run and release 1.4's partition runs, whose DEFs the new run's
-# partitions repeat.
+# The IR sum reads the new top's sign-off run and release 1.4's partition runs, with the partition DEFs
+# that those runs were made on. The new run's partitions repeat them (make r16-release-defs), but are
+# written later, so their dates are no proof of the runs.
 R16_IR_SUM_RUNS := --top-run $(BUILD)/signoff/$(R16) --accum-run $(BUILD)/signoff/ppht_accum \
-    --walker-run $(BUILD)/signoff/ppht_walker
+    --walker-run $(BUILD)/signoff/ppht_walker $(foreach block,$(keady_ppht_BLOCKS),--def $(block)=$(BUILD)/$(block)/6_final.def)
 
 .PHONY: r16-ir-sum
 r16-ir-sum:
