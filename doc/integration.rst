@@ -3,8 +3,9 @@ Keady-PPHT integration notes
 
 Keady-PPHT reaches the chip as one hard block, ``keady_ppht``, of 278.1 x 556.2 um in
 ASAP7. It holds four copies of the accumulator partition ``ppht_accum``, one walker
-partition ``ppht_walker`` and 78 SRAM macros. Releases 1.3 and 1.4 run at 1.5 GHz (666 ps),
-and releases 1.0 to 1.2 at 1.4 GHz (714 ps). Release 1.4 adds spare cells for metal-only ECOs. Every signal pin
+partition ``ppht_walker`` and 78 SRAM macros. Releases 1.3 to 1.6 run at 1.5 GHz (666 ps),
+and releases 1.0 to 1.2 at 1.4 GHz (714 ps). Release 1.4 adds spare cells for metal-only ECOs,
+and release 1.6 is the current one. Every signal pin
 is on the south edge on M5, the supply pins are M7 straps over the whole outline, and
 the block routes its signals on M2 to M7. You connect it to the edge detector and the DMA over two
 AXI4-Stream ports on ``clk``, and to the register bus over a four-phase port on
@@ -342,14 +343,14 @@ None of them is committed.
 Views belong to the release whose commit wrote them. ``make views`` at a release's commit
 writes that release's views, and you rebuild an earlier release by checking out its commit:
 ``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2), ``474a0e5`` (1.3) and
-``cec7dcc`` (1.4). Release 1.5 changes the top alone, by its metal-only ECO, so its
-partitions' views are release 1.4's, and ``make views-eco2`` writes the top's views of release
-1.5 from the ECO's database under ``build/views_eco2/keady_ppht/``: the GDS with both
-partitions merged, the LEF, the Liberty model at SS, TT and FF, the netlist, the SPEF, the SDC
-files and the spare map with the used spares marked. The LEF abstracts, the outline, the pins and the south-edge pin order are the
+``cec7dcc`` (1.4). Release 1.6 (``952b2a4``) lays the top out again and keeps release 1.4's
+partitions, and ``make r16-views`` writes its views of every level under
+``build/keady_ppht_r16/build/views/``: the top's GDS with both partitions merged, the LEFs, the
+Liberty models at SS, TT and FF, the netlists, the SPEF, the SDC files and the spare maps.
+Release 1.5 was not signed off, and its ECO's views (``make views-eco2``) are not handed over. The LEF abstracts, the outline, the pins and the south-edge pin order are the
 same from release 1.1 on (``make compare-pins``), so a chip floorplan made with release 1.1 or
-1.2 stays valid with releases 1.3 and 1.4. The GDS, the Liberty models, netlists, SPEF and SDC
-change with each release's layouts. Those of releases 1.3 and 1.4 describe the 1.5 GHz grade:
+1.2 stays valid with releases 1.3 to 1.6. The GDS, the Liberty models, netlists, SPEF and SDC
+change with each release's layouts. Those of releases 1.3 to 1.6 describe the 1.5 GHz grade:
 their layouts are signed off with ``clk`` at 666 ps, and their SDC files give 666 ps. The port
 budgets of the top are the same as in release 1.2, so your side of each path keeps the same
 share at either period. Timed at 714 ps with the same constraints, release 1.4's layouts meet
@@ -492,7 +493,9 @@ top. The bit is set at every ``clk`` edge at which ``m_axis_tvalid`` is high and
 ``m_axis_tready`` is low, and it is cleared at a frame's accepted first beat and by a
 ``clk`` reset. The partitions, the base layers, the outline and the pins stay as
 released, so no cell is added, removed, moved or resized and the fill stays in place.
-The ECO is a scripted stage (``make eco2-layout``) on the final top DEF that ``make
+Release 1.5 was not signed off, and release 1.6 carries the bit in a new run of the top, so
+this plan describes a layout that is not handed over. It shows how a metal-only ECO is made
+from the spare cells. The ECO is a scripted stage (``make eco2-layout``) on the final top DEF that ``make
 views`` keeps. It finds the spares by their names and the functional nets by query, so
 nothing below is typed into it.
 
@@ -695,23 +698,23 @@ below rest on one or both and are estimates.
      - Rests on
      - Run
    * - Setup slack at SS, 666 ps
-     - accumulator +5.7 ps, walker +52.3 ps, top +30.0 ps
+     - accumulator +20.6 ps, walker +25.8 ps, top +30.4 ps (release 1.6)
      - typical-only SRAM views, and at the top the partitions' models
      - sign-off runs
    * - Hold slack at FF
-     - accumulator +9.4 ps, walker +8.9 ps, top +10.3 ps
+     - accumulator +9.4 ps, walker +11.9 ps, top +9.7 ps
      - the same
      - sign-off runs
    * - Flat timing across the levels
-     - setup +14.3 ps at SS, hold +9.4 ps at FF
+     - setup +19.2 ps at SS, hold +9.4 ps at FF
      - typical-only SRAM views
-     - ``make flat-timing``
+     - ``make r16-flat-timing``
    * - Static drop of the top
-     - 0.46 % in the top's own run, at most 0.82 % with a partition's own drop
+     - 0.46 % in the top's own run, at most 1.05 % with a partition's own drop
      - the partitions' abstracts, with each partition's power at one terminal
      - top sign-off
    * - Workload power at 666 ps
-     - 231.1 mW
+     - 231.7 mW
      - the specification's macro powers, and the partitions' own runs
      - top sign-off
 
@@ -722,12 +725,15 @@ your DRC and LVS.
 Status
 ------
 
-Release 1.4 is commit ``cec7dcc``, release 1.3 with spare cells in every level. Only
-``SIGNOFF PASS`` from a whole sign-off run counts. A clean ``make signoff`` (empty build folder) at
-``cec7dcc`` gives it at every level, the checks across the levels pass, and ``signoff run
---release`` then gave it at every level in the same checkout (run record *Release 1.4 sign-off*).
-Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2 (``7583ab1``), 1.1
-(``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each release is rebuilt from its commit.
+Release 1.6 is commit ``952b2a4``: release 1.4's partitions with a new run of the top that
+carries STATUS bit 7 and the corrections of bits 0 to 3 and of the register port's capture.
+Only ``SIGNOFF PASS`` from a whole sign-off run counts. A clean ``make signoff
+SIGNOFF_FLAGS=--release`` (empty build folder) at ``952b2a4`` gives it at every level of release
+1.6 under the release bars, and the checks across the levels pass, the IR sum with the change of
+``d932b29`` (run record *Release 1.6 sign-off*). Release 1.4 (``cec7dcc``) is signed off in the same way, and release 1.5 was not
+signed off. Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2
+(``7583ab1``), 1.1 (``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each release is
+rebuilt from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -737,33 +743,29 @@ Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2 (``7583
      - Verdict
      - Run
    * - ``ppht_accum``
-     - 1.4
-     - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
-     - clean ``make signoff`` and ``--release`` at ``cec7dcc``
+     - 1.4, used by 1.6
+     - ``SIGNOFF PASS``, 30 checks passed with ``--release``
+     - clean ``make signoff`` at ``952b2a4``, and at ``cec7dcc``
    * - ``ppht_walker``
-     - 1.4
-     - ``SIGNOFF PASS``, 29 checks passed, 30 passed with ``--release``
-     - clean ``make signoff`` and ``--release`` at ``cec7dcc``
+     - 1.4, used by 1.6
+     - ``SIGNOFF PASS``, 30 checks passed with ``--release``
+     - clean ``make signoff`` at ``952b2a4``, and at ``cec7dcc``
+   * - ``keady_ppht_r16``
+     - 1.6
+     - ``SIGNOFF PASS``, 31 checks passed with ``--release``
+     - clean ``make signoff`` at ``952b2a4``
    * - ``keady_ppht``
      - 1.4
      - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``
      - clean ``make signoff`` and ``--release`` at ``cec7dcc``
-
    * - ``keady_ppht_eco2``
      - 1.5
-     - not signed off: in the clean ``make signoff`` at ``d814dc5`` 27 checks passed and
-       ``size``, ``equiv``, ``gatesim`` and one fault had no synthesized netlist to read; those
-       four passed in a run of their own at ``13fbe06``; no ``--release`` run yet
+     - not signed off
      - run record *Release 1.5 sign-off*
 
-Release 1.5 is the ECO of release 1.4's top above, with release 1.4's partitions. Its views are
-written by ``make views-eco2`` under ``build/views_eco2/``, from the ECO's database; they are
-those of a release in progress until its top gives ``SIGNOFF PASS``.
+Use the views of one release together: release 1.6's views of every level, or release 1.4's.
 
-Use the views of one release together: release 1.5's top views or release 1.4's, each with
-release 1.4's partition views.
-
-Releases 1.1 to 1.4 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
+Releases 1.1 to 1.6 need no minimum length of ``rst_n`` beyond one ``clk`` period, and release
 1.0 needs 16 ns (section Resets above). Still open are the estimates above, which rest on the SRAMs'
 typical-only views and missing drawings. Sign-off's DRC ran on a sample of the die's windows
 (314 of 1,568 at the top), and its LVS traced metal and vias to the cells' pins, since the kit

@@ -56,8 +56,8 @@ Sign-off's setup slack at SS is +20.6 ps in the accumulator, +25.8 ps in the wal
 at the top, and flat timing gives +19.2 ps. Power at the top is 231.6 mW against 231.1 mW in
 release 1.3, of which the spares take 1.19 mW.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5 (not signed off)
+----------------------------
 
 Release 1.5 adds STATUS bit 7, *output held*, by a metal-only ECO on release 1.4's routed top,
 built from the top's spare cells alone: ten spares of three clusters near the register file and
@@ -65,10 +65,38 @@ the output port, 22 nets changed, wires and vias on M1 to M4 and V1 to V3 only, 
 added, removed, moved or resized. The partitions, the outline, the pins and the 666 ps grade are
 release 1.4's. The plan is the section Release 1.5 ECO plan of ``doc/integration.rst``, its
 review is V1 to V9 in ``doc/design_review.rst``, and the patches are in
-``eco/2_output_held/``. Its record so far is :doc:`release_1.5`: a clean ``make signoff`` at
+``eco/2_output_held/``. Its record is :doc:`release_1.5`: a clean ``make signoff`` at
 ``d814dc5`` rebuilt release 1.4 with identical DEFs and passed every step but the ECO's sign-off
-and proof, which lacked the patched RTL's synthesis; ``13fbe06`` adds that step. It is not
-signed off yet.
+and proof, which lacked the patched RTL's synthesis; ``13fbe06`` adds that step. It was never
+signed off, and release 1.6 takes its bit 7 into a new run of the top. The ECO's scripts stay in
+the tree, outside ``make all``, ``make signoff`` and CI, whose last commit to run them is
+``f07e68b``.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``952b2a4``, and its record is :doc:`release_1.6`. It mends two faults of
+the top's own logic and keeps release 1.5's bit 7.
+
+- STATUS bits 0 to 3 were not one-hot outside reset. The dispatcher gave no phase in its settle
+  and end modes and both voting and walking in its walk mode, and the top took idle and loading
+  from loader states that change one edge late. The dispatcher now decodes voting from the
+  settle, vote, hit and end modes until the end-of-frame beat is accepted, and walking from the
+  walk, return and resume modes, and the top takes loading from the loader's frame-busy flag and
+  idle from the end-of-frame acceptance, so exactly one bit is set at every edge outside a
+  ``clk`` reset and its hold.
+- ``reg_rst_n`` asserted just before the register port's capturing ``reg_clk`` edge could split one
+  capture between two requests, because the capture enable took the asynchronously cleared
+  output of the ``reg_clk`` reset synchronizer, and a spread of its arrival across the capture
+  flops let some load and others not. A write of mixed fields then changed a register that no
+  request named. The enable now takes that output through a ``reg_clk`` flop, so every flop of a
+  capture loads at the same edge or none does. The port accepts requests one ``reg_clk`` edge
+  later after either reset than in release 1.5.
+
+The change was small, so the top was laid out again from the patched copy with release 1.4's
+flow, floorplan, pins, constraints and margins, rather than by a second metal-only ECO. The
+partitions are release 1.4's, laid out again with identical final DEFs. The review of the change
+is W1 to W8 in ``doc/design_review.rst``, and the patches are in ``eco/3_status_phase/``.
 
 Changes since release 1.0
 -------------------------
