@@ -343,7 +343,7 @@ None of them is committed.
 Views belong to the release whose commit wrote them. ``make views`` at a release's commit
 writes that release's views, and you rebuild an earlier release by checking out its commit:
 ``f5d4ef9`` (release 1.0), ``e1affa3`` (1.1), ``7583ab1`` (1.2), ``474a0e5`` (1.3) and
-``cec7dcc`` (1.4). Release 1.6 (``952b2a4``) lays the top out again and keeps release 1.4's
+``cec7dcc`` (1.4). Release 1.6 (``d932b29``) lays the top out again and keeps release 1.4's
 partitions, and ``make r16-views`` writes its views of every level under
 ``build/keady_ppht_r16/build/views/``: the top's GDS with both partitions merged, the LEFs, the
 Liberty models at SS, TT and FF, the netlists, the SPEF, the SDC files and the spare maps.
@@ -725,12 +725,11 @@ your DRC and LVS.
 Status
 ------
 
-Release 1.6 is commit ``952b2a4``: release 1.4's partitions with a new run of the top that
+Release 1.6 is commit ``d932b29``: release 1.4's partitions with a new run of the top that
 carries STATUS bit 7 and the corrections of bits 0 to 3 and of the register port's capture.
 Only ``SIGNOFF PASS`` from a whole sign-off run counts. A clean ``make signoff
-SIGNOFF_FLAGS=--release`` (empty build folder) at ``952b2a4`` gives it at every level of release
-1.6 under the release bars, and the checks across the levels pass, the IR sum with the change of
-``d932b29`` (run record *Release 1.6 sign-off*). Release 1.4 (``cec7dcc``) is signed off in the same way, and release 1.5 was not
+SIGNOFF_FLAGS=--release`` (empty build folder) at ``d932b29`` gives it at every level of release
+1.6 under the release bars, and the checks across the levels pass (run record *Release 1.6 sign-off*). Release 1.4 (``cec7dcc``) is signed off in the same way, and release 1.5 was not
 signed off. Release 1.3 (``474a0e5``) is the same grade without spares. Releases 1.2
 (``7583ab1``), 1.1 (``e1affa3``) and 1.0 (``f5d4ef9``) run at 714 ps, and each release is
 rebuilt from its commit.
@@ -745,15 +744,15 @@ rebuilt from its commit.
    * - ``ppht_accum``
      - 1.4, used by 1.6
      - ``SIGNOFF PASS``, 30 checks passed with ``--release``
-     - clean ``make signoff`` at ``952b2a4``, and at ``cec7dcc``
+     - clean ``make signoff`` at ``d932b29``, and at ``cec7dcc``
    * - ``ppht_walker``
      - 1.4, used by 1.6
      - ``SIGNOFF PASS``, 30 checks passed with ``--release``
-     - clean ``make signoff`` at ``952b2a4``, and at ``cec7dcc``
+     - clean ``make signoff`` at ``d932b29``, and at ``cec7dcc``
    * - ``keady_ppht_r16``
      - 1.6
      - ``SIGNOFF PASS``, 31 checks passed with ``--release``
-     - clean ``make signoff`` at ``952b2a4``
+     - clean ``make signoff`` at ``d932b29``
    * - ``keady_ppht``
      - 1.4
      - ``SIGNOFF PASS``, 30 checks passed, 31 passed with ``--release``

@@ -20,7 +20,9 @@ which ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` built every level of re
 across the levels, the views and the change's own tests on release 1.6's build, and held
 release 1.4's final DEFs, as one command. ``952b2a4`` adds the top's row to
 ``runs/signoff.csv`` from a whole sign-off run with ``--record`` in the main checkout, on the
-same final DEF, so that the release runs' ``record`` check has figures to compare with.
+same final DEF, so that the release runs' ``record`` check has figures to compare with. A
+second clean run at ``d932b29`` (below) passed every step, and its ``record`` checks held every
+figure to that file.
 
 Verdicts
 --------
@@ -75,7 +77,46 @@ and build::
     ir_sum: 12 sums, 0 misses, 0 items not evaluated
     ir_sum: PASS
 
-The top's whole run under the release bars gave, in the order of its checks::
+A second clean clone, of ``d932b29``, with an empty ``build/``, then ran the same command, and
+every step passed, the three levels again with SIGNOFF PASS under the release bars::
+
+    ======================  =======  ==========  ==========================================================================================
+    Step                    Verdict  Time        Last line
+    ======================  =======  ==========  ==========================================================================================
+    ppht_accum              PASS     20 min 58 s  SIGNOFF PASS ppht_accum: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    ppht_walker             PASS     15 min 24 s  SIGNOFF PASS ppht_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    r16-layout              PASS     2 min 16 s  stream: wrote build/keady_ppht_r16/build/keady_ppht/6_final.gds with 262 cells
+    r16-release-defs        PASS     0 min 0 s   r16: PASS, the new run's partitions are release 1.4's
+    keady_ppht_r16          PASS     33 min 23 s  SIGNOFF PASS keady_ppht_r16: 31 passed; not applicable: frozen, antenna, rebuilt
+    r16-floorplan           PASS     0 min 6 s   summary: 47 passed, 0 failed, 0 waived, 1 for information
+    r16-check-spares        PASS     0 min 8 s   spares: PASS at ppht_accum ppht_walker keady_ppht
+    r16-scan-shift          PASS     0 min 11 s  scan_shift: PASS
+    four-state-r16          PASS     0 min 1 s   four_state: PASS in 0 s
+    r16-equiv-ppht_accum    PASS     0 min 15 s  equiv: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode rep
+    r16-equiv-ppht_walker   PASS     0 min 7 s   equiv: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode rep
+    r16-equiv-keady_ppht    PASS     0 min 4 s   equiv: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode rep
+    r16-flat-timing         PASS     1 min 23 s  flat_timing: PASS
+    r16-clock-report        PASS     0 min 31 s  clock_report: PASS
+    r16-ir-sum              PASS     1 min 46 s  ir_sum: PASS
+    r16-views               PASS     6 min 5 s   views: written to build/keady_ppht_r16/build/views
+    r16-check-views         PASS     0 min 2 s   check_views: PASS: every SDC stands alone, with its clock arrivals as numbers
+    r16-compare-pins        PASS     0 min 2 s   compare_pins: PASS: keady_ppht, ppht_accum, ppht_walker keep the outline, pins, shapes and
+    r16-bench-old           PASS     1 min 9 s   verdict: PASS, 6 runs of bench fail, each only with 'STATUS bits 3 to 0 read' or 'not 0x82
+    r16-reg-capture         PASS     0 min 6 s   PASS
+    r16-reg-capture-old     PASS     0 min 6 s   PASS
+    r16-phase-probe         PASS     3 min 55 s  PHASE PROBE PASS
+    r16-phase-probe-old     PASS     3 min 52 s  r16: PASS, the probe fails on release 1.5's RTL
+    release-defs            PASS     0 min 0 s   release: PASS, every level's final DEF is release 1.4's
+    r16-measure             PASS     0 min 15 s  measure: wrote build/keady_ppht_r16/build/measure/measure.rst in 15 s
+    ======================  =======  ==========  ==========================================================================================
+
+    signoff_all: 25 of 25 steps passed in 92 min 5 s, logs in build/signoff/summary
+    signoff_all: PASS
+
+The new top's final DEF is the same in both clones. Release 1.6 is therefore commit
+``d932b29``.
+
+The top's whole run under the release bars at ``952b2a4`` gave, in the order of its checks::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing

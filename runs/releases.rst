@@ -75,7 +75,7 @@ the tree, outside ``make all``, ``make signoff`` and CI, whose last commit to ru
 Release 1.6
 -----------
 
-Release 1.6 is commit ``952b2a4``, and its record is :doc:`release_1.6`. It mends two faults of
+Release 1.6 is commit ``d932b29``, and its record is :doc:`release_1.6`. It mends two faults of
 the top's own logic and keeps release 1.5's bit 7.
 
 - STATUS bits 0 to 3 were not one-hot outside reset. The dispatcher gave no phase in its settle

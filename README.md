@@ -23,18 +23,18 @@ master, and the top ties off `u_accum3`'s unused north inputs.
 
 ## Status
 
-Release 1.6 is signed off at commit `952b2a4`: in a clean clone with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--release THREADS=8` gave SIGNOFF PASS under the release bars at
-both partitions and at release 1.6's top, and passed 24 of its 25 steps in 87 min 49 s. The IR
-sum across the levels failed there on the dates of the partitions' DEFs, not on a drop, and
-passed on the same build after `d932b29` gave it the DEFs that the partitions' runs were made on
-([runs/release_1.6.rst](runs/release_1.6.rst)).
+Release 1.6 is signed off at commit `d932b29`: in a clean clone with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` passed all 25 of its steps in 92 min 5 s, with
+SIGNOFF PASS under the release bars at both partitions and at release 1.6's top
+([runs/release_1.6.rst](runs/release_1.6.rst)). A first clean run at `952b2a4` passed 24 of 25;
+its IR sum was refused on the dates of the partitions' DEFs, which `d932b29` mends. Commits after
+`d932b29` change records and documents only.
 
 | Level | Release | Verdict | Checks | Run time |
 |---|---|---|---|---|
-| `ppht_accum` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 21 min 0 s |
-| `ppht_walker` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 14 min 56 s |
-| `keady_ppht_r16` | 1.6 | SIGNOFF PASS with `--release` | 31 passed, `levels` on both partitions' runs | 31 min 36 s |
+| `ppht_accum` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 20 min 58 s |
+| `ppht_walker` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 15 min 24 s |
+| `keady_ppht_r16` | 1.6 | SIGNOFF PASS with `--release` X
 | `keady_ppht` | 1.4 | SIGNOFF PASS at `cec7dcc` | 30 passed in `make signoff`, 31 with `--release` | not run for 1.6 |
 | `keady_ppht_eco2` | 1.5 | not signed off | 27 passed in a clean `make signoff` at `d814dc5`; the other four lacked the patched synthesis | superseded by 1.6 |
 
