@@ -34,7 +34,7 @@ its IR sum was refused on the dates of the partitions' DEFs, which `d932b29` men
 |---|---|---|---|---|
 | `ppht_accum` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 20 min 58 s |
 | `ppht_walker` | 1.4, used by 1.6 | SIGNOFF PASS with `--release` | 30 passed | 15 min 24 s |
-| `keady_ppht_r16` | 1.6 | SIGNOFF PASS with `--release` X
+| `keady_ppht_r16` | 1.6 | SIGNOFF PASS with `--release` | 31 passed, `levels` and `record` included | 33 min 23 s |
 | `keady_ppht` | 1.4 | SIGNOFF PASS at `cec7dcc` | 30 passed in `make signoff`, 31 with `--release` | not run for 1.6 |
 | `keady_ppht_eco2` | 1.5 | not signed off | 27 passed in a clean `make signoff` at `d814dc5`; the other four lacked the patched synthesis | superseded by 1.6 |
 
