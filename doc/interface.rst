@@ -518,11 +518,12 @@ synchronizer, which either reset clears at once, so it is low at every ``reg_clk
 from the assertion of a reset until the port accepts requests again.
 
 In release 1.6, after ``reg_rst_n`` falls, the port still captures at the first ``reg_clk``
-edge that follows, and also at the next one where the reset falls less than one ``clk``
-period before the first. A request whose ``reg_req`` is high at such an edge, even one
-raised after the assertion, is performed exactly once, without ``reg_ack``. Any other
-request is ignored until the port accepts requests again, and no other register
-changes. In release 1.5 and earlier, a reset asserted within one ``clk``
+edge that follows. Where the reset falls less than one ``clk`` period before that edge, it
+may also capture at the next one. A request whose ``reg_req`` is high at the first edge,
+even one raised after the assertion, is performed exactly once, without ``reg_ack``, and
+one first high at the next edge is performed exactly once, without ``reg_ack``, or
+ignored. Any other request is ignored until the port accepts requests again, and no
+other register changes. In release 1.5 and earlier, a reset asserted within one ``clk``
 period before the edge that captures a request leaves that request's outcome unspecified.
 
 An access in the first cycle after a reset ends waits and is not lost. A beat presented

@@ -461,10 +461,12 @@ same bypass. Older writes have reached the SRAM before the read. At 8 lanes the 
 also compares the SRAM, because slots 3 and 4 are in different SRAMs.
 
 The clear (op 2) writes zero to all 256 words of each lane SRAM, one word per cycle,
-starting at L + 7. By then the last write of a broadcast launched SPACING earlier is
-done. The clear returns no peak. Its last write falls at L + 262, so the next broadcast
-must launch at L + 258 or later, when its first read (at L + 5 of its own) follows that
-write. A vote launched sooner is lost or miscounted. The top leaves far more, because a
+at L + 8 to L + 263, from the write data register at L + 7 to L + 262. By then the last
+write of a broadcast launched SPACING earlier is done. The clear returns no peak. The
+next broadcast must launch at L + 260 or later, the first launch edge at which its first
+read (at L + 5 of its own) follows the clear's last write. A vote launched sooner is
+lost or miscounted: while a write is pending, the lane's SRAM takes the write's address,
+so a read presented with it returns the old word. The top leaves far more, because a
 load takes at least 3,072 cycles.
 
 Launch spacing
