@@ -117,9 +117,9 @@ diff --git a/rtl/top/ppht_register_bridge.v b/rtl/top/ppht_register_bridge.v
 +  // reg_rst_n clears reg_reset_n at any time, but neither the request level nor the hold registers, so
 +  // the capture takes reg_reset_n through a flop of its own. The enable then changes only at reg_clk
 +  // edges, and every flop of one capture loads at the same edge or none does. The port accepts requests one
-+  // edge after reg_reset_n rises, and stops at the first edge after reg_rst_n is asserted, where a request
-+  // captured is performed once without reg_ack. At that edge the flop samples a reset that falls
-+  // asynchronously, and may resolve late, as a synchronizer stage can.
++  // edge after reg_reset_n rises, and captures for the last time at the first edge after reg_reset_n falls,
++  // up to one clk period after reg_rst_n. A request captured there is performed once without reg_ack. At that
++  // edge the flop samples a reset that falls asynchronously, and may resolve late, as a synchronizer stage can.
 +  always @(posedge reg_clk) begin
 +    port_open_q <= reg_reset_n;
 +  end

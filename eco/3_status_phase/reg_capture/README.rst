@@ -186,10 +186,13 @@ In release 1.5 with the request group late, the case fails as follows, and all 6
    TEST FAIL case at 316000 ps: THRESHOLD reads 0x00000000, expected 0x00000010
 
 In the hold-late runs of release 1.5 the case is ignored. In release 1.6 the case is performed once, as a read of STATUS without ``reg_ack``, and THRESHOLD
-keeps 0x10. Every request is captured whole at the capturing edge, because ``port_open_q`` falls only
-at the first ``reg_clk`` edge after the assertion. For the same reason a request raised after
-``reg_rst_n`` is asserted is still captured at that edge and performed without ``reg_ack``, as the
-edge-before window shows, where ``reg_req`` rises 1.8 ns to 2 ns after the assertion. Note that the
+keeps 0x10. Every request is captured whole at the capturing edge, because ``port_open_q`` changes
+only at ``reg_clk`` edges. In this simulation, whose reset path has no delay, it falls at the first
+``reg_clk`` edge after the assertion, so a request raised after ``reg_rst_n`` is asserted is still
+captured at that edge and performed without ``reg_ack``, as the edge-before window shows, where
+``reg_req`` rises 1.8 ns to 2 ns after the assertion. In the layout the reset reaches the
+synchronizer up to one ``clk`` period after the pin, so where it falls less than that before the
+first edge, the next edge may capture too. Note that the
 request is then performed a second time, with ``reg_ack``, if ``reg_req`` is held until after the
 reset. The test drops ``reg_req`` inside the reset and does not cover that case.
 
