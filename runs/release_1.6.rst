@@ -304,6 +304,10 @@ Not checked
   catches a wrong phase there only where it breaks one-hot, and the probe takes the load's end
   from the loader's ``load_done``.
 - The testbench cannot tell a write performed twice from one performed once by its value.
+- The testbench's case that raises a write after the reset's first ``reg_clk`` edge expects the
+  write ignored, as a simulation without delays gives. With the layout's reset path, where the
+  reset falls less than one ``clk`` period before that edge, the next edge may capture it
+  (*Keady-PPHT interface*, Resets).
 - No run steers a STATUS read onto the edge that sets bit 7.
 - The release 1.4 top's own sign-off was not run again for release 1.6. Its DEF is release
   1.4's (``make release-defs``).

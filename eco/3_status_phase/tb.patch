@@ -472,7 +472,7 @@ diff --git a/tb/keady_ppht_tb.sv b/tb/keady_ppht_tb.sv
  
 -  // lose a write to reg_rst_n
 +  // Assert reg_rst_n between a write's raise and the next reg_clk edge, which still captures the write and performs it
-+  // without reg_ack, or raise the write after the reset's first reg_clk edge, where the port ignores it
++  // without reg_ack, or raise the write after the reset's first reg_clk edge, which a simulation without delays ignores
    task automatic reg_reset_lost_write(logic [11:0] address, logic [31:0] data, logic [31:0] kept, bit during_reset);
      logic [31:0] value;
 +    logic [31:0] expected;

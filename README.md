@@ -200,7 +200,10 @@ Only `SIGNOFF PASS` from `signoff run` counts as signed off.
   and sweeps `reg_rst_n` in 5 ps steps. No simulation with the layout's delays was run, and
   `port_open_q` resolving late after an assertion is reasoned about, not simulated. The
   testbench cannot tell a write performed twice from one performed once by the value, which the
-  unit test counts.
+  unit test counts. Its case that raises a write after the reset's first `reg_clk` edge expects
+  the write ignored, as a simulation without delays gives. With the layout's reset path, where
+  the reset falls less than one `clk` period before that edge, the next edge may capture the
+  write, so a run with those delays would have to accept either outcome there.
 - Release 1.6's port accepts requests one `reg_clk` edge later after either reset, and a request
   raised after `reg_rst_n` is asserted and still high at the next `reg_clk` edge is performed
   without `reg_ack`. A master that holds `reg_req` through the reset then has it performed a
