@@ -116,6 +116,18 @@ every step passed, the three levels again with SIGNOFF PASS under the release ba
 The new top's final DEF is the same in both clones. Release 1.6 is therefore commit
 ``d932b29``.
 
+A third clean clone, of ``fa6ceff``, ran the same command. Its RTL and testbench patches differ
+from ``d932b29``'s in comment text only, and its documents state the capture after ``reg_rst_n``
+and the spacing after a clear as they now stand. The first run of that clone, from an empty
+``build/``, rebuilt every layout and gave SIGNOFF PASS at both partitions, with the ``lock``
+check not applicable because the clone had been placed where that check finds nothing to compare
+with. It was stopped during the top's sign-off. The clone was moved and the command run again on
+the same ``build/``, which reused the layouts. All 25 steps passed in 100 min 2 s, SIGNOFF PASS
+under the release bars with ``lock`` passed at ``ppht_accum`` (30 passed, 26 min 2 s),
+``ppht_walker`` (30, 21 min 58 s) and ``keady_ppht_r16`` (31, 34 min 8 s). The final DEFs are
+the same as above (``c28ae8ec…``, ``87893826…``, ``0f9f307e…``), and the top's figures equal the
+second clone's (setup +30.4 ps, hold +9.7 ps, 231.66 mW, 9,204 synthesized cells).
+
 The top's whole run under the release bars at ``952b2a4`` gave, in the order of its checks::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -311,7 +323,7 @@ Not checked
 - No run steers a STATUS read onto the edge that sets bit 7.
 - The release 1.4 top's own sign-off was not run again for release 1.6. Its DEF is release
   1.4's (``make release-defs``).
-- CI (``.ci/run``) ran end to end in a clean clone of ``bc4f3e0`` with an empty ``build/`` and no
-  ``HOME``, and passed in 1,805 s. The later commits add the record's figures, the IR sum's
-  partition DEFs (``d932b29``, below) and documents.
+- CI (``.ci/run``) ran end to end in a clean clone of ``fa6ceff`` with an empty ``build/`` and no
+  ``HOME``, and passed in 1,683 s (in a clean clone of ``bc4f3e0`` before, in 1,805 s). The later
+  commits change records only.
 

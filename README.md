@@ -28,7 +28,9 @@ Release 1.6 is signed off at commit `d932b29`: in a clean clone with an empty `b
 SIGNOFF PASS under the release bars at both partitions and at release 1.6's top
 ([runs/release_1.6.rst](runs/release_1.6.rst)). A first clean run at `952b2a4` passed 24 of 25;
 its IR sum was refused on the dates of the partitions' DEFs, which `d932b29` mends. Commits after
-`d932b29` change records and documents only.
+`d932b29` change records, documents and comment text in the RTL and testbench patches. A clean
+run at `fa6ceff` passed all 25 steps again under the release bars, on the same final DEFs and
+with the same figures.
 
 | Level | Release | Verdict | Checks | Run time |
 |---|---|---|---|---|
